@@ -229,7 +229,7 @@ PI sweep
 
 The top raises ``tb_tick`` for one cycle every ``PI_PERIOD`` cycles (default 8,000). A tick seen in cycle ``t`` while the sweep is idle starts a sweep: queue 0 is served in the first sweep slot after ``t``, queue 1 in the next, and so on to queue ``QUEUES - 1``. A tick seen while a sweep runs adds 1 to ``SWEEP_OVERRUNS`` and is otherwise ignored. At the end of each sweep ``SWEEP_COUNT`` gains 1.
 
-While a sweep runs, a waiting record read takes the sweep slot that follows every 31 sweep slots given to the sweep, and the sweep then resumes in the slot after. So a sweep of 512 queues takes at most 528 sweep slots (5,280 cycles), and one of 768 at most 792 (7,920 cycles).
+While a sweep runs, a waiting record read takes the sweep slot that follows every 31 sweep slots given to the sweep, and the sweep then resumes in the slot after. The count of 31 starts at each tick that starts a sweep, so the first sweep slot after that tick always serves queue 0, even when a capture was waiting. So a sweep of 512 queues takes at most 528 sweep slots (5,280 cycles), and one of 768 at most 792 (7,920 cycles).
 
 The sweep slot that serves queue q in cycle ``s``:
 

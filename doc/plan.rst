@@ -1,0 +1,546 @@
+Design plan
+===========
+
+Fulnek-AQM tracks the occupancy and sojourn time of every queue in a 4.8 Tb/s switch and gives each enqueued packet a verdict to admit, drop or ECN-mark it. The switch has eight 600 Gb/s egress pipes. Each pipe is served by its own copy of the hardened partition ``aqm_slice``, and the eight copies sit in two rows on either side of a spine that holds the top logic of ``aqm_top``. The design is built on ASAP7 for a 1.0 GHz core clock, with about 204,000 placed cells (eight slices of 24,000 and 12,000 in the top) and 80 SRAM macros.
+
+A pipe of 600 Gb/s carries at most 893 million minimum frames a second (84 bytes on the wire). A slice accepts a descriptor in nine cycles of ten and keeps the tenth for the PI sweep, so at 1.0 GHz each of its two descriptor ports takes 900 million a second.
+
+What you see at the ports and in the registers is specified in *Interface and registers*, and this plan does not repeat its field layouts. The plan gives the structure behind that behaviour, with the floorplan, the clock and power plans, and the budgets. Figures that rest on the SRAM's typical-only timing and power model are marked as estimates.
+
+Levels and fixed names
+----------------------
+
+The locked limits and the sign-off configuration use these names, so keep them in every file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Partition
+     - ``aqm_slice``, configuration ``signoff/aqm_slice.toml``, design ``designs/aqm_slice.json``
+   * - Top level
+     - ``aqm_top``, configuration ``signoff/aqm_top.toml``, design ``design.json``
+   * - Partition instances
+     - ``u_slice0`` to ``u_slice7``, for pipes 0 to 7
+   * - Core clock
+     - port and SDC clock ``core_clk``, 1.0 ns, at both levels
+   * - Management clock
+     - port and SDC clock ``mgmt_clk``, 4.0 ns, top only, asynchronous to ``core_clk``
+   * - Modes
+     - ``func``, and ``shift`` (scan shift with every clock at 10 ns)
+   * - Resets
+     - ``core_rst_n`` and ``mgmt_rst_n``, active low
+   * - Scan
+     - ``scan_en``, ``scan_in[N-1:0]`` and ``scan_out[N-1:0]`` at each level
+   * - SRAM
+     - ``fakeregfile_128x64`` (128 words of 64 bits, one read and one write port), behind the wrapper ``aqm_sram_128x64``
+
+Slice
+-----
+
+Memories
+~~~~~~~~
+
+A slice contains ten ``fakeregfile_128x64`` macros. Both port clocks of every macro run on ``core_clk``, each gated by its own port enable in the wrapper. Queue q is kept in bank q[1:0] at row q[9:2]. Its traffic class is q[2:0], because the pipe numbers its queues as port x 8 + class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 40 22
+
+   * - Memory
+     - Instances
+     - Word (64 bits)
+     - Written by
+   * - Arrival records
+     - ``u_arr0`` to ``u_arr3``
+     - admitted bytes 28, admitted packets 20, dropped packets 16
+     - enqueue pipeline
+   * - Departure and delay records
+     - ``u_dep0`` to ``u_dep3``
+     - departed bytes 28, departed packets 20, delay average 16
+     - dequeue pipeline
+   * - Drop probability
+     - ``u_dp0``, ``u_dp1``
+     - two queues, each with p 16 and last delay 16
+     - PI sweep
+
+The drop-probability bank is chosen by q[1] and the half-word by q[0]. The sweep writes one queue's half through the write mask and leaves the neighbour's half as it is.
+
+Byte and packet counts wrap at their width. A 28-bit byte count covers 256 MiB, far more than one pipe's buffer share, so occupancy taken as admitted bytes minus departed bytes modulo 2^28 stays exact. The dropped-packet count saturates instead (see Record readout).
+
+After ``core_rst_n`` the slice clears every row of all ten macros in parallel, which takes 128 cycles. Both descriptor ports keep ``ready`` low until the clear is done.
+
+Slot schedule
+~~~~~~~~~~~~~
+
+A counter modulo 10, started by the slice's reset, divides time into nine descriptor slots and one sweep slot (slot 9). In the sweep slot ``enq_ready`` and ``deq_ready`` are low, so each pipeline accepts at most 900 descriptors in 1,000 cycles. The sweep slot carries a PI update, a record capture, or nothing. Which of these takes it is set out under PI sweep.
+
+Enqueue pipeline
+~~~~~~~~~~~~~~~~
+
+The enqueue pipeline has four stages after the cycle ``c`` in which a descriptor is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Stage
+     - Cycle
+     - Work
+   * - E1
+     - c + 1
+     - The descriptor is registered, the queue number is checked against ``QUEUES``, and row q[9:2] of drop-probability bank q[1] is read.
+   * - E2
+     - c + 2
+     - The drop-probability word is registered and the half for q[0] is selected. The LFSR gives its draw. The arrival record is read from bank q[1:0].
+   * - E3
+     - c + 3
+     - p_eff = min(p + T, 0xFFFF) is formed with the pool term T of the class and compared with the draw, and the verdict code is chosen. The arrival record arrives, is merged with the updates ahead of it, and is registered.
+   * - E4
+     - c + 4
+     - The verdict register drives ``vrd_valid`` and ``vrd_data``. The accumulate stage adds the verdict's deltas to the record and writes it back. The class occupancy gains the length of an admitted or marked packet.
+
+The verdict therefore comes exactly four cycles after acceptance, within the eight that the requirements allow, and verdicts leave in the order of acceptance.
+
+The LFSR is 32 bits and advances 16 steps for every accepted descriptor through a leap-forward network, so that two successive draws share no bit. Its seed is a slice register, and software must give each slice a seed of its own. A packet that meets congestion is marked instead of dropped when its ECN field is not 0 and p_eff is at or below the mark limit of its class. A queue number at or above ``QUEUES`` gets a drop, changes no record, and is counted as a range error. The LFSR still advances for it.
+
+Dequeue pipeline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Stage
+     - Cycle
+     - Work
+   * - D1
+     - c + 1
+     - The descriptor is registered with ``tb_time[23:4]`` of cycle c. The queue number and the epoch are checked, and the sojourn s is formed.
+   * - D2
+     - c + 2
+     - The departure record is read from bank q[1:0].
+   * - D3
+     - c + 3
+     - The record arrives, is merged with the updates ahead of it, and is registered.
+   * - D4
+     - c + 4
+     - Bytes, packets and the delay average are accumulated and written back. The class occupancy loses the length.
+
+The sojourn is (now - enqueue timestamp) modulo 2^20 in 16 ns units, saturated to 16 bits. The delay average moves by (s - avg) >> k, with k set per class, rounded away from zero. A 16-bit average has no fraction bits, and without that rounding it stops up to 2^k units short of a steady sample. With it, the average moves at least one unit toward the sample whenever the two differ and reaches it exactly.
+
+A dequeue whose epoch bit differs from the current ``tb_epoch`` belongs to a packet enqueued before the last core reset. It changes no record and no occupancy, and is counted in ``DEQ_STALE``. A queue number at or above ``QUEUES`` is counted as a range error in the same way.
+
+Collision merge and the accumulate loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Updates to one queue can arrive in consecutive cycles, and the pipeline never stalls for them. A record is read in E2 and written at the end of E4, and a read returns the word from before any write on the same clock edge. When an update reads its record, the two updates accepted one and two cycles before it have not yet landed in the macro.
+
+In E3 the update compares its queue number with those two. If the update one cycle ahead has the same queue, its sum is taken straight from that update's E4 adder. Otherwise, if the update two cycles ahead matches, its sum is taken from the forwarding register that holds the last written word. Otherwise the macro's word is used. The newest match always wins.
+
+The loop from the read register through the 28-bit add, the forwarding mux and back into the next update's read register must close in one cycle, so back-to-back updates to one queue run at full rate. The same path also drives the macro's write data. The departure side has the longer loop, because the delay average puts a 16-bit subtract, a shift by k and an add in series, but it is still planned for one cycle. The sweep slot and record captures pass through the same merge as pseudo-updates, so they see every descriptor accepted before their slot.
+
+Class occupancy
+~~~~~~~~~~~~~~~
+
+The slice keeps a 28-bit byte count for each of the 8 classes. An admitted or marked packet adds its length and a dequeue subtracts its length, and both apply when they fall in the same cycle. The count saturates at zero, which sets the sticky ``ERROR_FLAGS[0]``, and at 2^28 - 1. The slice presents the count of class ``tb_time[2:0]`` on ``pool_occ_bytes`` in every cycle, so all eight slices present the same class together and no class number needs to travel with it.
+
+PI sweep
+~~~~~~~~
+
+The top raises ``tb_tick`` every ``PI_PERIOD`` cycles (8,000 by default, which is 8 us). A tick that finds the sweep idle starts it, and the sweep updates one queue in each sweep slot from queue 0 upward. A tick that comes while a sweep runs is counted in ``SWEEP_OVERRUNS`` and otherwise ignored.
+
+The sweep slot travels both pipelines as a pseudo-update with no delta. It reads the departure record with its delay average d through the dequeue merge, the arrival record through the enqueue merge, and p and d_old from the drop-probability word. When admitted bytes equal departed bytes the queue is empty. Then d is taken as 0, and the pseudo-update clears the stored average in D4. Without this, an empty queue keeps its last delay and its p keeps rising. The sweep then forms p + alpha(d - target) + beta(d - d_old), scaled and clamped to [0, p_max] of the class as *Interface and registers* gives it, and writes p and d into the queue's half-word. Alpha, beta, target, p_max, the mark limit and k are registers for each class.
+
+The new p is written a fixed L = 8 cycles after the sweep slot. For a sweep slot in cycle s the work is spread as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work for the sweep slot
+   * - s
+     - The slot is taken, and no descriptor is accepted.
+   * - s + 1
+     - E1 and D1. The drop-probability word (p and d_old) is read.
+   * - s + 2
+     - E2 and D2. The word is registered and the arrival and departure records are read.
+   * - s + 3
+     - E3 and D3. Both records are merged and registered.
+   * - s + 4
+     - E4 and D4. The empty test chooses d, an empty queue's average is cleared, and the differences d - target and d - d_old are registered.
+   * - s + 5
+     - The products with alpha and beta are registered.
+   * - s + 6
+     - The sum is scaled and registered.
+   * - s + 7
+     - p + delta is clamped to [0, p_max] and registered as the write word.
+   * - s + 8
+     - The drop-probability word is written at the edge that ends the cycle.
+
+A descriptor accepted in cycle c reads its drop-probability word at the edge that ends c + 1. The descriptor accepted in cycle s + 7 reads on the same edge as the write and still gets the old p, and the one accepted in s + 8 reads one edge later and gets the new p. So the new p holds from acceptance cycle s + 8 on, which is the L that the specification and the reference model use.
+
+Captures during a sweep
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A record capture (see Record readout) takes the next sweep slot while the sweep is idle. While a sweep runs, a waiting capture takes the slot that follows every 31 sweep slots given to the sweep, and the sweep resumes in the slot after. Without that rule a short ``PI_PERIOD`` starts each sweep as soon as the last one ends, no sweep slot is ever idle, and configuration responses, which come back in order, stop for good.
+
+The rule lengthens a sweep by at most one slot in 32. A sweep of 512 queues takes at most 512 + 16 = 528 sweep slots (5,280 cycles), and one of 768 at most 768 + 24 = 792 (7,920 cycles). The first sweep slot comes at most 10 cycles after the tick, so a sweep of 768 queues ends by 7,930 cycles after its tick and writes its last p 8 cycles later, before the next tick at the default period.
+
+Record readout
+~~~~~~~~~~~~~~
+
+A read of word 0 or word 7 of a queue captures both of its records and its drop-probability half-word into a holding register of 160 bits. The capture is a pseudo-update in a sweep slot, so the merge makes it exact. Word 7 also clears the dropped-packet count in the same step. Reads of words 1 to 6 return the holding register at once without a slot, so you read a consistent snapshot with word 0 (or 7) followed by words 1 to 6. Captures wait until the clear after reset has finished.
+
+The dropped-packet count saturates at 0xFFFF. At line-rate drops a 16-bit count would wrap in 73 us (65,536 drops at 893 million a second), while a full readout of 768 queues takes about 192 us, because only about 32 sweep slots in 8 us are left to captures (800 slots less 768 for the sweep).
+
+Register access
+~~~~~~~~~~~~~~~
+
+The top reaches the slice registers over the ``cfg_`` interface, with at most one access outstanding to each slice. Every access is answered with four bytes on ``cfg_rsp_data``, least significant first. Register reads and writes finish within 16 cycles, and captures wait for their sweep slot.
+
+Top
+---
+
+The top holds the units that the eight slices share, along the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Unit
+     - Domain
+     - Function
+   * - ``aqm_mgmt_if``
+     - mgmt
+     - Management ports, packet framing, the status word of every response, and a 16-entry asynchronous FIFO in each direction with Gray-coded pointers through ``aqm_sync``.
+   * - ``aqm_cfg_engine``
+     - core
+     - Request decoding, slice and top register access, counter readout and response assembly.
+   * - ``aqm_time_base``
+     - core
+     - The 24-bit time in cycles, the PI tick from ``PI_PERIOD``, and the broadcast of time, tick and epoch.
+   * - ``aqm_pool``
+     - core
+     - Per-class sums of the eight slices' occupancy, the comparison with the class and pool thresholds, and the pool term broadcast.
+   * - ``aqm_reset_ctrl``
+     - both
+     - Reset synchronizers, stretching, the request and acknowledge handshake between the domains, and the epoch bit.
+
+Configuration path
+~~~~~~~~~~~~~~~~~~
+
+``aqm_mgmt_if`` counts the words of each inbound packet from its header, so packet boundaries are known in the management domain even while the core is in reset. Complete requests cross to ``aqm_cfg_engine``, which turns each word of a slice request into one ``cfg_`` access and sends back the header and any read data. The management side appends the status word to every response. It also keeps the header of every request received in full and not yet answered, so that after a core reset it can answer each of them, in order, with a header and status 0x02. A response cut by a core reset is completed with zero words and ends with status 0x02, so the host never takes filler for data.
+
+Pool and time base
+~~~~~~~~~~~~~~~~~~
+
+``aqm_pool`` adds the eight occupancy words of the current class in a pipelined tree and compares the sum with the class threshold, and the total over the classes with the pool threshold. It broadcasts the resulting term with its class number. ``aqm_time_base`` counts time from 0 after each core reset and raises the tick. Time, tick, epoch, pool term and the slices' reset reach every slice through the same number of register stages, so every slice sees the same time in the same cycle.
+
+Resets and the epoch
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset is synchronized to its own clock, stretched to at least three management cycles, and passed to the other domain by request and acknowledge. When either domain enters reset, the inbound FIFO is closed and both FIFO pointers are frozen before either side clears, and the pointers are cleared only after both sides have acknowledged. Release runs in the reverse order. During a core reset ``mgmt_in_ready`` opens only to take the tail of a packet that the reset cut, which is discarded.
+
+The epoch bit is held in ``aqm_reset_ctrl`` and must survive a core reset. It is cleared when both resets are asserted together and inverted by every core reset alone. The slices stamp it into each verdict and compare it with each dequeue, so a dequeue of a packet enqueued before a core reset cannot make an empty queue look non-empty and drive its p toward p_max.
+
+Spine
+-----
+
+The spine is 12 um high and runs the full width of the block between the two rows. ``aqm_mgmt_if`` and ``aqm_cfg_engine`` sit at its west end, next to the management and clock pins, and ``aqm_pool`` and ``aqm_time_base`` sit at its center. The top's 12,000 cells take about 1,600 um2, about a quarter of the spine's 6,800 um2, and the rest of the spine is left to routing.
+
+A run from the west end to the farthest column is about 500 um. The 500 ps that a spine port leaves outside the slice would then have to cover clock-to-output, that wire with its repeaters and the derate, which is too tight. Configuration requests and responses of the two east columns therefore pass a register at the center. Time, tick, epoch, pool term and reset are launched from the center and pass one register at each column, so every slice sees them after the same number of stages.
+
+Configuration requests use one bus for all slices (write, address and data) with a valid for each slice. Responses return one byte a cycle, which is enough because a management word arrives at most every 4 ns. The first adder level of ``aqm_pool`` is placed at columns 1 and 2, so the only occupancy words that cross the cut between columns 0 and 1 are those of the two column-0 slices. That cut is the busiest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Nets across the cut between columns 0 and 1
+     - Nets
+   * - Request bus (1 + 16 + 32) and six slice valids
+     - 55
+   * - Responses of six slices (valid and byte)
+     - 54
+   * - Top register access to the center units (valid and byte response)
+     - 10
+   * - Occupancy of the two column-0 slices (2 x 28)
+     - 56
+   * - Pool term and class to column 0
+     - 19
+   * - Time, tick and epoch to column 0
+     - 26
+   * - Scan chains of six slices in and out, and ``scan_en``
+     - 49
+   * - Top chains crossing the cut, and the core reset
+     - 7
+   * - Total
+     - about 276
+
+The spine has 437 horizontal tracks in 12 um (250 on M4 at 48 nm and 187 on M6 at 64 nm). After the H-tree trunk and its spacing, the power connections and the pin access of the spine's own cells, about 330 remain, so the busiest cut uses about 84% of them. The top's global route must show no overflow in the spine.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice size is derived from the first estimate and is recomputed from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - Cells, 24,000 at about 0.13 um2
+     - 3,120 um2
+   * - Macros, 10 x 8.36 x 33.6 um
+     - 2,809 um2
+   * - Sum at 54% utilization
+     - 10,980 um2
+   * - Chosen outline, 135 x 82 um
+     - 11,070 um2
+
+The height follows from two macros stacked (67.2 um) against the spine edge, a band of about 13 um of full rows along the outer edge for the descriptor and verdict port registers, and about 1 um of margin on each side. The width is the area divided by that height.
+
+The arrangement below is that of the south-row slice, with its outer edge to the south. From west to east the slice holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Region
+     - Width
+     - Content
+   * - Margin
+     - about 1 um
+     -
+   * - Arrival quad
+     - 32.7 um
+     - ``u_arr0`` to ``u_arr3`` in two stacks of two, pin edges facing a 16 um channel with the read registers, merge and adders of the enqueue accumulate stage
+   * - Verdict region
+     - about 24 um
+     - E1 to E4 control, LFSR and verdict logic
+   * - Drop-probability stack
+     - 8.4 um
+     - ``u_dp0`` and ``u_dp1`` stacked, pins facing west toward the verdict logic
+   * - Sweep region
+     - about 36 um
+     - PI datapath, class registers, occupancy counts and register access, near the spine edge
+   * - Departure quad
+     - 32.7 um
+     - ``u_dep0`` to ``u_dep3`` as the arrival quad, with the dequeue accumulate stage in its channel
+   * - Margin
+     - about 1 um
+     -
+
+Macros use R0 and MY only, because their signal pins are on M4 along one vertical edge. In each quad the west stack is MY and the east stack R0, so both pin edges face the channel. The hold buffers and the padded scan flops and adders of the accumulate stage also go into the channels, and the 16 um width leaves room for them.
+
+Enqueue and verdict pins are on the outer edge under the west half, and dequeue pins under the east half. The spine-edge pins (``cfg_``, ``pool_``, ``tb_``, scan and reset) are grouped in about 56 um at the middle of the north edge, with ``core_clk`` at its center. The spine port registers sit below those pins, in the verdict and sweep regions.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Across (west to east)
+     - um
+   * - Two margins of 2 um
+     - 4
+   * - Four slices of 135 um
+     - 540
+   * - Three channels of 8 um
+     - 24
+   * - Width
+     - 568
+   * - **Down (south to north)**
+     -
+   * - Two margins of 2 um
+     - 4
+   * - Two rows of 82 um
+     - 164
+   * - Spine
+     - 12
+   * - Height
+     - 180
+
+The block is 568 x 180 um, about 3:1. The south row (pipes 0 to 3, west to east) is placed R0 and the north row (pipes 4 to 7) MX, so every slice has its outer edge on the block edge that faces its pipe, and its spine edge on the spine. Each pipe's block pins sit directly over its slice's pins. ``core_clk``, ``mgmt_clk``, both resets, the management ports and the scan ports are on the west edge around the spine. The 8 um channels hold the top's power connections between slices, and every channel, the spine included, stays within the 12 um limit.
+
+Clock plan
+----------
+
+The top builds an H-tree on M6 and M7 along the spine. It runs from the west pin to the spine's center (284 um), on to the quarter points (142 um), and then to the eighth points (71 um), which lie over the column centers and feed the north and south slices of each column. Every slice clock pin is thus about 500 um of trunk from the root. That takes at least four buffer stages. The clock buffers are LVT (BUFx12f), because LVT is named first in synthesis, and the trunk is planned at about 230 ps at SS. RVT buffers would need 270 to 290 ps and push the total past 600 ps.
+
+Inside a slice the tree builder builds the tree with the clock gates inside it, so gated branches are balanced with the rest. The nets from the pin to the cluster drivers are held to M5 and M6. A trunk built by hand with the builder run only below its taps leaves the gated branches unbalanced, by more than the slice's share of the skew. Macro clock pins are balanced with the flops and get no tree of their own. The top's own sinks are balanced to the mean of the slice sinks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Segment
+     - Insertion (ps)
+     - Skew (ps)
+   * - Block pin to slice pins (H-tree)
+     - 230
+     - 15
+   * - Slice pin to sinks
+     - 300
+     - 45
+   * - Top sinks against the slice sinks' mean
+     -
+     - 20
+   * - Sum
+     - 530
+     - 80
+   * - With the 5% late derate
+     - 557
+     -
+   * - Limit
+     - 600
+     - 100
+
+The management clock feeds only ``aqm_mgmt_if`` and its half of ``aqm_reset_ctrl`` at the west end, through a small tree of its own.
+
+Power plan
+----------
+
+Reserved tracks carry no block metal of any kind. On M6 and M7 one track in four is reserved, which leaves 224 nm between two reserved wires. The next legal width after the 32 nm minimum is 160 nm, which needs 72 nm of spacing on each side (304 nm in all), so every strap on M6 and M7 is a bundle of minimum-width wires on the three free tracks. Wide straps go on M5, M8 and M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Layer
+     - Slice
+     - Top
+   * - M1, M2
+     - rails
+     - rails for the spine's cells
+   * - M5
+     - wide vertical straps, which over the macros reach their M4 supply pins
+     - straps in the spine and channels
+   * - M6
+     - minimum-width bundles, which are the slice's supply pins
+     -
+   * - M7
+     -
+     - minimum-width bundles landing on the slices' M6 pins
+   * - M8, M9
+     -
+     - wide straps, M9 fed at the bumps
+
+The analysis feeds M9 at the chip's bump sites, one bump of each rail every 40 um. Each bump feeds the straps under its 16 um pad and not the whole strap.
+
+The 3% static drop per rail is split into 0.6% inside a slice and 2.4% from the bumps to the slice pins, because the two drops add. The top gets the larger share since all the current of the 80 macros and the slices' logic runs through M9, M8 and M7 to the slice pins, while a slice's own path is short and dense. The block draws about 250 mW (80 macros at 2 mW and about 90 mW of logic) on 0.102 mm2, about 2.5 W/mm2, and the plan expects about 1.5 to 2.0% at the top and 0.3 to 0.4% in a slice. These are estimates.
+
+Each macro's two clock pins are gated by their port enables, since each bank is used about one cycle in four. The macro's Liberty gives 1.345 pJ per edge on each clock pin, about 5.4 mW when both run freely at 1 GHz and about a quarter of that when gated (estimate). The drop analysis counts every macro at no less than the 2 mW that the requirements assume, and adds the difference with the ``macro_mw`` setting where Liberty's own figure is lower.
+
+Manufacturability rules
+-----------------------
+
+The flow applies these rules, which only tighten the kit's, and a project script audits every routed database against them.
+
+- Clock trunks from the root to the partition pins and on to the cluster drivers use M6 and M7 at the top and M5 and M6 in the slices.
+- Every instance with five or more signal pins (scan flops, full adders, wide AOI and OAI gates) gets one site of padding on each side.
+- One M6 track in four over the slices and one M7 track in four over the top is kept free for chip routing.
+
+The audit must show no trunk segment off its layers, no signal wire on a reserved track, and padding on every pin-dense instance. Padding raises density around the flops and adders next to the macros, which is why the quad channels are 16 um wide.
+
+Scan and test
+-------------
+
+The design uses muxed-D scan with ASAP7's SDFH flops. Their output is QN, so the chains invert, and you must allow for that in any shift pattern. No scan flop has an asynchronous reset, so every reset is synchronous behind a synchronizer. Clock gates are ICG cells behind ``aqm_clock_gate`` with their test enable on ``scan_en``. The synchronous reset is ORed into every gate's functional enable, so gated registers such as the LFSR and the class registers see the reset edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 40
+
+   * - Level
+     - Chains
+     - Domain
+     - Top ``scan_in`` and ``scan_out`` bits
+   * - Slice i
+     - 4
+     - core
+     - 4i to 4i + 3
+   * - Top
+     - 3
+     - core
+     - 32 to 34
+   * - Top
+     - 1
+     - mgmt
+     - 35
+
+Every chain holds at most 2,000 flops, so a load takes at most 20 us at the 100 MHz shift clock. Chains never cross a clock domain. ``scan_en`` gets a buffer tree of its own.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Item
+     - Budget
+     - Derivation
+   * - Core cycle at SS, 0.63 V, 100 C
+     - 1,000 ps
+     - 30 ps setup and 8 ps hold uncertainty, 5% OCV early and late
+   * - Throughput
+     - 900 descriptors in 1,000 cycles
+     - nine slots in ten, against 893 million minimum frames a second
+   * - Verdict latency
+     - 4 cycles
+     - E1 to E4, at most 8 allowed
+   * - Outer slice ports
+     - 510 ps in, 460 ps out for the verdict, 510 ps out for the two ready outputs
+     - the block's 450 ps (descriptors) and 400 ps (verdict), plus 60 ps for the top's port buffer (35 to 45 ps) and the short stub over the slice pins
+   * - Spine slice ports
+     - 500 ps each way
+     - registered on both sides, which leaves the slice 470 ps after uncertainty
+   * - Accumulate stage
+     - about 450 ps of logic and wire (estimate)
+     - 1,000 less 30 uncertainty, 55 macro setup (the Liberty's 50 ps with the 10% derate for a typical-only view), about 45 skew and about 50 clock-to-output leaves about 820 ps, and the 5% late derate takes about 25 ps more
+   * - Macro read
+     - 240 ps clock to data (estimate)
+     - the Liberty's 218 ps with the 10% derate, followed by the merge mux into the read register
+   * - Macro input hold
+     - 4 or 5 buffers on each driven input, 2,000 to 2,800 cells a slice (estimate)
+     - 55 ps hold at every corner plus 8 ps uncertainty, less about 20 ps of flop clock-to-output at FF, leaves about 45 ps to add, and an LVT buffer gives about 10 ps at FF
+   * - Clock insertion
+     - about 557 ps of 600
+     - (230 + 300) x 1.05
+   * - Clock skew
+     - 80 ps of 100
+     - 15 + 45 + 20
+   * - Static IR drop
+     - 0.6% in a slice, 2.4% at the top
+     - 3% per rail in all
+   * - Cells
+     - slice 24,000, top 12,000 (estimates)
+     - locked as 48,000 and 24,000, and synthesis may reach 1.5 times the locked figure
+   * - SLVT share
+     - at most 28% of instances
+     - LVT is mapped first and SLVT used only where repair needs it
+
+The accumulate stage has about 345 ps of margin on paper. The real risk there is wire, not logic depth. The forwarding register and the adders must sit in the quad channel, close to the pins of all four macros, and the padding and the hold buffers raise the density in exactly that place.
+
+The hold-buffer count depends on how the write nets are drawn. A slice has about 800 driven macro input pins (80 on each record macro, and 82 on each drop-probability macro, whose mask is two nets). Buffered one pin at a time they would take 3,200 to 4,000 cells. Buffered once on each common net of a quad (about 256 nets) they would take 1,000 to 1,300. The budget of 2,000 to 2,800 cells lies between the two and is checked at the first placement. The buffers go into the quad channels.
+
+Sizing parameter QUEUES
+-----------------------
+
+The parameter ``QUEUES`` sets the queues per slice. It defaults to 512, and values from 384 to 768 are accepted. Up to 512 one macro serves each bank. Above 512 each bank takes two macros, the second holding the queues from 512 up (q[9] set, row q[8:2]), so a slice has 20. Their stacks of four (134.4 um) do not fit the 82 um slice, so such a derivative needs a floorplan of its own. The floorplan in this plan is drawn for the hardened value of 512. A sweep of 768 queues still fits the 8 us period, as shown under Captures during a sweep.
+
+Sizes at first synthesis
+------------------------
+
+The figures in this section are filled in from the first synthesis run.
