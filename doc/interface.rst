@@ -303,7 +303,7 @@ A read packet is its header alone. A write packet is its header followed by N da
    * - 0x02
      - cut or dropped by a core reset; any data words in the packet are not valid
 
-A malformed packet has no effect beyond its response and ``MALFORMED`` in the top registers. Accept the data of a response only after a status of 0x00.
+A malformed packet has no effect beyond its response and ``MALFORMED`` in the top registers. ``MALFORMED`` keeps its count through a reset of either domain alone, so that a host can still read it after recovering, and is cleared only when both resets are asserted together or by a write. Accept the data of a response only after a status of 0x00.
 
 Slice access
 ~~~~~~~~~~~~
