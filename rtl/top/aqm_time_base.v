@@ -1,0 +1,75 @@
+// Time base and PI tick
+
+module aqm_time_base (
+    input  wire        core_clk,
+    input  wire        core_reset,
+    input  wire        epoch_in,
+
+    input  wire        reg_write,
+    input  wire [15:0] reg_addr,
+    input  wire [23:0] reg_wdata,
+    output reg  [31:0] reg_rdata,
+
+    output reg         slice_reset,
+    output reg  [23:0] time_value,
+    output reg         tick,
+    output reg         epoch
+);
+
+    localparam PERIOD_DEFAULT = 24'd8000;
+
+    reg  [23:0] period;
+    reg  [23:0] tick_threshold;
+    reg         period_single;
+    reg  [23:0] tick_count;
+
+    // Hold the period register
+    always @(posedge core_clk) begin
+        if (core_reset) begin
+            period         <= PERIOD_DEFAULT;
+            tick_threshold <= PERIOD_DEFAULT - 24'd2;
+            period_single  <= 1'b0;
+        end else if (reg_write && reg_addr == 16'h0001) begin
+            period         <= reg_wdata;
+            tick_threshold <= (reg_wdata <= 24'd2) ? 24'd0 : reg_wdata - 24'd2;
+            period_single  <= (reg_wdata <= 24'd1);
+        end
+    end
+
+    // Register the reset and epoch beside the time so they leave together
+    always @(posedge core_clk) begin
+        slice_reset <= core_reset;
+        epoch       <= epoch_in;
+    end
+
+    // Count time from the first cycle out of reset
+    always @(posedge core_clk) begin
+        if (slice_reset) begin
+            time_value <= 24'd0;
+        end else begin
+            time_value <= time_value + 24'd1;
+        end
+    end
+
+    // Raise the tick in the cycle the count reaches PI_PERIOD - 1. The
+    // compare looks one cycle ahead, so the threshold is PI_PERIOD - 2.
+    always @(posedge core_clk) begin
+        if (slice_reset || tick) begin
+            tick_count <= 24'd0;
+            tick       <= period_single;
+        end else begin
+            tick_count <= tick_count + 24'd1;
+            tick       <= (tick_count >= tick_threshold);
+        end
+    end
+
+    // Read the time registers
+    always @(posedge core_clk) begin
+        case (reg_addr)
+            16'h0001: reg_rdata <= {8'd0, period};
+            16'h0002: reg_rdata <= {8'd0, time_value};
+            default:  reg_rdata <= 32'd0;
+        endcase
+    end
+
+endmodule
