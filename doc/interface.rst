@@ -183,12 +183,14 @@ Descriptor and verdict fields
 Slot schedule and ready
 -----------------------
 
-Cycle ``n`` of a slice has slot ``n`` modulo 10. Slot 9 is the sweep slot. After reset the slice clears every row of its ten memories in cycles 0 to 127. ``enq_ready`` and ``deq_ready`` are equal, and are high in exactly the cycles ``n >= 128`` whose slot is not 9. They are low during reset. Nothing else holds them low, so each pipeline accepts exactly 900 descriptors in every 1,000 cycles when offered them. The first cycle in which ready is high is cycle 128, which lets you find cycle 0 from the ports.
+Cycle ``n`` of a slice has slot ``n`` modulo 10. Slot 9 is the sweep slot. After reset the slice clears every row of its ten memories in cycles 0 to 127. ``enq_ready`` and ``deq_ready`` are equal, and are high in exactly the cycles ``n >= 128`` whose slot is not 9. They are low during reset. Nothing else holds them low, so each pipeline accepts exactly 900 descriptors in every 1,000 cycles when offered them. The first cycle in which ready is high is cycle 128, which lets you find cycle 0 from the ports. Row 0 of every memory is cleared while the slice is in reset, and rows 1 to 127 in cycles 1 to 127.
 
 Enqueue
 -------
 
-A descriptor accepted in cycle ``c`` gets its verdict in cycle ``c + 4``: ``vrd_valid`` is high in that cycle alone, with ``vrd_data``. Verdicts come in the order of acceptance. ``vrd_valid`` is low in every other cycle, and during and after a core reset no verdict is returned for a descriptor accepted before it.
+A descriptor accepted in cycle ``c`` gets its verdict in cycle ``c + 4``: ``vrd_valid`` is high in that cycle alone, with ``vrd_data``. Verdicts come in the order of acceptance, and ``vrd_valid`` is low in every other cycle.
+
+A slice enters reset one cycle after its ``core_rst_n`` falls, and ``enq_ready`` and ``deq_ready`` are low from that cycle on. A descriptor accepted before that cycle is taken normally, but a verdict that is still owed when the slice enters reset is never returned. At the top, a slice enters reset between 3 and 10 core cycles after ``core_rst_n`` falls at the pin, so descriptors may still be accepted and verdicts returned in those cycles.
 
 For a queue q below ``QUEUES`` (512):
 
@@ -203,7 +205,7 @@ A queue number at or above ``QUEUES`` gets code 2, changes no record or occupanc
 LFSR
 ~~~~
 
-The LFSR is 32 bits, S[31:0]. One step shifts in the feedback f = S[31] xor S[21] xor S[1] xor S[0], giving {S[30:0], f} (the polynomial x^32 + x^22 + x^2 + x + 1). Each accepted enqueue descriptor takes 16 steps, in order of acceptance, so successive draws share no bits. A reset loads ``LFSR_SEED``'s default. A write of ``LFSR_SEED`` loads the new seed, or 1 if the seed is 0. Write seeds while no enqueue descriptors are offered, since the cycle in which the load takes effect is not specified.
+The LFSR is 32 bits, S[31:0]. One step shifts in the feedback f = S[31] xor S[21] xor S[1] xor S[0], giving {S[30:0], f} (the polynomial x^32 + x^22 + x^2 + x + 1). Each accepted enqueue descriptor takes 16 steps, in order of acceptance, so successive draws share no bits. A reset loads ``LFSR_SEED``'s default. A write of ``LFSR_SEED`` loads the new seed into the LFSR, or 1 if the seed is 0, and the register reads back the value written. Write seeds while no enqueue descriptors are offered, since the cycle in which the load takes effect is not specified.
 
 Dequeue
 -------
@@ -215,7 +217,7 @@ A dequeue descriptor accepted in cycle ``c`` with queue q below ``QUEUES`` and a
 3. The delay average a becomes a + step, where diff = s - a and step = ceil(diff / 2^k) for diff > 0, -ceil(-diff / 2^k) for diff < 0, and 0 for diff = 0. k is ``AVG_SHIFT`` of the class. The average so moves at least one unit toward the sample whenever they differ.
 4. The length is subtracted from the occupancy of the class. If the result would be negative the occupancy becomes 0 and ``ERROR_FLAGS[0]`` is set.
 
-A dequeue with q at or above ``QUEUES`` changes nothing and adds 1 to ``DEQ_RANGE_ERRORS``. A dequeue whose epoch differs from the current one changes nothing and adds 1 to ``DEQ_STALE``. It is still accepted.
+A dequeue with q at or above ``QUEUES`` changes nothing and adds 1 to ``DEQ_RANGE_ERRORS``. A dequeue whose epoch differs from the current one changes nothing and adds 1 to ``DEQ_STALE``. A dequeue that is both adds 1 to each counter. Such dequeues are still accepted.
 
 An admission and a dequeue of the same class in the same cycle both apply to the occupancy. Occupancy saturates at 2^28 - 1.
 
@@ -229,7 +231,7 @@ PI sweep
 
 The top raises ``tb_tick`` for one cycle every ``PI_PERIOD`` cycles (default 8,000). A tick seen in cycle ``t`` while the sweep is idle starts a sweep: queue 0 is served in the first sweep slot after ``t``, queue 1 in the next, and so on to queue ``QUEUES - 1``. A tick seen while a sweep runs adds 1 to ``SWEEP_OVERRUNS`` and is otherwise ignored. At the end of each sweep ``SWEEP_COUNT`` gains 1.
 
-While a sweep runs, a waiting record read takes the sweep slot that follows every 31 sweep slots given to the sweep, and the sweep then resumes in the slot after. The count of 31 starts at each tick that starts a sweep, so the first sweep slot after that tick always serves queue 0, even when a capture was waiting. So a sweep of 512 queues takes at most 528 sweep slots (5,280 cycles), and one of 768 at most 792 (7,920 cycles).
+While a sweep runs, the sweep slots are counted from the tick that started it. After every 31 slots given to the sweep, the next sweep slot goes to a capture if one is waiting in that slot, and the sweep resumes in the slot after. If no capture is waiting, that slot serves the sweep and counts toward the next group of 31. The first sweep slot after a tick that starts a sweep always serves queue 0, even when a capture is waiting. A sweep that a tick starts during the clear after reset serves queue 0 in the first sweep slot after the clear. So a sweep of 512 queues takes at most 528 sweep slots (5,280 cycles), and one of 768 at most 792 (7,920 cycles).
 
 The sweep slot that serves queue q in cycle ``s``:
 
@@ -342,7 +344,7 @@ The management logic returns to idle. The inbound packet in progress, the reques
 Registers
 ---------
 
-Addresses count 32-bit words. Reads of unlisted addresses return 0, and writes to them or to read-only registers are ignored. Counters wrap at 2^32, and a write of any value clears them.
+Addresses count 32-bit words. Reads of unlisted addresses return 0, and writes to them or to read-only registers are ignored. Counters wrap at 2^32, and a write of any value clears them. Whether an event in the same cycle as that write is counted is not specified.
 
 Top registers (target 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,133 @@
+// PI sweep datapath
+
+module aqm_pi_sweep #(
+    parameter MACROS = 1
+) (
+    input  wire                   clk,
+    input  wire                   rst,
+    input  wire                   clearing,
+    input  wire [6:0]             clear_row,
+
+    input  wire                   pseudo_s3,
+    input  wire                   sweep_s4,
+    input  wire [9:0]             slot_queue,
+    input  wire [15:0]            probability,
+    input  wire [15:0]            last_delay,
+    input  wire [15:0]            sweep_delay,
+
+    input  wire [95:0]            alphas,
+    input  wire [95:0]            betas,
+    input  wire [127:0]           targets,
+    input  wire [127:0]           p_maxes,
+
+    output reg  [15:0]            slot_probability,
+    output reg  [15:0]            slot_last_delay,
+
+    output wire [2*MACROS-1:0]    dp_wr_en,
+    output wire [6:0]             dp_wr_addr,
+    output wire [63:0]            dp_wr_data,
+    output wire [63:0]            dp_wr_mask
+);
+
+    // hold the slot's drop-probability half-word
+    always @(posedge clk) begin
+        if (pseudo_s3) begin
+            slot_probability <= probability;
+            slot_last_delay  <= last_delay;
+        end
+    end
+
+    // select the class gains of the slot's queue
+    wire [2:0] class_index = slot_queue[2:0];
+
+    reg [11:0] alpha;
+    reg [11:0] beta;
+    reg [15:0] target;
+    reg [15:0] p_max;
+
+    always @(posedge clk) begin
+        alpha  <= alphas[class_index*12 +: 12];
+        beta   <= betas[class_index*12 +: 12];
+        target <= targets[class_index*16 +: 16];
+        p_max  <= p_maxes[class_index*16 +: 16];
+    end
+
+    // track each stage after the merge
+    reg stage5;
+    reg stage6;
+    reg stage7;
+    reg stage8;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            stage5 <= 1'b0;
+            stage6 <= 1'b0;
+            stage7 <= 1'b0;
+            stage8 <= 1'b0;
+        end else begin
+            stage5 <= sweep_s4;
+            stage6 <= stage5;
+            stage7 <= stage6;
+            stage8 <= stage7;
+        end
+    end
+
+    // S5: form the errors
+    reg [15:0] delay;
+
+    always @(posedge clk) begin
+        if (sweep_s4) begin
+            delay <= sweep_delay;
+        end
+    end
+
+    reg [16:0] error_target;
+    reg [16:0] error_change;
+
+    always @(posedge clk) begin
+        error_target <= {1'b0, delay} - {1'b0, target};
+        error_change <= {1'b0, delay} - {1'b0, slot_last_delay};
+    end
+
+    // S6: multiply by six gain bits at a time
+    reg signed [23:0] alpha_low;
+    reg signed [23:0] alpha_high;
+    reg signed [23:0] beta_low;
+    reg signed [23:0] beta_high;
+
+    always @(posedge clk) begin
+        alpha_low  <= $signed({1'b0, alpha[5:0]})  * $signed(error_target);
+        alpha_high <= $signed({1'b0, alpha[11:6]}) * $signed(error_target);
+        beta_low   <= $signed({1'b0, beta[5:0]})   * $signed(error_change);
+        beta_high  <= $signed({1'b0, beta[11:6]})  * $signed(error_change);
+    end
+
+    // S7: add p scaled by 256, then floor and clamp
+    wire signed [31:0] alpha_sum = {{2{alpha_high[23]}}, alpha_high, 6'd0} + {{8{alpha_low[23]}}, alpha_low};
+    wire signed [31:0] beta_sum  = {{2{beta_high[23]}}, beta_high, 6'd0} + {{8{beta_low[23]}}, beta_low};
+    wire signed [31:0] total     = alpha_sum + beta_sum + {8'd0, slot_probability, 8'd0};
+    wire        [23:0] updated   = total[31:8];
+    wire               above     = !updated[23] && ((|updated[22:16]) || (updated[15:0] > p_max));
+
+    reg [15:0] probability_next;
+
+    always @(posedge clk) begin
+        if (updated[23]) begin
+            probability_next <= 16'd0;
+        end else if (above) begin
+            probability_next <= p_max;
+        end else begin
+            probability_next <= updated[15:0];
+        end
+    end
+
+    // S8: write the queue's half, or clear after reset
+    wire [1:0] dp_index = (MACROS > 1) ? {slot_queue[9], slot_queue[1]} : {1'b0, slot_queue[1]};
+    wire [2*MACROS-1:0] dp_onehot = {{(2*MACROS-1){1'b0}}, 1'b1} << dp_index;
+
+    assign dp_wr_en   = clearing ? {(2*MACROS){1'b1}} : (dp_onehot & {(2*MACROS){stage8}});
+    assign dp_wr_addr = clearing ? clear_row : slot_queue[8:2];
+    assign dp_wr_data = clearing ? 64'd0 : {2{delay, probability_next}};
+    assign dp_wr_mask = (clearing || !slot_queue[0]) ? {{32{clearing}}, 32'hFFFF_FFFF} : {32'hFFFF_FFFF, 32'd0};
+
+endmodule

@@ -1,0 +1,42 @@
+// Slot counter and memory clear
+
+module aqm_slot_ctrl (
+    input  wire       clk,
+    input  wire       rst,
+    input  wire       rst_port,
+    output reg        ready,
+    output reg        sweep_slot,
+    output wire       clearing,
+    output wire       clear_done,
+    output wire [6:0] clear_row
+);
+
+    reg [3:0] slot;
+    reg [7:0] clear_count;
+
+    wire [3:0] slot_next       = (slot == 4'd9) ? 4'd0 : slot + 4'd1;
+    wire       clear_done_next = clear_count[7] || (clear_count[6:0] == 7'd127);
+
+    always @(posedge clk) begin
+        // Start at cycle 1, since the registered reset ends one cycle after the port.
+        if (rst) begin
+            slot        <= 4'd1;
+            sweep_slot  <= 1'b0;
+            ready       <= 1'b0;
+            clear_count <= 8'd1;
+        end else begin
+            slot       <= slot_next;
+            sweep_slot <= (slot_next == 4'd9);
+            ready      <= clear_done_next && (slot_next != 4'd9) && !rst_port;
+            if (!clear_count[7]) begin
+                clear_count <= clear_count + 8'd1;
+            end
+        end
+    end
+
+    // Clear row 0 while in reset and rows 1 to 127 in cycles 1 to 127
+    assign clearing   = rst || !clear_count[7];
+    assign clear_done = clear_count[7] && !rst;
+    assign clear_row  = rst ? 7'd0 : clear_count[6:0];
+
+endmodule
