@@ -1,0 +1,190 @@
+# Fulnek-AQM build
+
+THREADS ?= 4
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# Slow-corner libraries, LVT first so that flops and clock buffers are LVT
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+lib_set = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz
+SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SYNTH_LIBS_SS := $(call lib_set,LVT,SS) $(call lib_set,RVT,SS) $(SRAM_LIB)
+PNR_LIBS_SS := $(call lib_set,LVT,SS) $(call lib_set,RVT,SS) $(call lib_set,SLVT,SS) $(SRAM_LIB)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Cells kept out of synthesis: RVT flops, flops without a scan twin, latches, and the scan flops and
+# clock gates, which are swapped in or instantiated
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQN*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* SDF* ICG*
+
+# Design sources
+SLICE_RTL ?= $(sort $(wildcard rtl/slice/*.v)) $(sort $(wildcard rtl/lib/*.v))
+TOP_RTL ?= $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/lib/*.v))
+
+SLICE := $(BUILD)/slice
+TOP := $(BUILD)/top
+
+export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SRAM_LEF SRAM_LIB PNR_LIBS_SS DONT_USE
+export SLICE_VIEWS := $(abspath $(SLICE))
+
+# Content stamps: a stage reruns only when the hash of its inputs and settings changes
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "inputs changed: $(notdir $(1))"; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# Flow scripts run from the build folder of their level
+pnr_stage = cd $(1) && env LEVEL=$(2) DESIGN=$(3) FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(4) $(PNR_RUN) -log $(5).log $(CURDIR)/flow/$(5).tcl
+
+# ---------------------------------------------------------------- slice
+
+SLICE_SDC := constraints/aqm_slice_func.sdc
+SLICE_FLOW_COMMON := flow/common.tcl flow/settings_slice.tcl $(SLICE_SDC)
+
+$(SLICE)/synth.hash: FORCE
+	$(call stamp,$@,$(SLICE_RTL) $(SYNTH_SCRIPT) $(SLICE_SDC) tools/tools.mk,$(SYNTH_RUN) $(SLICE_RTL) $(SYNTH_LIBS_SS) $(DONT_USE))
+
+$(SLICE)/aqm_slice.v: $(SLICE)/synth.hash
+	@echo "synthesizing aqm_slice"
+	@test -n "$(filter %aqm_slice.v,$(SLICE_RTL))" || { echo "no aqm_slice RTL in $(SLICE_RTL)"; exit 1; }
+	mkdir -p $(SLICE)/synth
+	cd $(SLICE)/synth && env SYNTH_TOP=aqm_slice SYNTH_OUT_DIR=. \
+	    SYNTH_FILES="$(abspath $(SLICE_RTL))" SYNTH_SDC=$(CURDIR)/$(SLICE_SDC) \
+	    SYNTH_LIBS="$(SYNTH_LIBS_SS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
+	    SYNTH_DONT_USE="$(DONT_USE)" \
+	    $(SYNTH_RUN) > synth.log 2>&1 || { tail -30 synth.log; exit 1; }
+	cp $(SLICE)/synth/aqm_slice.v $@
+	cd $(SLICE) && env LEVEL=slice DESIGN=aqm_slice FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(SLICE_SDC) \
+	    $(PNR_RUN) -log counts.log $(CURDIR)/flow/counts.tcl > /dev/null
+	@cat $(SLICE)/aqm_slice_counts.txt
+
+# stage_rule(level dir, level, design, sdc, script, input, output, extra inputs)
+define stage_rule
+$(1)/$(5).hash: $(6) FORCE
+	$$(call stamp,$$@,$(6) flow/$(5).tcl $(8),$(PNR_RUN) $(PNR_LIBS_SS) $(DONT_USE))
+
+$(1)/$(7): $(1)/$(5).hash
+	@echo "running $(5) for $(3)"
+	$$(call pnr_stage,$(1),$(2),$(3),$(4),$(5)) > /dev/null || { tail -40 $(abspath $(1))/$(5).log; exit 1; }
+endef
+
+$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),floorplan_slice,$(SLICE)/aqm_slice.v,1_floorplan.odb,$(SLICE_FLOW_COMMON) flow/reserve_tracks.tcl))
+$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),pdn_slice,$(SLICE)/1_floorplan.odb,2_pdn.odb,$(SLICE_FLOW_COMMON) flow/bundles.tcl))
+$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),scan_swap,$(SLICE)/2_pdn.odb,3_scan_swap.odb,$(SLICE_FLOW_COMMON)))
+$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),global_place,$(SLICE)/3_scan_swap.odb,4_global_place.odb,$(SLICE_FLOW_COMMON)))
+$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),scan_stitch,$(SLICE)/4_global_place.odb,5_scan_stitch.odb,$(SLICE_FLOW_COMMON)))
+$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),detail_place,$(SLICE)/5_scan_stitch.odb,6_detail_place.odb,$(SLICE_FLOW_COMMON)))
+$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),stage_check,$(SLICE)/5_scan_stitch.odb,stage_check.ok,$(SLICE_FLOW_COMMON)))
+$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),abstract,$(SLICE)/6_detail_place.odb,aqm_slice.lef,$(SLICE_FLOW_COMMON)))
+$(SLICE)/aqm_slice_ss.lib: $(SLICE)/aqm_slice.lef
+
+synth-slice: $(SLICE)/aqm_slice.v
+place-slice: $(SLICE)/6_detail_place.odb
+	@$(MAKE) --no-print-directory check-slice
+abstract-slice: $(SLICE)/aqm_slice.lef
+
+check-slice: $(SLICE)/6_detail_place.odb
+	cd $(SLICE) && env LEVEL=slice DESIGN=aqm_slice FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(SLICE_SDC) \
+	    CHECK_LAYOUT=6_detail_place.odb $(PNR_RUN) -log target_check.log $(CURDIR)/scripts/check_targets.tcl
+
+# Continuous integration: the slice through global placement and scan stitching
+ci-flow: $(SLICE)/stage_check.ok
+	@! grep -E "WARNING STA-[0-9]+\] .*(not found|does nothing)" $(SLICE)/stage_check.log || { echo "a constraint matches nothing"; exit 1; }
+	cd $(SLICE) && env LEVEL=slice DESIGN=aqm_slice FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(SLICE_SDC) \
+	    CHECK_LAYOUT=5_scan_stitch.odb CHECK_GLOBAL=1 $(PNR_RUN) -log target_check_ci.log $(CURDIR)/scripts/check_targets.tcl
+
+# Equivalence of the stitched netlist with the RTL, with scan held off
+SLICE_REAL := $(shell mkdir -p $(SLICE) && realpath $(SLICE))
+
+equiv-slice: $(SLICE)/5_scan_stitch.odb $(SLICE)/aqm_slice.v
+	$(call equiv_check,$(SLICE_REAL)/equiv,aqm_slice,$(abspath $(SLICE_RTL)),$(PNR_LIBS_SS),'core_clk',core_rst_n: 0)
+	cd $(SLICE_REAL) && env LEVEL=slice DESIGN=aqm_slice FLOW_DIR=$(CURDIR)/flow EQUIV_STAGE=5_scan_stitch \
+	    EQUIV_OUT=$(SLICE_REAL)/equiv/in/net.v $(PNR_RUN) -log equiv_netlist.log $(CURDIR)/flow/equiv_netlist.tcl > /dev/null
+	cp -r $(SLICE_REAL)/synth/stages $(SLICE_REAL)/equiv/in/st
+	@echo "checking equivalence of aqm_slice"
+	cd $(SLICE_REAL)/equiv && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	@tail -1 $(SLICE_REAL)/equiv/run.log | cut -c1-200
+
+# ---------------------------------------------------------------- top
+
+TOP_SDC := constraints/aqm_top_func.sdc
+TOP_FLOW_COMMON := flow/common.tcl flow/settings_top.tcl $(TOP_SDC)
+TOP_MACROS := $(SLICE)/aqm_slice.lef $(SLICE)/aqm_slice_ss.lib
+
+$(TOP)/synth.hash: FORCE
+	$(call stamp,$@,$(TOP_RTL) $(filter %aqm_slice.v,$(SLICE_RTL)) $(SYNTH_SCRIPT) $(TOP_SDC) tools/tools.mk,$(SYNTH_RUN) $(TOP_RTL) $(SYNTH_LIBS_SS) $(DONT_USE))
+
+# The slices stay black boxes here. Placement times them by their own view.
+$(TOP)/aqm_top.v: $(TOP)/synth.hash
+	@echo "synthesizing aqm_top"
+	@test -n "$(filter %aqm_top.v,$(TOP_RTL))" || { echo "no aqm_top RTL in $(TOP_RTL)"; exit 1; }
+	mkdir -p $(TOP)/synth
+	cd $(TOP)/synth && env SYNTH_TOP=aqm_top SYNTH_OUT_DIR=. SYNTH_BLACKBOXES=aqm_slice \
+	    SYNTH_FILES="$(abspath $(TOP_RTL) $(filter %aqm_slice.v,$(SLICE_RTL)))" SYNTH_SDC=$(CURDIR)/$(TOP_SDC) \
+	    SYNTH_LIBS="$(SYNTH_LIBS_SS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
+	    SYNTH_DONT_USE="$(DONT_USE)" \
+	    $(SYNTH_RUN) > synth.log 2>&1 || { tail -30 synth.log; exit 1; }
+	cp $(TOP)/synth/aqm_top.v $@
+
+# Counting links the netlist, which needs the slice's views
+$(TOP)/aqm_top_counts.txt: $(TOP)/aqm_top.v $(TOP_MACROS)
+	cd $(TOP) && env LEVEL=top DESIGN=aqm_top FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(TOP_SDC) \
+	    $(PNR_RUN) -log counts.log $(CURDIR)/flow/counts.tcl > /dev/null
+	@cat $@
+
+$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),floorplan_top,$(TOP)/aqm_top.v $(TOP_MACROS),1_floorplan.odb,$(TOP_FLOW_COMMON) flow/reserve_tracks.tcl))
+$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),pdn_top,$(TOP)/1_floorplan.odb,2_pdn.odb,$(TOP_FLOW_COMMON) flow/bundles.tcl))
+$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),scan_swap,$(TOP)/2_pdn.odb,3_scan_swap.odb,$(TOP_FLOW_COMMON)))
+$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),global_place,$(TOP)/3_scan_swap.odb,4_global_place.odb,$(TOP_FLOW_COMMON)))
+$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),scan_stitch,$(TOP)/4_global_place.odb,5_scan_stitch.odb,$(TOP_FLOW_COMMON)))
+$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),detail_place,$(TOP)/5_scan_stitch.odb,6_detail_place.odb,$(TOP_FLOW_COMMON)))
+
+synth-top: $(TOP)/aqm_top.v $(TOP)/aqm_top_counts.txt
+place-top: $(TOP)/6_detail_place.odb
+	cd $(TOP) && env LEVEL=top DESIGN=aqm_top FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(TOP_SDC) \
+	    CHECK_LAYOUT=6_detail_place.odb $(PNR_RUN) -log target_check.log $(CURDIR)/scripts/check_targets.tcl
+
+# ---------------------------------------------------------------- later stages
+
+cts-slice route-slice cts-top route-top views signoff:
+	@echo "make $@: this stage is not in the flow yet"; exit 1
+
+# ---------------------------------------------------------------- tests and housekeeping
+
+# The target check must reject a floorplan that breaks the rules
+test-checks:
+	PNR_RUN="$(PNR_RUN)" bash tests/run_check_cases.sh
+
+ci: ci-flow equiv-slice test-checks
+
+clean:
+	rm -rf $(SLICE) $(TOP)
+
+.PHONY: synth-slice place-slice abstract-slice check-slice ci-flow equiv-slice synth-top place-top \
+        cts-slice route-slice cts-top route-top views signoff test-checks ci clean
+
+# Pictures: make image DEF=build/slice/2_pdn.def PNG=$PWD/build/slice/pdn.png [AREA='x1 y1 x2 y2']
+IMAGE_POWER ?= true
+IMAGE_RESOLUTION ?= 0.1
+image:
+	env IMAGE_DEF=$(DEF) IMAGE_PNG=$(PNG) IMAGE_AREA="$(AREA)" IMAGE_POWER=$(IMAGE_POWER) IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	    IMAGE_LEFS="$(if $(filter $(TOP)/%,$(DEF)),$(SLICE)/aqm_slice.lef)" QT_QPA_PLATFORM=offscreen \
+	    $(VIEW_RUN) -gui flow/image.tcl > $(BUILD)/image.log 2>&1 || { tail -20 $(BUILD)/image.log; exit 1; }
+
+.PHONY: image

@@ -1,0 +1,42 @@
+# Slice power grid
+
+source $::env(FLOW_DIR)/common.tcl
+load_stage 1_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Connect supplies
+connect_supplies
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and M5 straps
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Straps are centred on tracks; pdngen offsets count from the core edge to a strap's centre
+set core_lx [[$block getCoreArea] xMin]
+set strap_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $strap_layer]]
+lassign [$strap_grid getGridPatternX 0] strap_origin strap_count strap_step
+set strap_start [expr {$strap_origin + (($core_lx + $dbu - $strap_origin + $strap_step - 1) / $strap_step) * $strap_step}]
+add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
+    -pitch $strap_pitch -offset [expr {($strap_start - $core_lx) / double($dbu)}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers [list M2 $strap_layer]
+
+# The macros' supply rails are on M4, under the M5 straps
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers [list M4 $strap_layer]
+
+pdngen
+
+# M6 bundles, which are the block's supply pins
+source $flow_dir/bundles.tcl
+set bundles [draw_bundles $pin_layer $reserved_every [expr {round($bundle_pitch * $dbu)}]]
+set vias [join_bundles $bundles $pin_layer $strap_layer VIA56 60]
+puts "power: [llength [dict get $bundles VDD]] VDD and [llength [dict get $bundles VSS]] VSS wires on $pin_layer, $vias vias to $strap_layer"
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 2_pdn 1

@@ -1,0 +1,50 @@
+# Slice settings by stage
+
+set block_lefs {}
+set block_libs {}
+
+# Floorplan
+set site asap7sc7p5t
+set core_utilization 0.54
+set die_margin_x 0.972
+set die_margin_y 1.08
+set macro_free_band 14.04
+set quad_channel 16.0
+set dp_position 0.40
+set macro_halo 1.0
+set spine_pin_span 56.0
+set tap_distance 25
+
+# Routing layers and the reserved track
+set signal_layers M2-M6
+set clock_layers M5-M6
+set reserved_layer M6
+set reserved_every 4
+
+# Power grid
+set strap_layer M5
+set strap_width 0.216
+set strap_pitch 5.376
+set pin_layer M6
+set bundle_pitch 5.12
+
+# Scan
+set scan_chains {core_clk 4}
+set scan_port_base 0
+set sync_first_stage *.stage1*
+set max_chain_length 2000
+
+# Placement
+set place_density 0.62
+set hold_buffer BUFx2_ASAP7_75t_L
+
+# Targets held by the check
+set macro_orientations {R0 MY}
+set slvt_limit 0.28
+set planned_clock_layers M5-M6
+set pin_sides {
+    {enq_* vrd_*} bottom 0.0 0.5
+    {deq_*} bottom 0.5 1.0
+    {cfg_* pool_* tb_* core_rst_n scan_*} top 0.2 0.8
+    {core_clk} top 0.49 0.51
+}

@@ -1,0 +1,53 @@
+# Top settings by stage
+
+set block_lefs [list $::env(SLICE_VIEWS)/aqm_slice.lef]
+set block_libs [list $::env(SLICE_VIEWS)/aqm_slice_ss.lib]
+
+# Floorplan
+set site asap7sc7p5t
+set edge_margin 2.0
+set slice_channel 8.0
+set spine_height 12.0
+set core_margin_x 0.216
+set core_margin_y 0.27
+set macro_halo 0.27
+set macro_halo_x 4.5
+set tap_distance 25
+
+# Routing layers and the reserved track
+set signal_layers M2-M7
+set clock_layers M6-M7
+set reserved_layer M7
+set reserved_every 4
+
+# Power grid
+set strap_layer M5
+set strap_width 0.216
+set strap_pitch 5.376
+set spine_layer M6
+set spine_strap_width 0.288
+set bundle_layer M7
+set bundle_pitch 10.24
+set upper_width 1.6
+set upper_pitch 20.0
+
+# Scan
+set scan_chains {core_clk 3 mgmt_clk 1}
+set scan_port_base 32
+set max_chain_length 2000
+set sync_first_stage *.stage1*
+
+# Placement
+set place_density 0.55
+
+# Targets held by the check
+set core_utilization 0.0
+set max_channel 12.0
+set macro_orientations {R0 MX}
+set slvt_limit 0.28
+set planned_clock_layers M6-M7
+set pin_sides {
+    {p0_* p1_* p2_* p3_*} bottom 0.0 1.0
+    {p4_* p5_* p6_* p7_*} top 0.0 1.0
+    {core_clk mgmt_clk core_rst_n mgmt_rst_n mgmt_* scan_*} left 0.40 0.60
+}

@@ -1,0 +1,80 @@
+Runs
+====
+
+Every run is at the SS corner (0.63 V, 100 C) with ideal clocks, since no level has a clock tree yet.
+Hold figures at placement are therefore indicative only. Overflow is the global placer's final density
+overflow. Area is the placed design area, macros and hardened slices included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - power_grid_01
+     - slice
+     - power grid
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - ``power_grid_01.rst``
+   * - slice_place_01
+     - slice
+     - detailed placement
+     - +45
+     - 0
+     - -7
+     - 0.099
+     - not run
+     - 4886
+     - ``slice_place_01.rst``
+   * - top_place_01
+     - top
+     - detailed placement
+     - -157
+     - -7964
+     - +34
+     - 0.099
+     - not run
+     - 74493
+     - ``top_place_01.rst``
+   * - top_place_02
+     - top
+     - detailed placement
+     - -85
+     - -425
+     - +34
+     - 0.099
+     - not run
+     - 74493
+     - ``top_place_01.rst``
+   * - slice_place_02
+     - slice
+     - detailed placement
+     - +35
+     - 0
+     - +7
+     - 0.100
+     - not run
+     - 5040
+     - ``slice_place_01.rst``
+   * - top_place_03
+     - top
+     - detailed placement
+     - +68
+     - 0
+     - +34
+     - 0.099
+     - not run
+     - 74971
+     - ``top_place_01.rst``
