@@ -229,7 +229,7 @@ Updates to one record apply in order of acceptance, whatever their spacing, incl
 PI sweep
 --------
 
-The top raises ``tb_tick`` for one cycle every ``PI_PERIOD`` cycles (default 8,000). A tick seen in cycle ``t`` while the sweep is idle starts a sweep: queue 0 is served in the first sweep slot after ``t``, queue 1 in the next, and so on to queue ``QUEUES - 1``. A tick seen while a sweep runs adds 1 to ``SWEEP_OVERRUNS`` and is otherwise ignored. At the end of each sweep ``SWEEP_COUNT`` gains 1.
+The top raises ``tb_tick`` for one cycle every ``PI_PERIOD`` cycles (default 8,000), first in cycle ``PI_PERIOD - 1`` after reset. A tick counter counts the cycles since the last tick. A write of ``PI_PERIOD`` does not restart it, so the next tick comes when the count reaches the new ``PI_PERIOD - 1``, or in the next cycle if it is already past it. A tick seen in cycle ``t`` while the sweep is idle starts a sweep: queue 0 is served in the first sweep slot after ``t``, queue 1 in the next, and so on to queue ``QUEUES - 1``. A tick seen while a sweep runs adds 1 to ``SWEEP_OVERRUNS`` and is otherwise ignored. At the end of each sweep ``SWEEP_COUNT`` gains 1.
 
 While a sweep runs, the sweep slots are counted from the tick that started it. After every 31 slots given to the sweep, the next sweep slot goes to a capture if one is waiting in that slot, and the sweep resumes in the slot after. If no capture is waiting, that slot serves the sweep and counts toward the next group of 31. The first sweep slot after a tick that starts a sweep always serves queue 0, even when a capture is waiting. A sweep that a tick starts during the clear after reset serves queue 0 in the first sweep slot after the clear. So a sweep of 512 queues takes at most 528 sweep slots (5,280 cycles), and one of 768 at most 792 (7,920 cycles).
 
@@ -334,12 +334,13 @@ On the management side:
 - An inbound request packet that was cut in mid-stream is taken to its stated length, its remaining words are discarded, and it is answered with status 0x02.
 - Every request that was received in full and not yet answered, whether it was waiting in the inbound queue or being executed, is answered with a header (data count 0) and status 0x02, in order.
 - A response cut in mid-stream is completed to its stated length with words of 0 and ends with status 0x02.
+- A response that has not started on ``mgmt_out`` is replaced by a header (data count 0) and status 0x02.
 - While the core is in reset, ``mgmt_in_ready`` is high only to take the tail of a cut packet. New packets wait until the core reset has ended.
 
 A management reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The management logic returns to idle. The inbound packet in progress, the requests waiting in the inbound queue, and any response not yet sent are dropped without a response. Configuration registers, records and traffic are not affected. A slice access that was outstanding completes in the core domain, and its result is discarded. New requests to that slice wait for it.
+The management logic returns to idle. ``mgmt_in_ready`` and ``mgmt_out_valid`` fall within 6 management cycles after ``mgmt_rst_n`` falls, and a word transferred in those cycles belongs to the reset and is dropped. The inbound packet in progress, the requests waiting in the inbound queue, and any response not yet sent are dropped without a response. Configuration registers, records and traffic are not affected. A slice access that was outstanding completes in the core domain, and its result is discarded. New requests to that slice wait for it.
 
 Registers
 ---------

@@ -136,11 +136,11 @@ A dequeue whose epoch bit differs from the current ``tb_epoch`` belongs to a pac
 Collision merge and the accumulate loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Updates to one queue can arrive in consecutive cycles, and the pipeline never stalls for them. A record is read in E2 and written at the end of E4, and a read returns the word from before any write on the same clock edge. When an update reads its record, the two updates accepted one and two cycles before it have not yet landed in the macro.
+Updates to one queue can arrive in consecutive cycles, and the pipeline never stalls for them. A record is read in E2 and its word is registered in E3. The update's new word is formed by the adders in E4 into the forwarding register ``newest``, and the macro is written from that register in the following cycle. A read returns the word from before any write on the same clock edge, so when an update's word is registered, the three updates accepted one, two and three cycles before it have not yet landed in the macro.
 
-In E3 the update compares its queue number with those two. If the update one cycle ahead has the same queue, its sum is taken straight from that update's E4 adder. Otherwise, if the update two cycles ahead matches, its sum is taken from the forwarding register that holds the last written word. Otherwise the macro's word is used. The newest match always wins.
+In E3 the update compares its queue number with those three, and the selects are registered. The update one cycle ahead is compared while its result is still being formed in E4, so its sum is taken from ``newest`` in the next cycle. The two older ones are held in the registers ``older`` and ``oldest`` behind it. The newest match wins, and without a match the macro's word is used.
 
-The loop from the read register through the 28-bit add, the forwarding mux and back into the next update's read register must close in one cycle, so back-to-back updates to one queue run at full rate. The same path also drives the macro's write data. The departure side has the longer loop, because the delay average puts a 16-bit subtract, a shift by k and an add in series, but it is still planned for one cycle. The sweep slot and record captures pass through the same merge as pseudo-updates, so they see every descriptor accepted before their slot.
+The loop from ``newest`` through the operand mux and the 28-bit add (or the delay-average step) back into ``newest`` closes in one cycle, so back-to-back updates to one queue run at full rate. The write to the macro comes one cycle after the add. That keeps the adders out of the path to the macro's write pins, whose hold buffers add delay, at the cost of a third forwarding register. The first synthesis had put the dequeue loop straight into the write pins at about 790 ps of logic, which is why the write was moved. The delay average is formed without a subtract ahead of the shift: the sample and the average are split at bit k, so the rounded step comes from their high parts and a carry. The sweep slot and record captures pass through the same merge as pseudo-updates, so they see every descriptor accepted before their slot.
 
 Class occupancy
 ~~~~~~~~~~~~~~~
