@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# Check script cases: each script must reject its bad input
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+root=$PWD
+cases=$root/tests/cases
+work=$root/build/checks/cases
+mkdir -p "$work"
+passed=0
+failed=0
+
+# Run one case, expect a non-zero exit, and look for the given lines in its output
+expect_failure() {
+    local name=$1
+    shift
+    local log=$work/$name.log
+    echo "script case: $name"
+    "${command[@]}" > "$log" 2>&1
+    local status=$?
+    if [ "$status" -eq 0 ]; then
+        echo "script case: $name passed a bad input"
+        failed=$((failed + 1))
+        return
+    fi
+    for pattern in "$@"; do
+        if ! grep -q -- "$pattern" "$log"; then
+            echo "script case: $name failed (exit $status) without reporting '$pattern'"
+            failed=$((failed + 1))
+            return
+        fi
+    done
+    echo "script case: $name failed as it must (exit $status): $(grep -m1 -E 'FAIL|but the netlist|is x in|input missing' "$log")"
+    passed=$((passed + 1))
+}
+
+# Scan shift: a chain report one flop longer than the stitched chain
+command=(env CHECK_WORK="$work" python3 scripts/scan_shift.py build/slice/6_detail_place.odb "$cases/scan_chains_wrong_length.txt")
+expect_failure scan_wrong_length "chain 2 on core_clk: 748 flops in the report, but the netlist has 747" "scan: FAIL"
+
+# Reset: a valid output without a reset
+command=(env CHECK_WORK="$work" python3 scripts/reset_sim.py tests/cases/reset_unknown.json)
+expect_failure reset_unknown "out_valid is x" "reset: FAIL"
+
+# SLVT share: one small module, repeated, that is mostly SLVT
+command=(python3 scripts/slvt_share.py "$cases/slvt_heavy.v")
+expect_failure slvt_heavy "slvt: FAIL design slvt_case" "slvt: FAIL"
+
+# Starting utilization of a sparse slice floorplan
+command=(bash -c "cd '$work' && env LEVEL=slice FLOW_DIR='$root/flow' CHECK_LAYOUT='$cases/floorplan_sparse_slice.def' \
+    $PNR_RUN -log floorplan_sparse.log '$root/scripts/floorplan_margins.tcl'")
+expect_failure floorplan_sparse_slice "FAIL starting utilization" "floorplan: FAIL"
+
+# Die-edge channel of a top with a block far from the east edge
+command=(bash -c "cd '$work' && env LEVEL=top FLOW_DIR='$root/flow' CHECK_LAYOUT='$cases/floorplan_wide_edge_top.def' \
+    $PNR_RUN -log floorplan_wide_edge.log '$root/scripts/floorplan_margins.tcl'")
+expect_failure floorplan_wide_edge_top "FAIL die-edge channels" "floorplan: FAIL"
+
+# Audit: a trunk wire on M3, a signal on a reserved M6 track and an unpadded five-pin cell
+command=(bash -c "cd '$work' && env LEVEL=slice FLOW_DIR='$root/flow' CHECK_LAYOUT='$cases/route_audit_bad.def' \
+    $PNR_RUN -log route_audit_bad.log '$root/scripts/route_audit.tcl'")
+expect_failure route_audit_bad "FAIL clock trunk" "FAIL reserved tracks" "FAIL padding" "audit: FAIL"
+
+# Flat timing: a slice whose clock passes sixty buffers
+command=(bash -c "cd '$work' && env SLICE_NETLIST='$cases/flat_slice.v' TOP_NETLIST='$cases/flat_top.v' \
+    SLICE_SPEF_SS='$cases/flat_slice.spef' SLICE_SPEF_FF='$cases/flat_slice.spef' \
+    TOP_SPEF_SS='$cases/flat_top.spef' TOP_SPEF_FF='$cases/flat_top.spef' FLAT_SDC='$cases/flat_case.sdc' \
+    $PNR_RUN -log flat_case.log '$root/scripts/flat_timing.tcl'")
+expect_failure flat_long_clock "FAIL insertion" "FAIL skew" "flat: FAIL"
+
+# Flat timing with no final views
+command=(bash -c "cd '$work' && env SLICE_NETLIST='$work/none.v' $PNR_RUN -log flat_missing.log '$root/scripts/flat_timing.tcl'")
+expect_failure flat_missing "input missing" "flat: FAIL"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
