@@ -23,20 +23,31 @@ tool-versions:
 
 .PHONY: tool-versions
 
-# Equivalence: a word-level reference of the RTL, then a job from tools/equiv_job.yaml.in. The checker
-# refuses inputs in its working folder and paths through links, so it runs in the real build folder.
+# Equivalence in two steps, each a job from a template here: the RTL, as a word-level reference, against
+# the netlist the layout started from, then that netlist against a later stage's, register by register.
+# The checker refuses inputs in its working folder and paths through links, so it runs in the real build
+# folder, with its inputs one folder below.
 EQUIV_REF = gatesyn ref --threads $(THREADS)
 EQUIV_RUN = eqcheck --config
-EQUIV_JOB := tools/equiv_job.yaml.in
 
 comma := ,
 space := $(subst ,, )
+equiv_libs = $(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(1))))
 
-# equiv_check(work folder, top, rtl files, libs, clocks, resets)
-define equiv_check
-	rm -rf $(1)/in && mkdir -p $(1)/in
+# equiv_job(template, folder, top, libs, clocks, resets)
+define equiv_job
+	sed -e 's|@TOP@|$(3)|' -e "s|@LIBS@|$(call equiv_libs,$(4))|" -e "s|@CLOCKS@|$(5)|" -e "s|@RESETS@|$(6)|" \
+	    -e 's|@THREADS@|$(THREADS)|' $(1) > $(2)/job.yaml
+endef
+
+# equiv_reference(folder, top, rtl files, libs)
+define equiv_reference
 	$(EQUIV_REF) --top $(2) $(addprefix --lib ,$(4)) --remove-port scan_out -o $(1)/in/ref.v \
 	    --findings $(1)/in/findings.txt $(3) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
-	sed -e 's|@TOP@|$(2)|' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(4))))|" \
-	    -e "s|@CLOCKS@|$(5)|" -e "s|@RESETS@|$(6)|" -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $(1)/job.yaml
+endef
+
+# equiv_run(folder)
+define equiv_run
+	cd $(1) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	@grep -o "Verdict: [A-Z]*" $(1)/run.log
 endef
