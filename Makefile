@@ -109,17 +109,25 @@ ci-flow: $(SLICE)/stage_check.ok
 	cd $(SLICE) && env LEVEL=slice DESIGN=aqm_slice FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(SLICE_SDC) \
 	    CHECK_LAYOUT=5_scan_stitch.odb CHECK_GLOBAL=1 $(PNR_RUN) -log target_check_ci.log $(CURDIR)/scripts/check_targets.tcl
 
-# Equivalence of the stitched netlist with the RTL, with scan held off
+# Equivalence of the stitched netlist with the RTL, with scan held off: the RTL against the netlist the
+# floorplan read, then that against the stitched netlist
 SLICE_REAL := $(shell mkdir -p $(SLICE) && realpath $(SLICE))
+equiv_netlist = cd $(SLICE_REAL) && env LEVEL=slice DESIGN=aqm_slice FLOW_DIR=$(CURDIR)/flow EQUIV_STAGE=$(1) \
+    EQUIV_OUT=$(2) $(PNR_RUN) -log equiv_netlist.log $(CURDIR)/flow/equiv_netlist.tcl > /dev/null
 
-equiv-slice: $(SLICE)/5_scan_stitch.odb $(SLICE)/aqm_slice.v
-	$(call equiv_check,$(SLICE_REAL)/equiv,aqm_slice,$(abspath $(SLICE_RTL)),$(PNR_LIBS_SS),'core_clk',core_rst_n: 0)
-	cd $(SLICE_REAL) && env LEVEL=slice DESIGN=aqm_slice FLOW_DIR=$(CURDIR)/flow EQUIV_STAGE=5_scan_stitch \
-	    EQUIV_OUT=$(SLICE_REAL)/equiv/in/net.v $(PNR_RUN) -log equiv_netlist.log $(CURDIR)/flow/equiv_netlist.tcl > /dev/null
-	cp -r $(SLICE_REAL)/synth/stages $(SLICE_REAL)/equiv/in/st
-	@echo "checking equivalence of aqm_slice"
-	cd $(SLICE_REAL)/equiv && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
-	@tail -1 $(SLICE_REAL)/equiv/run.log | cut -c1-200
+equiv-slice: $(SLICE)/1_floorplan.odb $(SLICE)/5_scan_stitch.odb
+	rm -rf $(SLICE_REAL)/equiv && mkdir -p $(SLICE_REAL)/equiv/rtl/in $(SLICE_REAL)/equiv/layout/in
+	$(call equiv_netlist,1_floorplan,$(SLICE_REAL)/equiv/rtl/in/net.v)
+	$(call equiv_netlist,5_scan_stitch,$(SLICE_REAL)/equiv/layout/in/net.v)
+	cp $(SLICE_REAL)/equiv/rtl/in/net.v $(SLICE_REAL)/equiv/layout/in/gold.v
+	cp -r $(SLICE_REAL)/synth/stages $(SLICE_REAL)/equiv/rtl/in/st
+	$(call equiv_reference,$(SLICE_REAL)/equiv/rtl,aqm_slice,$(abspath $(SLICE_RTL)),$(PNR_LIBS_SS))
+	$(call equiv_job,tools/equiv_rtl.yaml.in,$(SLICE_REAL)/equiv/rtl,aqm_slice,$(PNR_LIBS_SS),'core_clk',core_rst_n: 0)
+	$(call equiv_job,tools/equiv_layout.yaml.in,$(SLICE_REAL)/equiv/layout,aqm_slice,$(PNR_LIBS_SS),'core_clk',)
+	@echo "checking equivalence of the RTL and the synthesized netlist"
+	$(call equiv_run,$(SLICE_REAL)/equiv/rtl)
+	@echo "checking equivalence of the synthesized and the stitched netlists"
+	$(call equiv_run,$(SLICE_REAL)/equiv/layout)
 
 # ---------------------------------------------------------------- top
 

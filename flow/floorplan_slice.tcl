@@ -85,7 +85,7 @@ if {[llength $arrival] != 4 || [llength $departure] != 4 || [llength $drop] != 2
     error "expected 4 arrival, 4 departure and 2 drop-probability macros, found [llength $arrival], [llength $departure], [llength $drop]"
 }
 
-# Quads: the west stack is mirrored so both stacks face the channel between them
+# Mirror the west stack of each quad, so that both stacks face the channel between them
 set quad_width [expr {2 * $macro_width + $quad_channel}]
 set west_x $core_lx
 set east_x [expr {$core_ux - $quad_width}]
@@ -108,7 +108,7 @@ tapcell -distance $tap_distance \
     -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins: outer edge south, spine edge north
+# Pins, outer edge south and spine edge north
 set die_cx [expr {$die_width / 2}]
 set spine_lx [expr {$die_cx - $spine_pin_span / 2}]
 set spine_ux [expr {$die_cx + $spine_pin_span / 2}]

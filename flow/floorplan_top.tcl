@@ -49,8 +49,8 @@ for {set pipe 0} {$pipe < 8} {incr pipe} {
     [$block findInst u_slice$pipe] setPlacementStatus FIRM
 }
 
-# Cut rows under the slices; the side halo also clears the channels between them, whose short rows
-# would get no taps, so top cells sit in the spine and in the bands along the outer edges
+# Cut rows under the slices. The side halo also clears the channels between them, whose short rows
+# would get no taps, so top cells sit in the spine and in the bands along the outer edges.
 tapcell -distance $tap_distance \
     -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo

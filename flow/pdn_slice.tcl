@@ -15,7 +15,7 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Straps are centred on tracks; pdngen offsets count from the core edge to a strap's centre
+# Centre the straps on tracks. pdngen offsets count from the core edge to a strap's centre.
 set core_lx [[$block getCoreArea] xMin]
 set strap_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $strap_layer]]
 lassign [$strap_grid getGridPatternX 0] strap_origin strap_count strap_step

@@ -101,7 +101,7 @@ foreach net_name {VDD VSS} {
     }
 }
 
-# A middle wire over a channel keeps no cut at all: remove such pieces
+# Remove middle wires that kept no cut, over the channels
 set dropped 0
 foreach net_name {VDD VSS} {
     set wires {}

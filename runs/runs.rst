@@ -71,10 +71,10 @@ overflow. Area is the placed design area, macros and hardened slices included.
    * - top_place_03
      - top
      - detailed placement
-     - +68
+     - +66
      - 0
      - +34
      - 0.099
      - not run
-     - 74971
+     - 75017
      - ``top_place_01.rst``

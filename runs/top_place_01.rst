@@ -41,7 +41,7 @@ functional mode.
    * - WNS at SS (ps)
      - -157
      - -85
-     - +68
+     - +66
    * - TNS (ps)
      - -7964
      - -425
@@ -49,10 +49,14 @@ functional mode.
    * - SLVT share
      - n/a
      - n/a
-     - 2.6%
+     - 1.7%
 
 The die is 460.2 x 182.9 um with 8 um channels and a 12 um spine. The global placer's routing estimate
 puts the top 5% of the spine at 1.08 of the horizontal target, so the spine is the place to watch at
-global routing. The slice view has ideal clocks, so top paths through the slices' pins are estimates. Timed with the
+global routing. Bit 23 of the verdict is tied low inside the slice, and the slice's view has no arc to it, so sign-off
+found the eight ports ``p*_vrd_data[23]`` unconstrained. The top SDC now holds those slice pins at 0 by
+case analysis, which is what the specification states for that bit.
+
+The slice view has ideal clocks, so top paths through the slices' pins are estimates. Timed with the
 functional SDC as sign-off reads it (``scan_en`` held low, no flow-only exceptions), the placed top keeps
-+68 ps and the placed slice +35 ps.
++66 ps and the placed slice +35 ps.

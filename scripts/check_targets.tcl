@@ -27,7 +27,7 @@ proc microns {value} {
     return [format %.3f [expr {$value / double($::dbu)}]]
 }
 
-# Utilization: cells, taps and macros over the core
+# Utilization of cells, taps and macros over the core
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set used 0.0
@@ -46,7 +46,7 @@ if {$core_utilization > 0} {
     puts "check: skip utilization ([format %.1f [expr {100 * $utilization}]]%, the core is sized by its blocks)"
 }
 
-# Threshold mix: SLVT only where repair needs it
+# SLVT share
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
 set share [expr {$cells ? double($slvt) / $cells : 0}]
 result [expr {$share <= $slvt_limit}] "SLVT share" "[format %.1f [expr {100 * $share}]]% of $cells cells, at most [format %.0f [expr {100 * $slvt_limit}]]%"
 
-# Macros: orientation, and no standard cell inside a macro's keep-out
+# Macro orientation and keep-outs
 set halo [expr {round($macro_halo * $dbu)}]
 set macros {}
 foreach inst [$block getInsts] {
@@ -91,7 +91,7 @@ if {[info exists ::env(CHECK_GLOBAL)]} {
     result [expr {$intruders == 0}] keep-outs "$intruders cells within [microns $halo] um of a macro"
 }
 
-# Padding: a site free on each side of every instance with five or more signal pins
+# Padding of pin-dense instances
 proc signal_pins {master} {
     set pins 0
     foreach mterm [$master getMTerms] {
@@ -202,7 +202,7 @@ foreach {patterns side low high} $pin_sides {
         "$count on the $side edge between [expr {round(100 * $low)}]% and [expr {round(100 * $high)}]%[expr {[llength $misplaced] ? ", misplaced: [lrange $misplaced 0 4]" : ""}]"
 }
 
-# Scan chains: follow each from its input port through the scan inputs and any repair buffers
+# Follow each scan chain from its input port, through repair buffers too
 proc load_of {net {depth 0}} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SI"} {
@@ -268,7 +268,7 @@ foreach port $chain_ports {
 }
 result [expr {$chains == $expected}] "chain count" "$chains stitched, $expected planned"
 
-# One clock domain a chain: every stitched neighbour pair shares its clock port
+# One clock domain a chain
 set crossings 0
 foreach inst [$block getInsts] {
     set si [$inst findITerm SI]
