@@ -30,11 +30,16 @@ set outside [at_mean_arrival core_clk]
 
 # Outer edge: enqueue and dequeue descriptors, verdict
 set outer_inputs [get_ports {enq_valid enq_data[*] deq_valid deq_data[*]}]
-set outer_outputs [get_ports {enq_ready deq_ready vrd_valid vrd_data[*]}]
 set_input_delay {*}$outside -max 510 $outer_inputs
 set_input_delay {*}$outside -min 0 $outer_inputs
-set_output_delay {*}$outside -max 460 $outer_outputs
-set_output_delay {*}$outside -min 0 $outer_outputs
+
+# The ready outputs leave the block with 450 ps outside it, the verdict with 400, and each gets 60 ps more for the top's port buffer and stub
+set ready_outputs [get_ports {enq_ready deq_ready}]
+set verdict_outputs [get_ports {vrd_valid vrd_data[*]}]
+set_output_delay {*}$outside -max 510 $ready_outputs
+set_output_delay {*}$outside -min 0 $ready_outputs
+set_output_delay {*}$outside -max 460 $verdict_outputs
+set_output_delay {*}$outside -min 0 $verdict_outputs
 
 # Spine edge: configuration, pool, time base and reset
 set spine_inputs [get_ports {core_rst_n cfg_req_* pool_term_* tb_*}]
