@@ -9,6 +9,9 @@ EQUIV_VERSION := eqcheck 0.14.0
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = gatesyn $(CURDIR)/$(SYNTH_SCRIPT)
 
+# Simulation: compiles and runs a bench in four states
+SIM_RUN = poppy sim
+
 # Place and route: runs one flow script and exits
 PNR_RUN = laypnr -no_splash -threads $(THREADS) -exit
 
