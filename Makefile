@@ -179,12 +179,74 @@ cts-slice route-slice cts-top route-top views signoff:
 test-checks:
 	PNR_RUN="$(PNR_RUN)" bash tests/run_check_cases.sh
 
-ci: ci-flow equiv-slice test-checks
+# Sign-off's function checks and its early constraint checks, each run in a folder of its own
+SIGNOFF_CORES ?= 6
+ci-function-slice:
+	signoff run signoff/aqm_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/slice_function
+
+ci-function-top:
+	signoff run signoff/aqm_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_function
+
+ci-early: $(SLICE)/6_detail_place.def $(TOP)/aqm_top.v
+	signoff run signoff/aqm_slice.toml --early $(SLICE)/6_detail_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/ci/slice_early
+	signoff run signoff/aqm_top.toml --early $(TOP)/aqm_top.v -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_early
+
+ci: ci-function-slice ci-function-top ci-flow equiv-slice test-checks ci-early check-reset test-script-cases
+
+# ---------------------------------------------------------------- project checks beyond sign-off
+
+CHECKS := $(BUILD)/checks
+CHECKS_REAL := $(shell mkdir -p $(CHECKS) && realpath $(CHECKS))
+SLICE_ROUTED_DB ?= $(SLICE_REAL)/final.odb
+TOP_ROUTED_DB ?= $(shell mkdir -p $(TOP) && realpath $(TOP))/final.odb
+SLVT_INPUTS ?= $(TOP)/6_detail_place.def $(SLICE)/6_detail_place.def
+SCAN_LAYOUTS ?= $(SLICE)/6_detail_place.odb $(SLICE)/scan_chains.txt $(TOP)/6_detail_place.odb $(TOP)/scan_chains.txt
+
+# Scan shift through every chain of both levels
+check-scan: $(SLICE)/6_detail_place.odb $(TOP)/6_detail_place.odb
+	env SIM_RUN="$(SIM_RUN)" PNR_RUN="$(PNR_RUN)" CHECK_WORK=$(CHECKS_REAL) python3 scripts/scan_shift.py $(SCAN_LAYOUTS)
+
+# Control outputs known after reset, both levels' RTL
+check-reset:
+	env SIM_RUN="$(SIM_RUN)" CHECK_WORK=$(CHECKS_REAL) python3 scripts/reset_sim.py design.json designs/aqm_slice.json
+
+# SLVT share over the whole design and each level
+check-slvt:
+	python3 scripts/slvt_share.py $(SLVT_INPUTS)
+
+# Starting utilization of the slice and die-edge channels of the top
+check-floorplan: $(SLICE)/1_floorplan.odb $(TOP)/1_floorplan.odb
+	mkdir -p $(CHECKS)/floorplan
+	cd $(CHECKS)/floorplan && env LEVEL=slice FLOW_DIR=$(CURDIR)/flow CHECK_LAYOUT=$(SLICE_REAL)/1_floorplan.odb \
+	    $(PNR_RUN) -log slice.log $(CURDIR)/scripts/floorplan_margins.tcl
+	cd $(CHECKS)/floorplan && env LEVEL=top FLOW_DIR=$(CURDIR)/flow CHECK_LAYOUT=$(abspath $(TOP))/1_floorplan.odb \
+	    $(PNR_RUN) -log top.log $(CURDIR)/scripts/floorplan_margins.tcl
+
+# Manufacturability audit of both routed databases
+check-audit:
+	mkdir -p $(CHECKS)/audit
+	cd $(CHECKS)/audit && env LEVEL=slice FLOW_DIR=$(CURDIR)/flow CHECK_LAYOUT=$(SLICE_ROUTED_DB) \
+	    $(PNR_RUN) -log slice.log $(CURDIR)/scripts/route_audit.tcl
+	cd $(CHECKS)/audit && env LEVEL=top FLOW_DIR=$(CURDIR)/flow CHECK_LAYOUT=$(TOP_ROUTED_DB) \
+	    $(PNR_RUN) -log top.log $(CURDIR)/scripts/route_audit.tcl
+
+# Flat timing, insertion delay and skew across both levels (final netlists and SPEF; see the script for the names)
+check-flat:
+	mkdir -p $(CHECKS)/flat
+	cd $(CHECKS)/flat && $(PNR_RUN) -log flat.log $(CURDIR)/scripts/flat_timing.tcl
+
+# Each check script must reject its bad input
+test-script-cases: $(SLICE)/6_detail_place.odb
+	env SIM_RUN="$(SIM_RUN)" PNR_RUN="$(PNR_RUN)" bash tests/cases/run_script_cases.sh
+
+checks: check-scan check-reset check-slvt check-floorplan test-script-cases
+
+.PHONY: check-scan check-reset check-slvt check-floorplan check-audit check-flat test-script-cases checks
 
 clean:
 	rm -rf $(SLICE) $(TOP)
 
-.PHONY: synth-slice place-slice abstract-slice check-slice ci-flow equiv-slice synth-top place-top \
+.PHONY: synth-slice place-slice abstract-slice check-slice ci-flow equiv-slice synth-top place-top ci-function-slice ci-function-top ci-early \
         cts-slice route-slice cts-top route-top views signoff test-checks ci clean
 
 # Pictures: make image DEF=build/slice/2_pdn.def PNG=$PWD/build/slice/pdn.png [AREA='x1 y1 x2 y2']
