@@ -289,22 +289,27 @@ Floorplan
 Slice
 ~~~~~
 
-The slice size is derived from the first estimate and is recomputed from the first synthesis.
+The slice size was first derived from the estimate of 24,000 cells and then recomputed from the first synthesis (see Sizes at first synthesis).
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
    * - Item
-     - Area
-   * - Cells, 24,000 at about 0.13 um2
-     - 3,120 um2
+     - First estimate
+     - First synthesis
+   * - Cells
+     - 3,120 um2 (24,000 at about 0.13 um2)
+     - 1,846 um2
    * - Macros, 10 x 8.36 x 33.6 um
+     - 2,809 um2
      - 2,809 um2
    * - Sum at 54% utilization
      - 10,980 um2
-   * - Chosen outline, 135 x 82 um
-     - 11,070 um2
+     - 8,620 um2
+   * - Outline
+     - 135 x 82 um
+     - 108.1 x 83.4 um (9,015 um2)
 
 The height follows from two macros stacked (67.2 um) against the spine edge, a band of about 13 um of full rows along the outer edge for the descriptor and verdict port registers, and about 1 um of margin on each side. The width is the area divided by that height.
 
@@ -354,29 +359,29 @@ Top
      - um
    * - Two margins of 2 um
      - 4
-   * - Four slices of 135 um
-     - 540
+   * - Four slices of 108.1 um
+     - 432.4
    * - Three channels of 8 um
      - 24
    * - Width
-     - 568
+     - 460.2
    * - **Down (south to north)**
      -
    * - Two margins of 2 um
      - 4
-   * - Two rows of 82 um
-     - 164
+   * - Two rows of 83.4 um
+     - 166.8
    * - Spine
      - 12
    * - Height
-     - 180
+     - 182.9
 
-The block is 568 x 180 um, about 3:1. The south row (pipes 0 to 3, west to east) is placed R0 and the north row (pipes 4 to 7) MX, so every slice has its outer edge on the block edge that faces its pipe, and its spine edge on the spine. Each pipe's block pins sit directly over its slice's pins. ``core_clk``, ``mgmt_clk``, both resets, the management ports and the scan ports are on the west edge around the spine. The 8 um channels hold the top's power connections between slices, and every channel, the spine included, stays within the 12 um limit.
+The block as drawn is 460.2 x 182.9 um. That is 2.5:1, short of the required 3:1, because the smaller slice keeps the height of two stacked macros while losing width. A slice of about 120 x 72 um at the same area would bring the block to about 3.2:1, but it leaves only about 4 um of rows along the outer edge, so the descriptor and verdict registers would have to move between the macro stacks. That redraw is open. The south row (pipes 0 to 3, west to east) is placed R0 and the north row (pipes 4 to 7) MX, so every slice has its outer edge on the block edge that faces its pipe, and its spine edge on the spine. Each pipe's block pins sit directly over its slice's pins. ``core_clk``, ``mgmt_clk``, both resets, the management ports and the scan ports are on the west edge around the spine. The 8 um channels hold the top's power connections between slices, and every channel, the spine included, stays within the 12 um limit.
 
 Clock plan
 ----------
 
-The top builds an H-tree on M6 and M7 along the spine. It runs from the west pin to the spine's center (284 um), on to the quarter points (142 um), and then to the eighth points (71 um), which lie over the column centers and feed the north and south slices of each column. Every slice clock pin is thus about 500 um of trunk from the root. That takes at least four buffer stages. The clock buffers are LVT (BUFx12f), because LVT is named first in synthesis, and the trunk is planned at about 230 ps at SS. RVT buffers would need 270 to 290 ps and push the total past 600 ps.
+The top builds an H-tree on M6 and M7 along the spine. It runs from the west pin to the spine's center (about 230 um), on to the quarter points (about 115 um), and then to the eighth points (about 58 um), which lie over the column centers and feed the north and south slices of each column. Every slice clock pin is thus about 400 um of trunk from the root. That takes at least four buffer stages. The clock buffers are LVT (BUFx12f), because LVT is named first in synthesis, and the trunk is planned at about 230 ps at SS. RVT buffers would need 270 to 290 ps and push the total past 600 ps.
 
 Inside a slice the tree builder builds the tree with the clock gates inside it, so gated branches are balanced with the rest. The nets from the pin to the cluster drivers are held to M5 and M6. A trunk built by hand with the builder run only below its taps leaves the gated branches unbalanced, by more than the slice's share of the skew. Macro clock pins are balanced with the flops and get no tree of their own. The top's own sinks are balanced to the mean of the slice sinks.
 
@@ -543,4 +548,32 @@ The parameter ``QUEUES`` sets the queues per slice. It defaults to 512, and valu
 Sizes at first synthesis
 ------------------------
 
-The figures in this section are filled in from the first synthesis run.
+The first synthesis of each level at SS, with LVT named first and the registers kept, gave these counts (run ``slice_place_02`` and ``top_place_01`` in ``runs/``). Logic cells include buffers, inverters and ties, and the top counts its spine logic only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic cells
+     - Flops
+     - Clock gates
+     - Macros
+     - Cell area
+   * - ``aqm_slice``
+     - 9,203
+     - 2,988
+     - 20
+     - 10 SRAM
+     - 1,846 um2
+   * - ``aqm_top``
+     - 8,976
+     - 3,919
+     - 0
+     - 8 slices
+     - 1,997 um2
+
+A slice is about 12,200 cells after synthesis and 13,600 once placed with its scan flops, taps and repair buffers, about half of the 24,000 in the first estimate. The top's spine logic is about 12,900 cells, close to its 12,000. The block as placed so far holds about 126,500 cells, against the 204,000 of the estimate, before clock trees and the macro hold buffers are added.
+
+``QUEUES`` moves the cell count very little, because it changes only a few address and compare bits, while above 512 it doubles the macros to 160 and breaks the plan of 80. It therefore stays at 512, and the planned sizes are corrected instead: the slice estimate is about 14,000 placed cells and the block about 125,000 to 135,000 before hold buffers. No logic is added to reach the earlier figure.
+
+The floorplan follows from these counts. At 54% starting utilization, 1,846 um2 of cells and 2,809 um2 of macros need a slice core of about 8,600 um2, drawn as 108.1 x 83.4 um (83.4 um holds two stacked macros of 33.6 um, the rows beside them and the margins). The top is then four slices, three 8 um channels and 2 um margins across (460.2 um), and two slice rows, the 12 um spine and 2 um margins down (182.9 um), which keeps the block near 2.5:1 rather than the first estimate's 568 x 180 um.
