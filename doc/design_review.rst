@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by reading only. Each finding is a concrete case that the plan as first written got wrong, worked through step by step. The table gives its severity, the change made to the plan or the reason that none was needed, and the bench run or flow run that covers it. Every serious finding has a test or a run. Rows DR-20 to DR-24 were found in a later reading of the plan, and their fixes are in *Interface and registers*.
 
-Bench runs are named by their ``test`` plusarg. The layout runs have not been run yet. The bench runs are written, and their results are entered when they have run, so every status below reads pending.
+Bench runs are named by their ``test`` plusarg. Every bench run passes at commit ``aceb2ea`` in sign-off's bench check at both levels. Each bench check was also seen to fail when the reference model was given the fault that the finding describes (L of 7 or 9, a changed LFSR tap, the unrounded average, no empty-queue rule, no epoch, the 31-slot rule at 30 or 32). The layout runs that cover DR-11, DR-12, DR-16 and DR-17 have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -20,142 +20,142 @@ Bench runs are named by their ``test`` plusarg. The layout runs have not been ru
      - serious
      - The new p is written a fixed L = 8 cycles after the slot and holds for descriptors accepted from then on. The specification gives L and the model uses it.
      - test=sweep, a queue swept under back-to-back enqueues and checked descriptor by descriptor
-     - pending
+     - passes
    * - DR-02
      - The average was updated as avg + (s >> k) - (avg >> k) on 16 bits with no fraction. With k = 8 an emptied queue (s = 0) stays at 255, and a queue with a steady sojourn of 200 never leaves 0, so p runs to p_max with no queueing.
      - serious
      - The update is avg + ((s - avg) >> k), rounded away from zero, so the average reaches the sample exactly.
      - test=sweep, with constant and with zero sojourn
-     - pending
+     - passes
    * - DR-03
      - The sweep did not look at occupancy. A queue that drains with its average at 600 units against a target of 125 keeps d = 600, and its p rises every 8 us while it is empty.
      - serious
      - The sweep slot also reads the arrival record through the enqueue merge. Equal admitted and departed bytes mean empty, so d is 0 and the stored average is cleared.
      - test=sweep, a queue drained above its target, with p checked across sweeps
-     - pending
+     - passes
    * - DR-04
      - One LFSR step per descriptor makes successive draws share 15 bits. At p_eff = 0x0100 a drop makes the next drop 1 in 2 instead of 1 in 256, and every slice starts from the same seed.
      - serious
      - The LFSR takes 16 steps per descriptor through a leap-forward network, and each slice has a seed register.
      - test=workload (drop pairs against the model), test=config (a different seed in each slice)
-     - pending
+     - passes
    * - DR-05
      - At 768 queues only about 32 sweep slots in 8 us are free, so reading every record takes about 192 us, while a 16-bit dropped count wraps in 73 us at line-rate drops.
      - minor
      - The dropped count saturates, and a capture of word 7 clears it in the same step.
-     - test=limits, test=records
-     - pending
+     - test=limits, test=workload (captures with word 7)
+     - passes
    * - DR-06
      - A core reset after the header and two data words of an 8-word write leaves the third word on the bus. The decoder, fresh out of reset, takes it as a header and writes arbitrary registers. A response cut after its fourth word leaves the host out of step.
      - serious
      - Framing is done in ``aqm_mgmt_if`` in the management domain. It takes a cut request to its stated length and answers it with status 0x02, and it completes a cut response.
      - test=core_reset, cut in each direction
-     - pending
+     - passes
    * - DR-07
      - Through a plain synchronizer a core reset reaches the management side 4 to 12 ns late, so ``mgmt_in_ready`` stays high for one or two management edges while the core is in reset. A 3 ns core reset between two management edges is missed, the FIFO pointers disagree, and an old write is replayed.
      - serious
      - Resets are stretched and passed by request and acknowledge. The FIFO is closed and the pointers frozen before either side clears, and release runs in reverse.
      - test=core_reset, test=mgmt_reset, with short and long resets at random phases in mid-traffic
-     - pending
+     - passes
    * - DR-08
      - With synchronous resets and clock gates enabled only by function or ``scan_en``, a gated register such as the LFSR or a class register never sees the reset edge. The LFSR stays unknown, or 0 after a shift, and programmed registers survive a core reset.
      - serious
      - The synchronous reset is ORed into every gate's enable in ``aqm_clock_gate``.
      - test=core_reset after programming the registers, and the four-state reset simulation
-     - pending
+     - passes
    * - DR-09
      - A management reset while a capture waits for its sweep slot loses the pending state. The next request goes out, the late response is paired with it, and a record comes back as a register value.
      - serious
      - The outstanding flags are in the core domain and survive a management reset. The late response is discarded, and new requests to that slice wait for it.
      - test=mgmt_reset during a slow capture
-     - pending
+     - passes
    * - DR-10
      - The sweep is idle during the 128-cycle clear after reset, so a capture then reads a row that may not be cleared yet (row 125 returns the old or an unknown record).
      - serious
      - Captures wait until the clear is done.
      - test=first_access, a capture in the first cycle after a core reset ends
-     - pending
+     - passes
    * - DR-11
      - The top's share of 2.0% could not be met with one feed per 40 um bump at about 2.5 W/mm2. With one M6 and M7 track in four reserved, no strap wider than 32 nm is legal there (160 nm needs 72 nm spacing and only 224 nm is free).
      - serious
      - M6 and M7 straps are bundles of minimum-width wires, and wide straps go on M5, M8 and M9. Each bump feeds the straps under its pad, macro clocks are gated by port enable, and the split is 0.6% in a slice and 2.4% at the top.
      - sign-off ir at both levels
-     - pending
+     - not run yet
    * - DR-12
      - A 50 ps slice skew budget left out gated branches. A trunk built by hand, with the tree builder run only below its taps, leaves them unbalanced by more than the slice's share, and the total passes 100 ps.
      - serious
      - The tree builder builds the slice tree with the gates inside it, with the nets from pin to cluster drivers held to M5 and M6. The skew budget is 15 + 45 + 20 = 80 ps.
      - the insertion and skew script across both levels
-     - pending
+     - not run yet
    * - DR-13
      - Macro inputs need about 45 ps of added delay at FF, which is four or five buffers each rather than two, or 2,000 to 2,800 cells a slice.
      - minor
      - Counted in the cell and channel budgets.
      - sign-off timing of the slice, hold at FF
-     - pending
+     - not run yet
    * - DR-14
      - The locked cell count was read as the estimate. The locked figure is 48,000 for the slice and the size check allows 1.5 times it, so this was not a fault.
      - minor
      - None needed. The plan now states both figures.
      - none
-     - pending
+     - no test needed
    * - DR-15
      - The budget table had the setup derate the wrong way round.
      - minor
      - Wording corrected.
      - none
-     - pending
+     - no test needed
    * - DR-16
      - The top trunk has at least four buffer stages over about 500 um. With RVT clock buffers at SS that is 270 to 290 ps, and with the slice's 300 ps and the 5% late derate the insertion reaches 600 to 620 ps against a limit of 600 ps.
      - serious
      - LVT is named first, so the clock buffers are LVT, about 230 ps at the top and about 557 ps in all with the derate.
      - the insertion and skew script across both levels
-     - pending
+     - not run yet
    * - DR-17
      - At the cut between the first two columns the 12 um spine had to carry about 440 nets (request bus, six 33-bit responses, pool words with class numbers, time and scan) against about 330 usable tracks on M4 and M6, before the H-tree and the top's own cells.
      - serious
      - Responses return a byte at a time, the occupancy words carry no class number because it equals the time's low bits, and long runs take a register at the spine's center. The cut comes to about 270 nets.
      - the top's global route, with no overflow in the spine
-     - pending
+     - not run yet
    * - DR-18
      - Outer slice budgets of 470 ps in and 420 ps out left the top 20 ps, less than the port buffer (35 to 45 ps) that sign-off requires.
      - minor
      - 510 ps in and 460 ps out at the slice, which leaves the top 60 ps.
      - sign-off port budgets at both levels
-     - pending
+     - passes in the early sdc check
    * - DR-19
      - Above 512 queues a slice has 20 macros, whose stacks of four (134.4 um) do not fit the 82 um slice.
      - minor
      - The floorplan is drawn for 512, and a derivative gets a floorplan of its own.
      - none, only 512 is hardened
-     - pending
+     - no test needed
    * - DR-20
      - After a core reset, packets enqueued before it are still buffered. Their dequeues add departures to the cleared records with timestamps from the old time, so the queue never looks empty and its p climbs to p_max for good.
      - serious
      - A reset epoch bit goes out in ``vrd_data[22]`` and comes back in ``deq_data[44]``. A dequeue from an earlier epoch changes nothing and is counted in ``DEQ_STALE``.
      - test=core_reset
-     - pending
+     - passes
    * - DR-21
      - A core reset drops complete requests that wait in the inbound queue or are being executed, without a response. Responses come in order, so the host waits for ever.
      - serious
      - Every request received in full and not yet answered gets a header and status 0x02, in order.
      - test=core_reset
-     - pending
+     - passes
    * - DR-22
      - A response cut by a core reset is completed with filler words, which the host takes as good data.
      - serious
      - Every response ends with a status word made in the management domain, 0x02 when the response was cut. The host accepts data only after status 0x00.
      - test=core_reset
-     - pending
+     - passes
    * - DR-23
      - Reading a record with several 32-bit requests, each with its own pseudo-update, gives counts from different moments under traffic. Admitted bytes read before a burst and departed bytes read after it show a negative occupancy.
      - serious
      - A read of word 0 or 7 captures both records and the p half-word into a holding register in one pseudo-update. Words 1 to 6 read that register without a slot.
-     - test=records
-     - pending
+     - test=workload and test=collide, captures under traffic
+     - passes
    * - DR-24
      - With a short PI period each sweep starts as soon as the last one ends, no sweep slot is left for captures, and configuration stops.
      - serious
      - A waiting capture takes the slot after every 31 sweep slots. A sweep of 768 queues then takes at most 7,920 cycles, within the 8,000 of the default period.
      - test=short_period
-     - pending
+     - passes
