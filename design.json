@@ -75,7 +75,8 @@
  "spec": "doc/interface.rst",
  "model": "tb/aqm_model.sv",
  "macros": [
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "aqm_slice"
  ],
  "platform": "asap7",
  "flow": {
