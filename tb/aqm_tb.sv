@@ -2083,6 +2083,233 @@ package aqm_bench_pkg;
                 check_registers(s, 16'h0002, 3);
                 check_record(s, hot_queue[s][0]);
             end
+
+            check_counter_isolation();
+        endtask
+
+        // Slice words 1 to 7, expected and last read
+        bit [31:0] counters_expected [PIPES][8];
+        bit [31:0] counters_now      [PIPES][8];
+
+        // Read words 1 to 7 of every slice
+        task read_counters();
+            int          ids [$];
+            mgmt_request r;
+            for (int s = 0; s < PIPES; s++) begin
+                ids.push_back(send_read(s, 16'h0001, 7));
+            end
+            foreach (ids[s]) begin
+                host_wait(ids[s]);
+                r = requests[ids[s]];
+                for (int w = 1; w < 8; w++) begin
+                    counters_now[s][w] = 32'hDEADBEEF;
+                end
+                if (r.status != 0 || r.data.size() != 7) begin
+                    fail($sformatf("counter read of slice %0d: status %02h", s, r.status));
+                    continue;
+                end
+                compare_read(r);
+                for (int w = 1; w < 8; w++) begin
+                    counters_now[s][w] = r.data[w - 1];
+                end
+            end
+        endtask
+
+        // Stop the ticks and wait for the last sweep to end
+        task settle_sweeps(int burst);
+            mgmt_request r;
+            bit          busy;
+            int          start;
+            if (burst > 0) begin
+                write_one(8, 16'h0001, 0);
+                wait_cycles(burst);
+            end
+            write_one(8, 16'h0001, 32'hFFFFFF);
+            start = cyc;
+            busy  = 1;
+            while (busy) begin
+                busy = 0;
+                for (int s = 0; s < PIPES; s++) begin
+                    read_words(s, 16'h0000, 1, r);
+                    if (r.status == 0 && r.data[0] != 32'h1) begin
+                        busy = 1;
+                    end
+                end
+                if (busy && cyc - start > 6000) begin
+                    fail($sformatf("a slice still sweeps %0d cycles after the ticks stopped", cyc - start));
+                    return;
+                end
+                if (busy) begin
+                    wait_cycles(250);
+                end
+            end
+            wait_cycles(20);
+        endtask
+
+        // Raise every event counter and the underflow flag, with counts that differ by pipe
+        task make_counter_events();
+            int packets;
+            for (int p = 0; p < PIPES; p++) begin
+                for (int i = 0; i <= p; i++) begin
+                    push_enq(p, enq_descriptor(QUEUES + 37 * p + i, 64));
+                end
+                for (int i = 0; i < p + 2; i++) begin
+                    push_deq(p, deq_descriptor(QUEUES + 5 * p + i, 64, 0, model.epoch));
+                end
+                for (int i = 0; i < p + 3; i++) begin
+                    push_deq(p, deq_descriptor(8 * i + p, 64, 0, !model.epoch));
+                end
+            end
+            drain();
+
+            // dequeue more bytes of class p than pipe p holds
+            for (int p = 0; p < PIPES; p++) begin
+                packets = model.slices[p].occupancy[p] / 16383 + 1;
+                for (int i = 0; i < packets; i++) begin
+                    push_deq(p, deq_descriptor(400 + p, 16383, 0, model.epoch));
+                end
+            end
+            drain();
+            for (int p = 0; p < PIPES; p++) begin
+                if (!model.slices[p].underflow) begin
+                    fail($sformatf("test error: no occupancy underflow on pipe %0d", p));
+                end
+            end
+        endtask
+
+        // Take the counters as read, and require the named ones to be set
+        task counters_baseline(bit [7:0] needed);
+            read_counters();
+            counters_expected = counters_now;
+            for (int s = 0; s < PIPES; s++) begin
+                for (int w = 2; w < 8; w++) begin
+                    if (needed[w] && counters_now[s][w] == 0) begin
+                        fail($sformatf("test error: slice %0d address %04h is 0 before the write checks", s, w));
+                    end
+                end
+            end
+        endtask
+
+        // Write a packet, then check every slice's counters
+        task check_counter_writes(int target, int address, bit [31:0] values [$]);
+            int first;
+            int last;
+            int a;
+            first = (target == 15) ? 0 : target;
+            last  = (target == 15) ? PIPES - 1 : target;
+            note($sformatf("write %0d word(s) to target %0d from address %04h, then read every slice's counters",
+                           values.size(), target, address));
+            write_words(target, address, values);
+            for (int s = first; s <= last; s++) begin
+                foreach (values[i]) begin
+                    a = address + i;
+                    case (a)
+                        1:             counters_expected[s][1] = values[i];
+                        2, 3, 4, 5, 7: counters_expected[s][a] = 0;
+                        6:             if (values[i][0]) counters_expected[s][6] = 0;
+                        default: ;
+                    endcase
+                end
+            end
+            read_counters();
+            for (int s = 0; s < PIPES; s++) begin
+                for (int w = 1; w < 8; w++) begin
+                    if (counters_now[s][w] !== counters_expected[s][w]) begin
+                        fail($sformatf("slice %0d address %04h reads %08h after a write of target %0d address %04h, expected %08h",
+                                       s, w, counters_now[s][w], target, address, counters_expected[s][w]));
+                    end
+                end
+            end
+        endtask
+
+        task check_counter_write(int target, int address, bit [31:0] value);
+            bit [31:0] values [$];
+            values.push_back(value);
+            check_counter_writes(target, address, values);
+        endtask
+
+        // Check that each write clears only its own counter
+        task check_counter_isolation();
+            bit [31:0] values [$];
+            bit [31:0] words [$];
+            int        ids [$];
+
+            note("malformed packets, then ticks stopped and counters set on every slice");
+            words.push_back(header(0, 8, 1, 0));
+            ids.push_back(host_send(words));
+            words.delete();
+            words.push_back(header(1, 12, 1, 16'h0004));
+            ids.push_back(host_send(words));
+            foreach (ids[i]) begin
+                host_wait(ids[i]);
+                if (!requests[ids[i]].malformed) fail("bench: request expected to be malformed");
+            end
+            model.malformed = model.malformed + ids.size();
+            settle_sweeps(0);
+            make_counter_events();
+            counters_baseline(8'hFC);
+
+            // write registers that own no counter
+            check_counter_write(15, 16'h0000, 32'hFFFFFFFF);
+            check_counter_write(15, 16'h0001, 32'h2468ACE1);
+            values.delete();
+            for (int i = 0; i < 6; i++) begin
+                values.push_back(32'hFFFFFFFF);
+            end
+            check_counter_writes(15, 16'h000A, values);
+            check_counter_writes(15, 16'h0052, values);
+            check_counter_writes(15, 16'h8002, values);
+            values.delete();
+            values.push_back(model.slices[0].target[0]);
+            values.push_back(model.slices[0].p_max[0]);
+            values.push_back(model.slices[0].mark_limit[0]);
+            values.push_back(model.slices[0].avg_shift[0]);
+            values.push_back(32'hFFFFFFFF);
+            values.push_back(32'hFFFFFFFF);
+            check_counter_writes(15, 16'h0012, values);
+
+            // Clear the counters one at a time, so that every counter sees the writes of those before it.
+            // The reverse pass below covers the other order.
+            note("counters cleared in address order, flags and overruns also through one slice");
+            check_counter_write(15, 16'h0002, 32'hFFFFFFFF);
+            check_counter_write(15, 16'h0003, 32'h00000000);
+            check_counter_write(15, 16'h0004, 32'h00000001);
+            check_counter_write(15, 16'h0006, 32'h00000000);
+            check_counter_write(2, 16'h0006, 32'hFFFFFFFE);
+            check_counter_write(2, 16'h0006, 32'h00000001);
+            check_counter_write(15, 16'h0006, 32'h80000001);
+            check_counter_write(15, 16'h0007, 32'h12345678);
+            check_counter_write(5, 16'h0005, 32'h00000000);
+            check_counter_write(15, 16'h0005, 32'hFFFFFFFF);
+
+            // check MALFORMED through other writes
+            note("MALFORMED through writes of other top addresses");
+            check_registers(8, 16'h0004, 1);
+            values.delete();
+            values.push_back(32'hFFFFFFFF);
+            values.push_back(32'hFFFFFFFF);
+            write_words(8, 16'h0002, values);
+            values.delete();
+            for (int i = 0; i < 11; i++) begin
+                values.push_back(32'hFFFFFFFF);
+            end
+            write_words(8, 16'h0005, values);
+            check_registers(8, 16'h0000, 2);
+            check_registers(8, 16'h0003, 2);
+            write_one(8, 16'h0004, 32'h00000000);
+            check_registers(8, 16'h0004, 1);
+
+            // set the counters again and clear them in reverse order
+            note("counters set again, then cleared in reverse order");
+            settle_sweeps(300);
+            make_counter_events();
+            counters_baseline(8'hFC);
+            check_counter_write(15, 16'h0005, 32'h00000001);
+            check_counter_write(15, 16'h0007, 32'h00000000);
+            check_counter_write(15, 16'h0006, 32'hFFFFFFFF);
+            check_counter_write(15, 16'h0004, 32'hFFFFFFFF);
+            check_counter_write(15, 16'h0003, 32'h5A5A5A5A);
+            check_counter_write(15, 16'h0002, 32'h00000000);
         endtask
 
         function new(virtual aqm_pins pins, real core_period, string test_name);
@@ -2286,6 +2513,7 @@ module aqm_tb;
         case (test_name)
             "limits": limit_cycles = 300000;
             "sweep":  limit_cycles = 40000;
+            "short_period": limit_cycles = 100000;
             default:  limit_cycles = 60000;
         endcase
         #(limit_cycles * core_period + 2000.0);
