@@ -187,7 +187,7 @@ ci-function-slice:
 ci-function-top:
 	signoff run signoff/aqm_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_function
 
-ci-early: $(SLICE)/6_detail_place.def $(TOP)/aqm_top.v
+ci-early: $(SLICE)/6_detail_place.odb $(TOP)/aqm_top.v
 	signoff run signoff/aqm_slice.toml --early $(SLICE)/6_detail_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/ci/slice_early
 	signoff run signoff/aqm_top.toml --early $(TOP)/aqm_top.v -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_early
 
