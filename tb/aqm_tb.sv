@@ -590,6 +590,11 @@ package aqm_bench_pkg;
             if (out_stop_after == 0) begin
                 take = 0;
             end
+
+            // Take no word before the resets at power-up have acted, since the outputs start unknown
+            if (!checks_armed) begin
+                take = 0;
+            end
             pins.mgmt_out_ready = take;
             if (out_valid && take) begin
                 if (checks_armed && $isunknown(pins.mgmt_out_data)) begin
