@@ -8,7 +8,9 @@ set site asap7sc7p5t
 set core_utilization 0.54
 set die_margin_x 0.972
 set die_margin_y 1.08
-set macro_free_band 14.04
+# Rows left under the macro stacks. The port logic sits at the outer ends of the regions between the stacks,
+# which keeps the slice low enough for a 3:1 block.
+set macro_free_band 3.24
 set quad_channel 16.0
 set dp_position 0.40
 set macro_halo 1.0
