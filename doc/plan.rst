@@ -309,9 +309,9 @@ The slice size was first derived from the estimate of 24,000 cells and then reco
      - 8,620 um2
    * - Outline
      - 135 x 82 um
-     - 108.1 x 83.4 um (9,015 um2)
+     - 124.3 x 72.6 um (9,024 um2)
 
-The height follows from two macros stacked (67.2 um) against the spine edge, a band of about 13 um of full rows along the outer edge for the descriptor and verdict port registers, and about 1 um of margin on each side. The width is the area divided by that height.
+The height follows from two macros stacked (67.2 um) against the spine edge, 3.24 um of rows under the stacks for the macro halo and the outer pins' escape, and about 1 um of margin on each side. The width is the area divided by that height. The descriptor and verdict port logic sits at the outer ends of the regions between the stacks, which reach from the spine edge to the outer edge. A first drawing kept a 14 um band of rows along the outer edge for it, which made the slice 108.1 x 83.4 um and the block 2.5:1 (run ``slice_aspect_01``).
 
 The arrangement below is that of the south-row slice, with its outer edge to the south. From west to east the slice holds:
 
@@ -359,24 +359,24 @@ Top
      - um
    * - Two margins of 2 um
      - 4
-   * - Four slices of 108.1 um
-     - 432.4
+   * - Four slices of 124.3 um
+     - 497.0
    * - Three channels of 8 um
      - 24
    * - Width
-     - 460.2
+     - 525.0
    * - **Down (south to north)**
      -
    * - Two margins of 2 um
      - 4
-   * - Two rows of 83.4 um
-     - 166.8
+   * - Two rows of 72.6 um
+     - 145.3
    * - Spine
      - 12
    * - Height
-     - 182.9
+     - 161.3
 
-The block as drawn is 460.2 x 182.9 um. That is 2.5:1, short of the required 3:1, because the smaller slice keeps the height of two stacked macros while losing width. A slice of about 120 x 72 um at the same area would bring the block to about 3.2:1, but it leaves only about 4 um of rows along the outer edge, so the descriptor and verdict registers would have to move between the macro stacks. That redraw is open. The south row (pipes 0 to 3, west to east) is placed R0 and the north row (pipes 4 to 7) MX, so every slice has its outer edge on the block edge that faces its pipe, and its spine edge on the spine. Each pipe's block pins sit directly over its slice's pins. ``core_clk``, ``mgmt_clk``, both resets, the management ports and the scan ports are on the west edge around the spine. The 8 um channels hold the top's power connections between slices, and every channel, the spine included, stays within the 12 um limit.
+The block is about 525 x 161 um, 3.3:1. The south row (pipes 0 to 3, west to east) is placed R0 and the north row (pipes 4 to 7) MX, so every slice has its outer edge on the block edge that faces its pipe, and its spine edge on the spine. Each pipe's block pins sit directly over its slice's pins. ``core_clk``, ``mgmt_clk``, both resets, the management ports and the scan ports are on the west edge around the spine. The 8 um channels hold the top's power connections between slices, and every channel, the spine included, stays within the 12 um limit.
 
 Clock plan
 ----------
@@ -576,4 +576,4 @@ A slice is about 12,200 cells after synthesis and 13,600 once placed with its sc
 
 ``QUEUES`` moves the cell count very little, because it changes only a few address and compare bits, while above 512 it doubles the macros to 160 and breaks the plan of 80. It therefore stays at 512, and the planned sizes are corrected instead: the slice estimate is about 14,000 placed cells and the block about 125,000 to 135,000 before hold buffers. No logic is added to reach the earlier figure.
 
-The floorplan follows from these counts. At 54% starting utilization, 1,846 um2 of cells and 2,809 um2 of macros need a slice core of about 8,600 um2, drawn as 108.1 x 83.4 um (83.4 um holds two stacked macros of 33.6 um, the rows beside them and the margins). The top is then four slices, three 8 um channels and 2 um margins across (460.2 um), and two slice rows, the 12 um spine and 2 um margins down (182.9 um), which keeps the block near 2.5:1 rather than the first estimate's 568 x 180 um.
+The floorplan follows from these counts. At 54% starting utilization, 1,846 um2 of cells and 2,809 um2 of macros need a slice core of about 8,600 um2, drawn as 124.3 x 72.6 um (72.6 um holds two stacked macros of 33.6 um, a few rows under them and the margins). The top is then four slices, three 8 um channels and 2 um margins across (about 525 um), and two slice rows, the 12 um spine and 2 um margins down (about 161 um), so the block is about 3.3:1 against the first estimate's 568 x 180 um.
