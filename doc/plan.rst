@@ -381,7 +381,7 @@ The block is about 525 x 161 um, 3.3:1. The south row (pipes 0 to 3, west to eas
 Clock plan
 ----------
 
-The top builds an H-tree on M6 and M7 along the spine. It runs from the west pin to the spine's center (about 230 um), on to the quarter points (about 115 um), and then to the eighth points (about 58 um), which lie over the column centers and feed the north and south slices of each column. Every slice clock pin is thus about 400 um of trunk from the root. That takes at least four buffer stages. The clock buffers are LVT (BUFx12f), because LVT is named first in synthesis, and the trunk is planned at about 230 ps at SS. RVT buffers would need 270 to 290 ps and push the total past 600 ps.
+The top builds an H-tree on M6 and M7 along the spine. It runs from the west pin to the spine's center (about 260 um), on to the quarter points (about 130 um), and then to the eighth points (about 65 um), which lie over the column centers and feed the north and south slices of each column. Every slice clock pin is thus about 450 um of trunk from the root. That takes at least four buffer stages. The clock buffers are LVT (BUFx12f), because LVT is named first in synthesis, and the trunk is planned at about 230 ps at SS. RVT buffers would need 270 to 290 ps and push the total past 600 ps.
 
 Inside a slice the tree builder builds the tree with the clock gates inside it, so gated branches are balanced with the rest. The nets from the pin to the cluster drivers are held to M5 and M6. A trunk built by hand with the builder run only below its taps leaves the gated branches unbalanced, by more than the slice's share of the skew. Macro clock pins are balanced with the flops and get no tree of their own. The top's own sinks are balanced to the mean of the slice sinks.
 
