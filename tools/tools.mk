@@ -54,3 +54,6 @@ define equiv_run
 	cd $(1) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	@grep -o "Verdict: [A-Z]*" $(1)/run.log
 endef
+
+# Flow hooks for what OpenROAD's own commands cannot say, sourced by flow/common.tcl
+export PNR_HOOKS := $(CURDIR)/tools/pnr_hooks.tcl
