@@ -91,13 +91,48 @@ $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),global_place,$(SL
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),scan_stitch,$(SLICE)/4_global_place.odb,5_scan_stitch.odb,$(SLICE_FLOW_COMMON)))
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),detail_place,$(SLICE)/5_scan_stitch.odb,6_detail_place.odb,$(SLICE_FLOW_COMMON)))
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),stage_check,$(SLICE)/5_scan_stitch.odb,stage_check.ok,$(SLICE_FLOW_COMMON)))
-$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),abstract,$(SLICE)/6_detail_place.odb,aqm_slice.lef,$(SLICE_FLOW_COMMON)))
+
+# Clock tree and routing, repaired at the slow and fast corners
+PNR_LIBS_FF := $(call lib_set,LVT,FF) $(call lib_set,RVT,FF) $(call lib_set,SLVT,FF) $(SRAM_LIB)
+PNR_LIBS_TT := $(call lib_set,LVT,TT) $(call lib_set,RVT,TT) $(call lib_set,SLVT,TT) $(SRAM_LIB)
+export PNR_LIBS_FF PNR_LIBS_TT
+SLICE_ROUTE_COMMON := $(SLICE_FLOW_COMMON) $(PNR_LIBS_FF) tools/pnr_hooks.tcl
+$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),cts_slice,$(SLICE)/6_detail_place.odb,7_cts.odb,$(SLICE_ROUTE_COMMON)))
+$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),global_route_slice,$(SLICE)/7_cts.odb,8_global_route.odb,$(SLICE_ROUTE_COMMON)))
+$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),detail_route_slice,$(SLICE)/8_global_route.odb,9_detail_route.odb,$(SLICE_ROUTE_COMMON)))
+$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),final_slice,$(SLICE)/9_detail_route.odb,final.odb,$(SLICE_ROUTE_COMMON)))
+$(SLICE)/final.def $(SLICE)/final.v: $(SLICE)/final.odb
+
+# GDS from the final DEF and the kit's cells. The SRAMs have no layout and stay empty cells.
+SLICE_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(SLICE)/final.gds: $(SLICE)/final.odb
+	@echo "streaming aqm_slice"
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(SLICE)/klayout.lyt --reference-dir $(SLICE) --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+	cd $(SLICE) && env GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=aqm_slice -rd in_def=final.def \
+	    -rd in_files="$(SLICE_GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=final.gds -rd tech_file=klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
+$(SLICE)/aqm_slice.gds: $(SLICE)/final.gds
+	cp $< $@
+
+# Views for the top from the routed slice, one corner a session: LEF and SS first, then TT and FF
+slice_view = cd $(SLICE) && env LEVEL=slice DESIGN=aqm_slice FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(SLICE_SDC) VIEW_CORNER=$(1) \
+    $(PNR_RUN) -log abstract_$(1).log $(CURDIR)/flow/abstract.tcl > /dev/null || { tail -20 $(abspath $(SLICE))/abstract_$(1).log; exit 1; }
+$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),abstract,$(SLICE)/final.odb,aqm_slice.lef,$(SLICE_FLOW_COMMON) $(PNR_LIBS_TT) $(PNR_LIBS_FF)))
 $(SLICE)/aqm_slice_ss.lib: $(SLICE)/aqm_slice.lef
+$(SLICE)/aqm_slice_tt.lib: $(SLICE)/aqm_slice.lef
+	$(call slice_view,tt)
+$(SLICE)/aqm_slice_ff.lib: $(SLICE)/aqm_slice.lef
+	$(call slice_view,ff)
 
 synth-slice: $(SLICE)/aqm_slice.v
 place-slice: $(SLICE)/6_detail_place.odb
 	@$(MAKE) --no-print-directory check-slice
 abstract-slice: $(SLICE)/aqm_slice.lef
+cts-slice: $(SLICE)/7_cts.odb
+route-slice: $(SLICE)/9_detail_route.odb
+final-slice: $(SLICE)/final.odb $(SLICE)/final.gds
+views-slice: $(SLICE)/aqm_slice.lef $(SLICE)/aqm_slice_ss.lib $(SLICE)/aqm_slice_tt.lib $(SLICE)/aqm_slice_ff.lib $(SLICE)/aqm_slice.gds
 
 check-slice: $(SLICE)/6_detail_place.odb
 	cd $(SLICE) && env LEVEL=slice DESIGN=aqm_slice FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(SLICE_SDC) \
@@ -168,9 +203,31 @@ place-top: $(TOP)/6_detail_place.odb
 	cd $(TOP) && env LEVEL=top DESIGN=aqm_top FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(TOP_SDC) \
 	    CHECK_LAYOUT=6_detail_place.odb $(PNR_RUN) -log target_check.log $(CURDIR)/scripts/check_targets.tcl
 
+# Clock tree, routing and the final views. The tree balances the top's registers to the slice view's
+# insertion, so the stages rerun when any slice view changes.
+TOP_SLICE_VIEWS := $(wildcard $(SLICE)/aqm_slice_ff.lib $(SLICE)/aqm_slice_tt.lib)
+$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),cts_top,$(TOP)/6_detail_place.odb,7_cts.odb,$(TOP_FLOW_COMMON) $(TOP_SLICE_VIEWS)))
+$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),route_top,$(TOP)/7_cts.odb,9_route.odb,$(TOP_FLOW_COMMON)))
+$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),final_top,$(TOP)/9_route.odb,final.odb,$(TOP_FLOW_COMMON)))
+
+# The top's GDS holds the slices by their own GDS. The SRAMs have no layout and stay empty cells.
+TOP_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(SLICE))/aqm_slice.gds
+$(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/aqm_slice.gds $(SLICE)/aqm_slice.lef
+	@echo "streaming aqm_top"
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(TOP)/klayout.lyt --reference-dir $(TOP) \
+	    --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(SLICE)/aqm_slice.lef
+	cd $(TOP) && env GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=aqm_top -rd in_def=final.def \
+	    -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=final.gds -rd tech_file=klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
+
+cts-top: $(TOP)/7_cts.odb
+route-top: $(TOP)/9_route.odb
+final-top: $(TOP)/final.gds
+
 # ---------------------------------------------------------------- later stages
 
-cts-slice route-slice cts-top route-top views signoff:
+views signoff:
 	@echo "make $@: this stage is not in the flow yet"; exit 1
 
 # ---------------------------------------------------------------- tests and housekeeping
@@ -247,7 +304,7 @@ clean:
 	rm -rf $(SLICE) $(TOP)
 
 .PHONY: synth-slice place-slice abstract-slice check-slice ci-flow equiv-slice synth-top place-top ci-function-slice ci-function-top ci-early \
-        cts-slice route-slice cts-top route-top views signoff test-checks ci clean
+        cts-slice route-slice final-slice views-slice cts-top route-top final-top views signoff test-checks ci clean
 
 # Pictures: make image DEF=build/slice/2_pdn.def PNG=$PWD/build/slice/pdn.png [AREA='x1 y1 x2 y2']
 IMAGE_POWER ?= true

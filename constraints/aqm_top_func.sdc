@@ -91,4 +91,8 @@ set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
 if {![info exists ::env(SIGNOFF_MODE)]} {
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+    # The bound on core_clk to mgmt_clk crossings takes precedence over a multicycle, so scan_en's paths to
+    # mgmt_clk registers get the shift period by a bound of their own. Without it they are timed as crossings.
+    set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks mgmt_clk]
 }

@@ -8,8 +8,22 @@ source $flow_dir/settings_$level.tcl
 
 set_thread_count $::env(THREADS)
 
-# Read the technology, cells and macros
-proc load_libraries {} {
+# Keep nets on a layer range. The place-and-route tool's hooks give the real command, and without them
+# the routed-layout audit shows what the router did.
+proc hold_net_layers {nets layers} {
+    puts "warning: no hook keeps [llength $nets] nets on $layers"
+}
+
+# Options that bound the skew of a clock tree, from the hooks. Without them the tree builder's own
+# default holds.
+proc clock_tree_limits {max_skew} {
+    return {}
+}
+if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
+
+proc load_lefs {} {
     read_lef $::env(TECH_LEF)
     foreach lef $::env(CELL_LEFS) {
         read_lef $lef
@@ -18,12 +32,47 @@ proc load_libraries {} {
     foreach lef $::block_lefs {
         read_lef $lef
     }
+}
+
+# Read the technology, cells and macros
+proc load_libraries {} {
+    load_lefs
     foreach lib $::env(PNR_LIBS_SS) {
         read_liberty $lib
     }
     foreach lib $::block_libs {
         read_liberty $lib
     }
+}
+
+# Read the technology, cells and macros with a slow (ss) and a fast (ff) corner. Blocks give their fast
+# views in block_libs_ff where the level has any.
+proc load_corner_libraries {} {
+    load_lefs
+    define_corners ss ff
+    foreach lib $::env(PNR_LIBS_SS) {
+        read_liberty -corner ss $lib
+    }
+    foreach lib $::env(PNR_LIBS_FF) {
+        read_liberty -corner ff $lib
+    }
+    foreach lib $::block_libs {
+        read_liberty -corner ss $lib
+    }
+    if {[info exists ::block_libs_ff]} {
+        foreach lib $::block_libs_ff {
+            read_liberty -corner ff $lib
+        }
+    }
+}
+
+# Open a saved stage at both corners
+proc load_stage_corners {odb} {
+    load_corner_libraries
+    read_db $odb
+    read_sdc $::env(SDC_FILE)
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::env(DONT_USE)
 }
 
 # Open a saved stage with its constraints and wire values
@@ -120,4 +169,76 @@ proc report_stage_timing {file} {
     report_tns >> $file
     report_worst_slack -min >> $file
     report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} >> $file
+}
+
+# Clock trunk nets: those driven by a clock port, and those driven by a clock buffer that feeds further
+# buffers, clock gates or a block's clock pin. The routed-layout audit finds them the same way.
+proc clock_trunk_nets {ports} {
+    set block [ord::get_db_block]
+    set trunk {}
+    set visited [dict create]
+    set queue {}
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            lappend queue [list [$bterm getNet] port]
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net driver
+        if {[dict exists $visited [$net getName]]} {
+            continue
+        }
+        dict set visited [$net getName] 1
+        set feeds_tree 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set name [$master getName]
+            if {[regexp {^(BUF|INV|CKINV|HB|ICG)} $name]} {
+                set feeds_tree 1
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [list [$out getNet] [expr {[string match ICG* $name] ? "gate" : "buffer"}]]
+                    }
+                }
+            } elseif {[$master isBlock] && [[$iterm getMTerm] getName] in $ports} {
+                set feeds_tree 1
+            }
+        }
+        if {$driver eq "port" || ($driver eq "buffer" && $feeds_tree)} {
+            lappend trunk $net
+        }
+    }
+    return $trunk
+}
+
+# Worst setup and hold slack at each corner, and the SLVT share of the instances
+proc report_corner_summary {file} {
+    set out [open $file w]
+    foreach corner [lmap corner [sta::corners] {$corner name}] {
+        set line "$corner setup [format %.1f [worst_slack -max -corner $corner]] hold [format %.1f [worst_slack -min -corner $corner]]"
+        puts $out $line
+        puts "timing: $line"
+    }
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
+            continue
+        }
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    set line "SLVT $slvt of $cells cells ([format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]%)"
+    puts $out $line
+    puts "timing: $line"
+    close $out
 }

@@ -66,15 +66,17 @@ proc snap_x {x} {
     return [expr {$core_lx + round(($x - $core_lx) / $site_width) * $site_width}]
 }
 proc snap_y {y} {
-    return [expr {floor($y / 0.048) * 0.048}]
+    return [expr {floor($y / 0.048 + 1e-6) * 0.048}]
 }
 
+# Stacked macros keep a gap, because one macro's M4 obstruction reaches its top edge and the next one's
+# M4 ground rail starts 48 nm above its bottom edge
 proc place_stack {insts x orient} {
-    global core_uy macro_height
+    global core_uy macro_height macro_stack_gap
     set y [snap_y [expr {$core_uy - $macro_height}]]
     foreach inst $insts {
         place_macro -macro_name [$inst getName] -location [list [snap_x $x] $y] -orientation $orient
-        set y [snap_y [expr {$y - $macro_height}]]
+        set y [snap_y [expr {$y - $macro_height - $macro_stack_gap}]]
     }
 }
 

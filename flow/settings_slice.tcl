@@ -14,6 +14,7 @@ set macro_free_band 3.24
 set quad_channel 16.0
 set dp_position 0.40
 set macro_halo 1.0
+set macro_stack_gap 0.096
 set spine_pin_span 56.0
 set tap_distance 25
 
@@ -26,7 +27,7 @@ set reserved_every 4
 # Power grid
 set strap_layer M5
 set strap_width 0.216
-set strap_pitch 5.376
+set strap_pitch 2.688
 set pin_layer M6
 set bundle_pitch 5.12
 
@@ -49,4 +50,26 @@ set pin_sides {
     {deq_*} bottom 0.5 1.0
     {cfg_* pool_* tb_* core_rst_n scan_*} top 0.2 0.8
     {core_clk} top 0.49 0.51
+}
+
+# Clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_rc_layer M5
+set macro_clock_gate ICGx4_ASAP7_75t_L
+set clock_max_skew 30
+
+# Timing repair after the tree, in ps
+set setup_margin 20
+set hold_margin 10
+
+# Routing. The reserved M6 tracks are already out of the track grid, so M6 takes no further derating.
+set route_adjustment 0.15
+set reserved_layer_adjustment 0.0
+set macro_pin_keepout_layer M5
+set macro_pin_keepout 0.2
+set filler_cells {
+    FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+    FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
 }

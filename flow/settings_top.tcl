@@ -3,6 +3,13 @@
 set block_lefs [list $::env(SLICE_VIEWS)/aqm_slice.lef]
 set block_libs [list $::env(SLICE_VIEWS)/aqm_slice_ss.lib]
 
+# The slow view stands in at the fast corner until the slice has a fast view
+set block_libs_ff [list $::env(SLICE_VIEWS)/aqm_slice_ff.lib]
+if {![file exists [lindex $block_libs_ff 0]]} {
+    puts "settings: no fast view of the slice, timing its fast corner by the slow view"
+    set block_libs_ff $block_libs
+}
+
 # Floorplan
 set site asap7sc7p5t
 set edge_margin 2.0
@@ -39,6 +46,27 @@ set sync_first_stage *.stage1*
 
 # Placement
 set place_density 0.55
+
+# Clock tree. The trunk runs along the spine in LVT buffers, one every trunk_step um from the pin to the
+# centre. A delay stage is the estimated delay of one delay_buffer, in ps.
+set block_clock_pin core_clk
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_step 60.0
+set trunk_pin_offset 2.0
+set clock_rc_layer M6
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_max_skew 30
+set delay_buffer BUFx2_ASAP7_75t_L
+set delay_stage 25.0
+set delay_chain_limit 30
+
+# Timing repair after the tree, in ps
+set setup_margin 10
+set hold_margin 10
+
+# Fill, decoupling cells first, in each threshold flavour so that implants abut their own kind
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Targets held by the check
 set core_utilization 0.0

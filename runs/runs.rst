@@ -78,3 +78,73 @@ overflow. Area is the placed design area, macros and hardened slices included.
      - not run
      - 75017
      - ``top_place_01.rst``
+   * - slice_route_01
+     - slice
+     - detailed route (trial)
+     - +38
+     - 0
+     - +10
+     - 7 to 22 route edges
+     - 935
+     - 5253
+     - ``slice_route_01.rst``
+   * - slice_route_02
+     - slice
+     - final, GDS and views
+     - +53
+     - 0
+     - +8
+     - 0 route edges
+     - 0
+     - 5111
+     - ``slice_route_01.rst``
+   * - top_route_01
+     - top
+     - final and GDS
+     - +116
+     - 0
+     - +8
+     - 0 route edges, 0 in the spine
+     - 0
+     - 75294
+     - ``top_route_01.rst``
+   * - top_route_02
+     - top
+     - final and GDS
+     - +123
+     - 0
+     - +7
+     - 0 route edges, 0 in the spine
+     - 0
+     - 74900
+     - ``top_route_01.rst``
+   * - slice_route_03
+     - slice
+     - final, sign-off layout checks
+     - +89
+     - 0
+     - +2
+     - 0 route edges
+     - 0
+     - 5110
+     - ``slice_signoff_01.rst``
+   * - top_route_03
+     - top
+     - final and GDS
+     - +123
+     - 0
+     - +7
+     - 0 route edges, 0 in the spine
+     - 0
+     - 74925
+     - ``top_route_01.rst``
+   * - slice_route_04
+     - slice
+     - final, sign-off layout checks
+     - +56
+     - 0
+     - +7
+     - 0 route edges
+     - 0
+     - 5103
+     - ``slice_signoff_01.rst``
