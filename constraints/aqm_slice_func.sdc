@@ -58,6 +58,8 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # The scan ports carry data only while scan_en is high, when the clocks run at the shift rate. Give their
 # paths the shift period of ten core cycles, with hold at the launch edge, since they carry nothing in this mode.
+# The equivalence proof with scan_en at 0 shows that no register or functional output depends on them here,
+# as the plan's Timing exceptions section sets out.
 set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
 set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
 set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]

@@ -1,7 +1,7 @@
 Design plan
 ===========
 
-Fulnek-AQM tracks the occupancy and sojourn time of every queue in a 4.8 Tb/s switch and gives each enqueued packet a verdict to admit, drop or ECN-mark it. The switch has eight 600 Gb/s egress pipes. Each pipe is served by its own copy of the hardened partition ``aqm_slice``, and the eight copies sit in two rows on either side of a spine that holds the top logic of ``aqm_top``. The design is built on ASAP7 for a 1.0 GHz core clock, with about 204,000 placed cells (eight slices of 24,000 and 12,000 in the top) and 80 SRAM macros.
+Fulnek-AQM tracks the occupancy and sojourn time of every queue in a 4.8 Tb/s switch and gives each enqueued packet a verdict to admit, drop or ECN-mark it. The switch has eight 600 Gb/s egress pipes. Each pipe is served by its own copy of the hardened partition ``aqm_slice``, and the eight copies sit in two rows on either side of a spine that holds the top logic of ``aqm_top``. The design is built on ASAP7 for a 1.0 GHz core clock, with 80 SRAM macros. It was first estimated at about 204,000 placed cells (eight slices of 24,000 and 12,000 in the top), and is about half of that as built (see Sizes at first synthesis).
 
 A pipe of 600 Gb/s carries at most 893 million minimum frames a second (84 bytes on the wire). A slice accepts a descriptor in nine cycles of ten and keeps the tenth for the PI sweep, so at 1.0 GHz each of its two descriptor ports takes 900 million a second.
 
@@ -485,6 +485,13 @@ The design uses muxed-D scan with ASAP7's SDFH flops. Their output is QN, so the
      - 35
 
 Every chain holds at most 2,000 flops, so a load takes at most 20 us at the 100 MHz shift clock. Chains never cross a clock domain. ``scan_en`` gets a buffer tree of its own.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Inside one clock the functional constraints of both levels carry one kind of exception: a multicycle of ten cycles (hold at nine) from ``scan_in`` and to ``scan_out``, and, in the flow's own constraints only, from ``scan_en``. These ports carry data only while ``scan_en`` is high, and then every clock runs at the 10 ns shift period, which the shift mode times without any exception. In functional mode the paths are false, and the multicycle is the safer of the two bounds. The proof is the equivalence check of the slice (``make equiv-slice``): with ``scan_en`` held at 0 and the scan outputs removed, the stitched netlist is proved equal, register by register and output by output, to the RTL, in which ``scan_in`` drives nothing and ``scan_out`` is constant. So no register or functional output depends on ``scan_in`` in functional mode, and ``scan_out`` has no functional meaning. The top's scan ports are covered by the same argument through its own scan insertion, which the top's equivalence check in sign-off (``equiv`` and ``rtl``, with ``scan_en`` held at 0 under ``[[inserted]]``) also proves.
+
+Every crossing between ``core_clk`` and ``mgmt_clk`` and both reset pins is bounded by ``set_max_delay -ignore_clock_latency`` to one core period with no hold check. These are not exceptions inside one clock, and sign-off's crossing check holds each to its listed scheme.
 
 Budgets
 -------
