@@ -68,6 +68,16 @@ overflow. Area is the placed design area, macros and hardened slices included.
      - not run
      - 5040
      - ``slice_place_01.rst``
+   * - slice_aspect_01
+     - slice
+     - detailed placement
+     - +72
+     - 0
+     - +7
+     - 0.100
+     - not run
+     - 5034
+     - ``slice_aspect_01.rst``
    * - top_place_03
      - top
      - detailed placement
@@ -148,3 +158,13 @@ overflow. Area is the placed design area, macros and hardened slices included.
      - 0
      - 5103
      - ``slice_signoff_01.rst``
+   * - top_route_04
+     - top
+     - final and GDS
+     - +123
+     - 0
+     - +10
+     - 0 route edges, 0 in the spine
+     - 0
+     - 75105
+     - ``top_route_01.rst``
