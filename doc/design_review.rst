@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by reading only. Each finding is a concrete case that the plan as first written got wrong, worked through step by step. The table gives its severity, the change made to the plan or the reason that none was needed, and the bench run or flow run that covers it. Every serious finding has a test or a run. Rows DR-20 to DR-24 were found in a later reading of the plan, and their fixes are in *Interface and registers*.
 
-Bench runs are named by their ``test`` plusarg. Every bench run passes at commit ``aceb2ea`` in sign-off's bench check at both levels. Each bench check was also seen to fail when the reference model was given the fault that the finding describes (L of 7 or 9, a changed LFSR tap, the unrounded average, no empty-queue rule, no epoch, the 31-slot rule at 30 or 32). The layout runs that cover DR-11, DR-12, DR-16 and DR-17 have not been run yet.
+Bench runs are named by their ``test`` plusarg. Every bench run passes at commit ``aceb2ea`` in sign-off's bench check at both levels. Each bench check was also seen to fail when the reference model was given the fault that the finding describes (L of 7 or 9, a changed LFSR tap, the unrounded average, no empty-queue rule, no epoch, the 31-slot rule at 30 or 32). The layout runs name their records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -80,19 +80,19 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes at commit
      - serious
      - M6 and M7 straps are bundles of minimum-width wires, and wide straps go on M5, M8 and M9. Each bump feeds the straps under its pad, macro clocks are gated by port enable, and the split is 0.6% in a slice and 2.4% at the top.
      - sign-off ir at both levels
-     - not run yet
+     - slice passes (VDD 0.20%, VSS 0.33%, run slice_route_04); top fails at 23.3% with the slices at their own power (top_signoff_01), open
    * - DR-12
      - A 50 ps slice skew budget left out gated branches. A trunk built by hand, with the tree builder run only below its taps, leaves them unbalanced by more than the slice's share, and the total passes 100 ps.
      - serious
      - The tree builder builds the slice tree with the gates inside it, with the nets from pin to cluster drivers held to M5 and M6. The skew budget is 15 + 45 + 20 = 80 ps.
      - the insertion and skew script across both levels
-     - not run yet
+     - passes: skew 39.5 ps across both levels (top_route_04)
    * - DR-13
      - Macro inputs need about 45 ps of added delay at FF, which is four or five buffers each rather than two, or 2,000 to 2,800 cells a slice.
      - minor
      - Counted in the cell and channel budgets.
      - sign-off timing of the slice, hold at FF
-     - not run yet
+     - passes: hold +7.3 ps at FF in the slice, about 550 hold buffers (slice_route_04)
    * - DR-14
      - The locked cell count was read as the estimate. The locked figure is 48,000 for the slice and the size check allows 1.5 times it, so this was not a fault.
      - minor
@@ -110,13 +110,13 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes at commit
      - serious
      - LVT is named first, so the clock buffers are LVT, about 230 ps at the top and about 557 ps in all with the derate.
      - the insertion and skew script across both levels
-     - not run yet
+     - passes: insertion 448.5 ps across both levels (top_route_04)
    * - DR-17
      - At the cut between the first two columns the 12 um spine had to carry about 440 nets (request bus, six 33-bit responses, pool words with class numbers, time and scan) against about 330 usable tracks on M4 and M6, before the H-tree and the top's own cells.
      - serious
      - Responses return a byte at a time, the occupancy words carry no class number because it equals the time's low bits, and long runs take a register at the spine's center. The cut comes to about 270 nets.
      - the top's global route, with no overflow in the spine
-     - not run yet
+     - passes: no global-route overflow in the spine (top_route_04)
    * - DR-18
      - Outer slice budgets of 470 ps in and 420 ps out left the top 20 ps, less than the port buffer (35 to 45 ps) that sign-off requires.
      - minor

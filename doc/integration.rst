@@ -176,7 +176,7 @@ The hand-off LEF leaves these tracks out of its obstructions. Note that the M6 t
 Hand-off views
 --------------
 
-``make`` builds every hand-off view from a clean checkout. None of them is built yet, because they come from the later stages of the flow (routing, extraction and the writing of timing views), which have not run.
+``make`` builds the hand-off views from a clean checkout into ``build/``: ``make final-slice views-slice`` for the slice and ``make final-top`` for the top. The status column says which exist so far. None is committed, since they are built.
 
 .. list-table::
    :header-rows: 1
@@ -189,28 +189,28 @@ Hand-off views
    * - GDS
      - ``aqm_top`` with the slices merged, and ``aqm_slice``
      - layout
-     - not built yet
+     - built for both levels
    * - LEF
      - ``aqm_top``, ``aqm_slice``
      - outline, pins, supply pins, and obstructions with the reserved tracks left open
-     - not built yet
+     - built for the slice; the top's is not built yet
    * - Liberty
      - ``aqm_top``, ``aqm_slice``, one file per corner (SS at 0.63 V and 100 C, and FF)
      - port timing and clock insertion
-     - not built yet
+     - built for the slice at SS, TT and FF, one corner a session; the top's is not built yet
    * - Netlist
      - ``aqm_top``, ``aqm_slice``
      - Verilog with the scan chains stitched
-     - not built yet
+     - built for both levels (``final.v``)
    * - SPEF
      - ``aqm_top``, ``aqm_slice``, per corner
      - parasitics
-     - not built yet
+     - built for the slice at SS, TT and FF and for the top at SS and FF; the corners carry the same values, because the kit has one set of extraction rules
    * - SDC
      - one file per mode (``func`` and ``shift``)
      - clocks, port budgets and exceptions
-     - not built yet
+     - committed in ``constraints/``
    * - Audit results
      - ``aqm_top``, ``aqm_slice``
      - the manufacturability audit of each routed database
-     - not built yet
+     - run on both routed databases, clean
