@@ -227,8 +227,20 @@ final-top: $(TOP)/final.gds
 
 # ---------------------------------------------------------------- later stages
 
-views signoff:
-	@echo "make $@: this stage is not in the flow yet"; exit 1
+# Hand-off views of both levels
+views: views-slice final-top
+
+# Sign-off of every level from a clean checkout: the slice first, since the top's check of its levels reads
+# the slice's own run, then the top, then the project's own checks on the final databases
+signoff: views
+	signoff run signoff/aqm_slice.toml -j 8
+	signoff run signoff/aqm_top.toml -j 8
+	$(MAKE) --no-print-directory checks-final
+
+checks-final: $(SLICE)/final.odb $(TOP)/final.odb
+	$(MAKE) --no-print-directory check-scan check-reset check-floorplan check-audit check-flat check-slvt \
+	    SLVT_INPUTS="$(TOP)/final.v $(SLICE)/final.v" \
+	    SCAN_LAYOUTS="$(SLICE)/final.odb $(SLICE)/scan_chains.txt $(TOP)/final.odb $(TOP)/scan_chains.txt"
 
 # ---------------------------------------------------------------- tests and housekeeping
 
@@ -304,7 +316,7 @@ clean:
 	rm -rf $(SLICE) $(TOP)
 
 .PHONY: synth-slice place-slice abstract-slice check-slice ci-flow equiv-slice synth-top place-top ci-function-slice ci-function-top ci-early \
-        cts-slice route-slice final-slice views-slice cts-top route-top final-top views signoff test-checks ci clean
+        cts-slice route-slice final-slice views-slice cts-top route-top final-top views signoff checks-final test-checks ci clean
 
 # Pictures: make image DEF=build/slice/2_pdn.def PNG=$PWD/build/slice/pdn.png [AREA='x1 y1 x2 y2']
 IMAGE_POWER ?= true

@@ -584,3 +584,10 @@ A slice is about 12,200 cells after synthesis and 13,600 once placed with its sc
 ``QUEUES`` moves the cell count very little, because it changes only a few address and compare bits, while above 512 it doubles the macros to 160 and breaks the plan of 80. It therefore stays at 512, and the planned sizes are corrected instead: the slice estimate is about 14,000 placed cells and the block about 125,000 to 135,000 before hold buffers. No logic is added to reach the earlier figure.
 
 The floorplan follows from these counts. At 54% starting utilization, 1,846 um2 of cells and 2,809 um2 of macros need a slice core of about 8,600 um2, drawn as 124.3 x 72.6 um (72.6 um holds two stacked macros of 33.6 um, a few rows under them and the margins). The top is then four slices, three 8 um channels and 2 um margins across (about 525 um), and two slice rows, the 12 um spine and 2 um margins down (about 161 um), so the block is about 3.3:1 against the first estimate's 568 x 180 um.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen as it stands at commit ``52eabc0``. The routed timing, the sign-off reports and the tests of the first full pass called for no RTL change: setup and hold are met at both levels and across them, and the bench, coverage and mutant checks pass. From here on an RTL change needs a reason from a report, a review or a failing test, given in its commit, and the bench's coverage runs in CI at every landing.
+
+At the freeze the slice is 124.254 x 72.630 um (9,024 um2). Its core is sized from the first synthesis at the 54% starting utilization (1,844 um2 of cells and 2,809 um2 of macros over 8,620 um2 of core), with the height set by two stacked macros. The top is 525.1 x 161.3 um (84,700 um2): four slices, three 8 um channels and 2 um margins across, and two slice rows, the 12 um spine and 2 um margins down, so every channel and the spine stay within 12 um.

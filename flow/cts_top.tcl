@@ -4,7 +4,6 @@ source $::env(FLOW_DIR)/common.tcl
 load_stage_corners 6_detail_place.odb
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

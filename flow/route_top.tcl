@@ -5,9 +5,6 @@ set ::clock_tree_built 1
 load_stage_corners 7_cts.odb
 set_propagated_clock [all_clocks]
 
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
 set_routing_layers -signal $signal_layers -clock $clock_layers
 pad_dense_cells
 

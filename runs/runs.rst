@@ -168,3 +168,23 @@ overflow. Area is the placed design area, macros and hardened slices included.
      - 0
      - 75105
      - ``top_route_01.rst``
+   * - top_signoff_01
+     - top
+     - whole sign-off of top_route_04
+     - +131
+     - 0
+     - +8
+     - n/a
+     - 5463 markers in 2 rules, all inside the slices
+     - 75105
+     - ``top_signoff_01.rst``
+   * - slice_signoff_02
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +56.4
+     - 0
+     - +7.3
+     - 0 route edges
+     - 0
+     - 9025
+     - ``slice_signoff_02.rst``

@@ -2,8 +2,9 @@ slice_route_01: slice clock tree and routing
 ============================================
 
 Stage reached: final database, GDS and the three timing views of ``aqm_slice``, through ``make final-slice
-views-slice`` from the floorplan on. The slice has 13,744 instances after repair (taps included), 169 clock
-buffers and 611 hold buffers.
+views-slice`` from the floorplan on (slice_route_02, on the 108.1 x 83.4 um floorplan). The sign-off of
+this layout and the later runs are in ``slice_signoff_01.rst``. The slice has 13,744 instances after
+repair (taps included), 169 clock buffers and 611 hold buffers.
 
 The clock tree is built from ``core_clk`` with LVT BUFx12f, BUFx8, BUFx6f and BUFx4f, four levels deep, and
 the macros' 20 clock gates are sinks inside it. Timing is repaired at SS for setup and at SS and FF for hold,
@@ -63,8 +64,8 @@ Results
    :header-rows: 1
 
    * - Figure
-     - First trial
-     - Final run
+     - slice_route_01 (trial)
+     - slice_route_02
    * - Global-route overflow (edges)
      - 7 to 22
      - 0

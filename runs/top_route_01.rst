@@ -2,14 +2,15 @@ top_route_01: clock trunk, tree and routing of the top
 ======================================================
 
 Stage reached: final database and merged GDS of ``aqm_top`` (``make final-top``), timed by the slice's
-routed views.
+routed views. The last run (top_route_04) places the slices at their new size of 124.3 x 72.6 um, which
+makes the die 525.1 x 161.3 um (3.26:1).
 
-The top's clock is a scripted H-tree along the spine. Four LVT ``BUFx12f`` repeaters run from the west
-pin to the spine's centre in equal steps of about 57 um, a buffer for each side splits there to the quarter
+The top's clock is a scripted H-tree along the spine. LVT ``BUFx12f`` repeaters run from the west pin to
+the spine's centre in equal steps of at most 60 um (four on the 460 um die, five on the 525 um die), a buffer for each side splits there to the quarter
 points, and a buffer at each quarter point drives one column. At each column one buffer feeds the north and
 south slice clock pins and a second one taps the top's own registers of that column, below which the tree
 builder builds the rest (``clock_tree_synthesis -clk_nets`` on the four tap nets and on ``mgmt_clk``). Each
-slice pin is seven buffers from the root. Every trunk net and every tree net that drives further buffers
+slice pin is seven or eight buffers from the root. Every trunk net and every tree net that drives further buffers
 is held to M6 and M7 through the layer hook, since the router's clock layer setting does not apply to nets
 that reach a block's clock pin.
 
@@ -59,13 +60,16 @@ Results
      - top_route_01 final
      - top_route_02 final
      - top_route_03 final
+     - top_route_04 final
    * - WNS at SS, extracted at the end (ps)
      - +82
      - +50
      - +116
      - +123
      - +123
+     - +123
    * - TNS (ps)
+     - 0
      - 0
      - 0
      - 0
@@ -77,15 +81,18 @@ Results
      - +8
      - +7
      - +7
+     - +10
    * - Buffers added on the global routes
      - n/a
      - n/a
      - 4,838 and 690 for hold
      - 686 for hold
      - 730 for hold
+     - 540 for hold
    * - Global route overflow, all and spine
      - n/a
      - n/a
+     - 0 and 0
      - 0 and 0
      - 0 and 0
      - 0 and 0
@@ -95,30 +102,37 @@ Results
      - 0
      - 0
      - 0
+     - 0
    * - SLVT share of the top's own cells
      - n/a
      - n/a
      - 9.1%
      - 2.6%
      - 2.6%
+     - 3.1%
    * - Design area, slices included (um2)
      - 74,879
      - 74,795
      - 75,294
      - 74,900
      - 74,925
+     - 75,105
 
 The slice was rebuilt with twice as many M5 straps after top_route_02, and top_route_03 is the same flow
-on its new views, from the floorplan on.
+on its new views. The slice was then redrawn at 124.3 x 72.6 um, and top_route_04 is the same flow again
+from the floorplan. There the slice view gives 179 ps of insertion, the slices' registers see the clock at
+421 ps, and each tap has two ``BUFx2``. The Placement and Clock tree columns are those of top_route_02.
 
-The global router's tightest gcell is at (352, 97) um, where the spine meets the north row of column 2, at
-115% of what detailed routing can fill, with 0.4% of the die above 100%. The spine itself has no overflow.
+In top_route_02 the global router's tightest gcell was at (352, 97) um, where the spine meets the north
+row of column 2, at 115% of what detailed routing can fill, with 0.4% of the die above 100%. In
+top_route_04 it is at (387, 73) um, on the spine's south edge, at 119%, with 1.1% of the die above 100%.
+The global route ends without overflow, in the spine too.
 
 The delay chains came out at one or two ``BUFx2`` a column, with the slice view's insertion of 170 ps. The
-routed-layout audit passes on the final database of top_route_03: 60 trunk nets, 4,003 um of wire, all on
-M6 and M7 or at a pin, no signal shape on the 1,796 reserved M7 tracks, and a free site beside each of the
-8,342 pin-dense instances. Flat timing of the top with eight copies of the routed slice (``make check-flat``,
-top_route_03):
+routed-layout audit passes on the final database of top_route_04: 59 trunk nets, 3,558 um of wire, all on
+M6 and M7 or at a pin, no signal shape on the 2,051 reserved M7 tracks, and a free site beside each of the
+8,350 pin-dense instances. Flat timing of the top with eight copies of the routed slice (``make check-flat``,
+top_route_04):
 
 .. list-table::
    :header-rows: 1
@@ -127,17 +141,17 @@ top_route_03):
      - Result
      - Limit
    * - Setup at SS (ps)
-     - +77.8
+     - +49.8
      - 0
    * - Hold at FF (ps)
-     - +8.2
+     - +9.1
      - 0
    * - Core clock insertion, block pin to any sink (ps)
-     - 406.6
+     - 448.5
      - 600
    * - Core clock skew over 27,080 sinks, both levels (ps)
-     - 35.2
+     - 39.5
      - 100
 
-The insertion is below the plan's 530 ps because the slice's own tree came out at about 175 ps, against
-the 300 ps planned.
+The insertion is below the plan's 530 ps because the slice's own tree came out at about 180 ps, against
+the 300 ps planned, while the longer spine adds a repeater to the trunk.

@@ -1,14 +1,26 @@
 top_signoff_01: first sign-off of the routed top
 ================================================
 
-Stage reached: whole sign-off run of ``aqm_top`` on the final database of top_route_03, with the slice's
-views and GDS of its second routed build.
+Stage reached: whole sign-off run of ``aqm_top`` on the final database of top_route_04, with the views and
+GDS of the slice at 124.3 x 72.6 um. An earlier whole run on top_route_03 was stopped once the slice was
+redrawn.
 
-Timing, layout and logic pass. Setup keeps +141 ps at SS and hold +7.6 ps, every crossing matches one of
-the six ``[[crossing]]`` entries (Gray pointers and reset handshake levels as synchronizers, the two FIFO
-storage arrays as qualified data, and the two reset pins), and the traced GDS, with the eight slices by
-their own GDS, agrees with the database. The check ``levels`` waits for a passing whole run of the slice
-on its current GDS.
+The run ends in FAIL on ``drc``, ``levels`` and ``record``, all three now listed as open. Timing, layout
+and logic pass: setup keeps +131 ps at SS and hold +8.5 ps, every crossing matches one of the six
+``[[crossing]]`` entries (Gray pointers and reset handshake levels as synchronizers, the two FIFO storage
+arrays as qualified data, and the two reset pins), and the traced GDS, with the eight slices by their own
+GDS, agrees with the database. ``levels`` waits for a passing whole run of the slice on its current GDS,
+and ``record`` for a run with ``--record``.
+
+The deck ran on 181 of the die's 901 windows and found two rules that stock blocks do not break::
+
+    fail rule/M4.S.2: 112 of 'Min. horizontal spacing between M4 : 40nm' at (100.78, 71.52) ...
+    fail rule/M4.W.3: 5351 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+
+Every one of these markers lies inside a slice. The one at (60.46, 8.62) is the M4 enclosure, 96 nm tall,
+of a ``via4_5`` supply via of the slice's grid, and the top's own M4 has none. The slice's last layout
+run reported neither rule on the GDS before its last rebuild, so the markers are for the slice's own deck
+run to confirm and clear.
 
 Static drop with the slices' power
 ----------------------------------
@@ -29,9 +41,11 @@ A second copy of the analysis, with the supply pins of the south-row slices cut 
 320 places where a top cut lands on them, raised those slices from 0.589 to 0.674 V (a drop of 3.7%). The
 north row kept its pins and its drop.
 
-In the whole run the slice's own run was older than its GDS, so sign-off took the slices' power from
-their Liberty view, which has none, and ``ir`` passed at 0.68% (VDD) and 1.16% (VSS). That pass is not a
-measure of the top with its slices, and the drop must be taken again once the slice's run is current.
+In the whole runs the slice's own run was older than its GDS, so sign-off took the slices' power from
+their Liberty view, which has none, and ``ir`` passed, on top_route_04 at 1.12% (VDD) and 0.47% (VSS).
+That pass is not a measure of the top with its slices. The same analysis of top_route_04 with each slice
+at 40.4 mW drops 163 mV (23.3%) at ``u_slice7``, and the drop must be taken again once the slice's run is
+current.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +55,9 @@ measure of the top with its slices, and the drop must be taken again once the sl
      - Limit
    * - Slices at 40.4 mW each, pins as drawn
      - 27.7%
+     - 2.4%
+   * - The same on top_route_04
+     - 23.3%
      - 2.4%
    * - Slices off
      - 0.68%

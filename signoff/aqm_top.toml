@@ -97,117 +97,105 @@ modes = ["func"]
 reason = "management reset pin, asynchronous, into its synchronizer in the reset control"
 
 # Power of the workload's traffic window. The slices' power, SRAMs included, comes from their own run.
-# Each rail is fed at bump sites every 40 um in both directions, VDD in rows from 31.45 um and VSS in rows
-# 20 um lower and 10 um east, so that the 16 um pads stay apart. A pad lies over one M9 strap of its rail,
+# Each rail is fed at bump sites every 40 um in both directions, VDD in rows from 20.63 um and VSS in rows
+# 20 um higher and 10 um east, so that the 16 um pads stay apart. A pad lies over one M9 strap of its rail,
 # and each bump feeds nine points along that strap, 2 um apart.
 [power]
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 sources.VDD = [
-    ["M9", 12.216, 23.45], ["M9", 12.216, 25.45], ["M9", 12.216, 27.45], ["M9", 12.216, 29.45], ["M9", 12.216, 31.45], ["M9", 12.216, 33.45], ["M9", 12.216, 35.45], ["M9", 12.216, 37.45], ["M9", 12.216, 39.45],
-    ["M9", 52.216, 23.45], ["M9", 52.216, 25.45], ["M9", 52.216, 27.45], ["M9", 52.216, 29.45], ["M9", 52.216, 31.45], ["M9", 52.216, 33.45], ["M9", 52.216, 35.45], ["M9", 52.216, 37.45], ["M9", 52.216, 39.45],
-    ["M9", 92.216, 23.45], ["M9", 92.216, 25.45], ["M9", 92.216, 27.45], ["M9", 92.216, 29.45], ["M9", 92.216, 31.45], ["M9", 92.216, 33.45], ["M9", 92.216, 35.45], ["M9", 92.216, 37.45], ["M9", 92.216, 39.45],
-    ["M9", 132.216, 23.45], ["M9", 132.216, 25.45], ["M9", 132.216, 27.45], ["M9", 132.216, 29.45], ["M9", 132.216, 31.45], ["M9", 132.216, 33.45], ["M9", 132.216, 35.45], ["M9", 132.216, 37.45], ["M9", 132.216, 39.45],
-    ["M9", 172.216, 23.45], ["M9", 172.216, 25.45], ["M9", 172.216, 27.45], ["M9", 172.216, 29.45], ["M9", 172.216, 31.45], ["M9", 172.216, 33.45], ["M9", 172.216, 35.45], ["M9", 172.216, 37.45], ["M9", 172.216, 39.45],
-    ["M9", 212.216, 23.45], ["M9", 212.216, 25.45], ["M9", 212.216, 27.45], ["M9", 212.216, 29.45], ["M9", 212.216, 31.45], ["M9", 212.216, 33.45], ["M9", 212.216, 35.45], ["M9", 212.216, 37.45], ["M9", 212.216, 39.45],
-    ["M9", 252.216, 23.45], ["M9", 252.216, 25.45], ["M9", 252.216, 27.45], ["M9", 252.216, 29.45], ["M9", 252.216, 31.45], ["M9", 252.216, 33.45], ["M9", 252.216, 35.45], ["M9", 252.216, 37.45], ["M9", 252.216, 39.45],
-    ["M9", 292.216, 23.45], ["M9", 292.216, 25.45], ["M9", 292.216, 27.45], ["M9", 292.216, 29.45], ["M9", 292.216, 31.45], ["M9", 292.216, 33.45], ["M9", 292.216, 35.45], ["M9", 292.216, 37.45], ["M9", 292.216, 39.45],
-    ["M9", 332.216, 23.45], ["M9", 332.216, 25.45], ["M9", 332.216, 27.45], ["M9", 332.216, 29.45], ["M9", 332.216, 31.45], ["M9", 332.216, 33.45], ["M9", 332.216, 35.45], ["M9", 332.216, 37.45], ["M9", 332.216, 39.45],
-    ["M9", 372.216, 23.45], ["M9", 372.216, 25.45], ["M9", 372.216, 27.45], ["M9", 372.216, 29.45], ["M9", 372.216, 31.45], ["M9", 372.216, 33.45], ["M9", 372.216, 35.45], ["M9", 372.216, 37.45], ["M9", 372.216, 39.45],
-    ["M9", 412.216, 23.45], ["M9", 412.216, 25.45], ["M9", 412.216, 27.45], ["M9", 412.216, 29.45], ["M9", 412.216, 31.45], ["M9", 412.216, 33.45], ["M9", 412.216, 35.45], ["M9", 412.216, 37.45], ["M9", 412.216, 39.45],
-    ["M9", 452.216, 23.45], ["M9", 452.216, 25.45], ["M9", 452.216, 27.45], ["M9", 452.216, 29.45], ["M9", 452.216, 31.45], ["M9", 452.216, 33.45], ["M9", 452.216, 35.45], ["M9", 452.216, 37.45], ["M9", 452.216, 39.45],
-    ["M9", 12.216, 63.45], ["M9", 12.216, 65.45], ["M9", 12.216, 67.45], ["M9", 12.216, 69.45], ["M9", 12.216, 71.45], ["M9", 12.216, 73.45], ["M9", 12.216, 75.45], ["M9", 12.216, 77.45], ["M9", 12.216, 79.45],
-    ["M9", 52.216, 63.45], ["M9", 52.216, 65.45], ["M9", 52.216, 67.45], ["M9", 52.216, 69.45], ["M9", 52.216, 71.45], ["M9", 52.216, 73.45], ["M9", 52.216, 75.45], ["M9", 52.216, 77.45], ["M9", 52.216, 79.45],
-    ["M9", 92.216, 63.45], ["M9", 92.216, 65.45], ["M9", 92.216, 67.45], ["M9", 92.216, 69.45], ["M9", 92.216, 71.45], ["M9", 92.216, 73.45], ["M9", 92.216, 75.45], ["M9", 92.216, 77.45], ["M9", 92.216, 79.45],
-    ["M9", 132.216, 63.45], ["M9", 132.216, 65.45], ["M9", 132.216, 67.45], ["M9", 132.216, 69.45], ["M9", 132.216, 71.45], ["M9", 132.216, 73.45], ["M9", 132.216, 75.45], ["M9", 132.216, 77.45], ["M9", 132.216, 79.45],
-    ["M9", 172.216, 63.45], ["M9", 172.216, 65.45], ["M9", 172.216, 67.45], ["M9", 172.216, 69.45], ["M9", 172.216, 71.45], ["M9", 172.216, 73.45], ["M9", 172.216, 75.45], ["M9", 172.216, 77.45], ["M9", 172.216, 79.45],
-    ["M9", 212.216, 63.45], ["M9", 212.216, 65.45], ["M9", 212.216, 67.45], ["M9", 212.216, 69.45], ["M9", 212.216, 71.45], ["M9", 212.216, 73.45], ["M9", 212.216, 75.45], ["M9", 212.216, 77.45], ["M9", 212.216, 79.45],
-    ["M9", 252.216, 63.45], ["M9", 252.216, 65.45], ["M9", 252.216, 67.45], ["M9", 252.216, 69.45], ["M9", 252.216, 71.45], ["M9", 252.216, 73.45], ["M9", 252.216, 75.45], ["M9", 252.216, 77.45], ["M9", 252.216, 79.45],
-    ["M9", 292.216, 63.45], ["M9", 292.216, 65.45], ["M9", 292.216, 67.45], ["M9", 292.216, 69.45], ["M9", 292.216, 71.45], ["M9", 292.216, 73.45], ["M9", 292.216, 75.45], ["M9", 292.216, 77.45], ["M9", 292.216, 79.45],
-    ["M9", 332.216, 63.45], ["M9", 332.216, 65.45], ["M9", 332.216, 67.45], ["M9", 332.216, 69.45], ["M9", 332.216, 71.45], ["M9", 332.216, 73.45], ["M9", 332.216, 75.45], ["M9", 332.216, 77.45], ["M9", 332.216, 79.45],
-    ["M9", 372.216, 63.45], ["M9", 372.216, 65.45], ["M9", 372.216, 67.45], ["M9", 372.216, 69.45], ["M9", 372.216, 71.45], ["M9", 372.216, 73.45], ["M9", 372.216, 75.45], ["M9", 372.216, 77.45], ["M9", 372.216, 79.45],
-    ["M9", 412.216, 63.45], ["M9", 412.216, 65.45], ["M9", 412.216, 67.45], ["M9", 412.216, 69.45], ["M9", 412.216, 71.45], ["M9", 412.216, 73.45], ["M9", 412.216, 75.45], ["M9", 412.216, 77.45], ["M9", 412.216, 79.45],
-    ["M9", 452.216, 63.45], ["M9", 452.216, 65.45], ["M9", 452.216, 67.45], ["M9", 452.216, 69.45], ["M9", 452.216, 71.45], ["M9", 452.216, 73.45], ["M9", 452.216, 75.45], ["M9", 452.216, 77.45], ["M9", 452.216, 79.45],
-    ["M9", 12.216, 103.45], ["M9", 12.216, 105.45], ["M9", 12.216, 107.45], ["M9", 12.216, 109.45], ["M9", 12.216, 111.45], ["M9", 12.216, 113.45], ["M9", 12.216, 115.45], ["M9", 12.216, 117.45], ["M9", 12.216, 119.45],
-    ["M9", 52.216, 103.45], ["M9", 52.216, 105.45], ["M9", 52.216, 107.45], ["M9", 52.216, 109.45], ["M9", 52.216, 111.45], ["M9", 52.216, 113.45], ["M9", 52.216, 115.45], ["M9", 52.216, 117.45], ["M9", 52.216, 119.45],
-    ["M9", 92.216, 103.45], ["M9", 92.216, 105.45], ["M9", 92.216, 107.45], ["M9", 92.216, 109.45], ["M9", 92.216, 111.45], ["M9", 92.216, 113.45], ["M9", 92.216, 115.45], ["M9", 92.216, 117.45], ["M9", 92.216, 119.45],
-    ["M9", 132.216, 103.45], ["M9", 132.216, 105.45], ["M9", 132.216, 107.45], ["M9", 132.216, 109.45], ["M9", 132.216, 111.45], ["M9", 132.216, 113.45], ["M9", 132.216, 115.45], ["M9", 132.216, 117.45], ["M9", 132.216, 119.45],
-    ["M9", 172.216, 103.45], ["M9", 172.216, 105.45], ["M9", 172.216, 107.45], ["M9", 172.216, 109.45], ["M9", 172.216, 111.45], ["M9", 172.216, 113.45], ["M9", 172.216, 115.45], ["M9", 172.216, 117.45], ["M9", 172.216, 119.45],
-    ["M9", 212.216, 103.45], ["M9", 212.216, 105.45], ["M9", 212.216, 107.45], ["M9", 212.216, 109.45], ["M9", 212.216, 111.45], ["M9", 212.216, 113.45], ["M9", 212.216, 115.45], ["M9", 212.216, 117.45], ["M9", 212.216, 119.45],
-    ["M9", 252.216, 103.45], ["M9", 252.216, 105.45], ["M9", 252.216, 107.45], ["M9", 252.216, 109.45], ["M9", 252.216, 111.45], ["M9", 252.216, 113.45], ["M9", 252.216, 115.45], ["M9", 252.216, 117.45], ["M9", 252.216, 119.45],
-    ["M9", 292.216, 103.45], ["M9", 292.216, 105.45], ["M9", 292.216, 107.45], ["M9", 292.216, 109.45], ["M9", 292.216, 111.45], ["M9", 292.216, 113.45], ["M9", 292.216, 115.45], ["M9", 292.216, 117.45], ["M9", 292.216, 119.45],
-    ["M9", 332.216, 103.45], ["M9", 332.216, 105.45], ["M9", 332.216, 107.45], ["M9", 332.216, 109.45], ["M9", 332.216, 111.45], ["M9", 332.216, 113.45], ["M9", 332.216, 115.45], ["M9", 332.216, 117.45], ["M9", 332.216, 119.45],
-    ["M9", 372.216, 103.45], ["M9", 372.216, 105.45], ["M9", 372.216, 107.45], ["M9", 372.216, 109.45], ["M9", 372.216, 111.45], ["M9", 372.216, 113.45], ["M9", 372.216, 115.45], ["M9", 372.216, 117.45], ["M9", 372.216, 119.45],
-    ["M9", 412.216, 103.45], ["M9", 412.216, 105.45], ["M9", 412.216, 107.45], ["M9", 412.216, 109.45], ["M9", 412.216, 111.45], ["M9", 412.216, 113.45], ["M9", 412.216, 115.45], ["M9", 412.216, 117.45], ["M9", 412.216, 119.45],
-    ["M9", 452.216, 103.45], ["M9", 452.216, 105.45], ["M9", 452.216, 107.45], ["M9", 452.216, 109.45], ["M9", 452.216, 111.45], ["M9", 452.216, 113.45], ["M9", 452.216, 115.45], ["M9", 452.216, 117.45], ["M9", 452.216, 119.45],
-    ["M9", 12.216, 143.45], ["M9", 12.216, 145.45], ["M9", 12.216, 147.45], ["M9", 12.216, 149.45], ["M9", 12.216, 151.45], ["M9", 12.216, 153.45], ["M9", 12.216, 155.45], ["M9", 12.216, 157.45], ["M9", 12.216, 159.45],
-    ["M9", 52.216, 143.45], ["M9", 52.216, 145.45], ["M9", 52.216, 147.45], ["M9", 52.216, 149.45], ["M9", 52.216, 151.45], ["M9", 52.216, 153.45], ["M9", 52.216, 155.45], ["M9", 52.216, 157.45], ["M9", 52.216, 159.45],
-    ["M9", 92.216, 143.45], ["M9", 92.216, 145.45], ["M9", 92.216, 147.45], ["M9", 92.216, 149.45], ["M9", 92.216, 151.45], ["M9", 92.216, 153.45], ["M9", 92.216, 155.45], ["M9", 92.216, 157.45], ["M9", 92.216, 159.45],
-    ["M9", 132.216, 143.45], ["M9", 132.216, 145.45], ["M9", 132.216, 147.45], ["M9", 132.216, 149.45], ["M9", 132.216, 151.45], ["M9", 132.216, 153.45], ["M9", 132.216, 155.45], ["M9", 132.216, 157.45], ["M9", 132.216, 159.45],
-    ["M9", 172.216, 143.45], ["M9", 172.216, 145.45], ["M9", 172.216, 147.45], ["M9", 172.216, 149.45], ["M9", 172.216, 151.45], ["M9", 172.216, 153.45], ["M9", 172.216, 155.45], ["M9", 172.216, 157.45], ["M9", 172.216, 159.45],
-    ["M9", 212.216, 143.45], ["M9", 212.216, 145.45], ["M9", 212.216, 147.45], ["M9", 212.216, 149.45], ["M9", 212.216, 151.45], ["M9", 212.216, 153.45], ["M9", 212.216, 155.45], ["M9", 212.216, 157.45], ["M9", 212.216, 159.45],
-    ["M9", 252.216, 143.45], ["M9", 252.216, 145.45], ["M9", 252.216, 147.45], ["M9", 252.216, 149.45], ["M9", 252.216, 151.45], ["M9", 252.216, 153.45], ["M9", 252.216, 155.45], ["M9", 252.216, 157.45], ["M9", 252.216, 159.45],
-    ["M9", 292.216, 143.45], ["M9", 292.216, 145.45], ["M9", 292.216, 147.45], ["M9", 292.216, 149.45], ["M9", 292.216, 151.45], ["M9", 292.216, 153.45], ["M9", 292.216, 155.45], ["M9", 292.216, 157.45], ["M9", 292.216, 159.45],
-    ["M9", 332.216, 143.45], ["M9", 332.216, 145.45], ["M9", 332.216, 147.45], ["M9", 332.216, 149.45], ["M9", 332.216, 151.45], ["M9", 332.216, 153.45], ["M9", 332.216, 155.45], ["M9", 332.216, 157.45], ["M9", 332.216, 159.45],
-    ["M9", 372.216, 143.45], ["M9", 372.216, 145.45], ["M9", 372.216, 147.45], ["M9", 372.216, 149.45], ["M9", 372.216, 151.45], ["M9", 372.216, 153.45], ["M9", 372.216, 155.45], ["M9", 372.216, 157.45], ["M9", 372.216, 159.45],
-    ["M9", 412.216, 143.45], ["M9", 412.216, 145.45], ["M9", 412.216, 147.45], ["M9", 412.216, 149.45], ["M9", 412.216, 151.45], ["M9", 412.216, 153.45], ["M9", 412.216, 155.45], ["M9", 412.216, 157.45], ["M9", 412.216, 159.45],
-    ["M9", 452.216, 143.45], ["M9", 452.216, 145.45], ["M9", 452.216, 147.45], ["M9", 452.216, 149.45], ["M9", 452.216, 151.45], ["M9", 452.216, 153.45], ["M9", 452.216, 155.45], ["M9", 452.216, 157.45], ["M9", 452.216, 159.45],
+    ["M9", 12.216, 12.63], ["M9", 12.216, 14.63], ["M9", 12.216, 16.63], ["M9", 12.216, 18.63], ["M9", 12.216, 20.63], ["M9", 12.216, 22.63], ["M9", 12.216, 24.63], ["M9", 12.216, 26.63], ["M9", 12.216, 28.63],
+    ["M9", 52.216, 12.63], ["M9", 52.216, 14.63], ["M9", 52.216, 16.63], ["M9", 52.216, 18.63], ["M9", 52.216, 20.63], ["M9", 52.216, 22.63], ["M9", 52.216, 24.63], ["M9", 52.216, 26.63], ["M9", 52.216, 28.63],
+    ["M9", 92.216, 12.63], ["M9", 92.216, 14.63], ["M9", 92.216, 16.63], ["M9", 92.216, 18.63], ["M9", 92.216, 20.63], ["M9", 92.216, 22.63], ["M9", 92.216, 24.63], ["M9", 92.216, 26.63], ["M9", 92.216, 28.63],
+    ["M9", 132.216, 12.63], ["M9", 132.216, 14.63], ["M9", 132.216, 16.63], ["M9", 132.216, 18.63], ["M9", 132.216, 20.63], ["M9", 132.216, 22.63], ["M9", 132.216, 24.63], ["M9", 132.216, 26.63], ["M9", 132.216, 28.63],
+    ["M9", 172.216, 12.63], ["M9", 172.216, 14.63], ["M9", 172.216, 16.63], ["M9", 172.216, 18.63], ["M9", 172.216, 20.63], ["M9", 172.216, 22.63], ["M9", 172.216, 24.63], ["M9", 172.216, 26.63], ["M9", 172.216, 28.63],
+    ["M9", 212.216, 12.63], ["M9", 212.216, 14.63], ["M9", 212.216, 16.63], ["M9", 212.216, 18.63], ["M9", 212.216, 20.63], ["M9", 212.216, 22.63], ["M9", 212.216, 24.63], ["M9", 212.216, 26.63], ["M9", 212.216, 28.63],
+    ["M9", 252.216, 12.63], ["M9", 252.216, 14.63], ["M9", 252.216, 16.63], ["M9", 252.216, 18.63], ["M9", 252.216, 20.63], ["M9", 252.216, 22.63], ["M9", 252.216, 24.63], ["M9", 252.216, 26.63], ["M9", 252.216, 28.63],
+    ["M9", 292.216, 12.63], ["M9", 292.216, 14.63], ["M9", 292.216, 16.63], ["M9", 292.216, 18.63], ["M9", 292.216, 20.63], ["M9", 292.216, 22.63], ["M9", 292.216, 24.63], ["M9", 292.216, 26.63], ["M9", 292.216, 28.63],
+    ["M9", 332.216, 12.63], ["M9", 332.216, 14.63], ["M9", 332.216, 16.63], ["M9", 332.216, 18.63], ["M9", 332.216, 20.63], ["M9", 332.216, 22.63], ["M9", 332.216, 24.63], ["M9", 332.216, 26.63], ["M9", 332.216, 28.63],
+    ["M9", 372.216, 12.63], ["M9", 372.216, 14.63], ["M9", 372.216, 16.63], ["M9", 372.216, 18.63], ["M9", 372.216, 20.63], ["M9", 372.216, 22.63], ["M9", 372.216, 24.63], ["M9", 372.216, 26.63], ["M9", 372.216, 28.63],
+    ["M9", 412.216, 12.63], ["M9", 412.216, 14.63], ["M9", 412.216, 16.63], ["M9", 412.216, 18.63], ["M9", 412.216, 20.63], ["M9", 412.216, 22.63], ["M9", 412.216, 24.63], ["M9", 412.216, 26.63], ["M9", 412.216, 28.63],
+    ["M9", 452.216, 12.63], ["M9", 452.216, 14.63], ["M9", 452.216, 16.63], ["M9", 452.216, 18.63], ["M9", 452.216, 20.63], ["M9", 452.216, 22.63], ["M9", 452.216, 24.63], ["M9", 452.216, 26.63], ["M9", 452.216, 28.63],
+    ["M9", 492.216, 12.63], ["M9", 492.216, 14.63], ["M9", 492.216, 16.63], ["M9", 492.216, 18.63], ["M9", 492.216, 20.63], ["M9", 492.216, 22.63], ["M9", 492.216, 24.63], ["M9", 492.216, 26.63], ["M9", 492.216, 28.63],
+    ["M9", 12.216, 52.63], ["M9", 12.216, 54.63], ["M9", 12.216, 56.63], ["M9", 12.216, 58.63], ["M9", 12.216, 60.63], ["M9", 12.216, 62.63], ["M9", 12.216, 64.63], ["M9", 12.216, 66.63], ["M9", 12.216, 68.63],
+    ["M9", 52.216, 52.63], ["M9", 52.216, 54.63], ["M9", 52.216, 56.63], ["M9", 52.216, 58.63], ["M9", 52.216, 60.63], ["M9", 52.216, 62.63], ["M9", 52.216, 64.63], ["M9", 52.216, 66.63], ["M9", 52.216, 68.63],
+    ["M9", 92.216, 52.63], ["M9", 92.216, 54.63], ["M9", 92.216, 56.63], ["M9", 92.216, 58.63], ["M9", 92.216, 60.63], ["M9", 92.216, 62.63], ["M9", 92.216, 64.63], ["M9", 92.216, 66.63], ["M9", 92.216, 68.63],
+    ["M9", 132.216, 52.63], ["M9", 132.216, 54.63], ["M9", 132.216, 56.63], ["M9", 132.216, 58.63], ["M9", 132.216, 60.63], ["M9", 132.216, 62.63], ["M9", 132.216, 64.63], ["M9", 132.216, 66.63], ["M9", 132.216, 68.63],
+    ["M9", 172.216, 52.63], ["M9", 172.216, 54.63], ["M9", 172.216, 56.63], ["M9", 172.216, 58.63], ["M9", 172.216, 60.63], ["M9", 172.216, 62.63], ["M9", 172.216, 64.63], ["M9", 172.216, 66.63], ["M9", 172.216, 68.63],
+    ["M9", 212.216, 52.63], ["M9", 212.216, 54.63], ["M9", 212.216, 56.63], ["M9", 212.216, 58.63], ["M9", 212.216, 60.63], ["M9", 212.216, 62.63], ["M9", 212.216, 64.63], ["M9", 212.216, 66.63], ["M9", 212.216, 68.63],
+    ["M9", 252.216, 52.63], ["M9", 252.216, 54.63], ["M9", 252.216, 56.63], ["M9", 252.216, 58.63], ["M9", 252.216, 60.63], ["M9", 252.216, 62.63], ["M9", 252.216, 64.63], ["M9", 252.216, 66.63], ["M9", 252.216, 68.63],
+    ["M9", 292.216, 52.63], ["M9", 292.216, 54.63], ["M9", 292.216, 56.63], ["M9", 292.216, 58.63], ["M9", 292.216, 60.63], ["M9", 292.216, 62.63], ["M9", 292.216, 64.63], ["M9", 292.216, 66.63], ["M9", 292.216, 68.63],
+    ["M9", 332.216, 52.63], ["M9", 332.216, 54.63], ["M9", 332.216, 56.63], ["M9", 332.216, 58.63], ["M9", 332.216, 60.63], ["M9", 332.216, 62.63], ["M9", 332.216, 64.63], ["M9", 332.216, 66.63], ["M9", 332.216, 68.63],
+    ["M9", 372.216, 52.63], ["M9", 372.216, 54.63], ["M9", 372.216, 56.63], ["M9", 372.216, 58.63], ["M9", 372.216, 60.63], ["M9", 372.216, 62.63], ["M9", 372.216, 64.63], ["M9", 372.216, 66.63], ["M9", 372.216, 68.63],
+    ["M9", 412.216, 52.63], ["M9", 412.216, 54.63], ["M9", 412.216, 56.63], ["M9", 412.216, 58.63], ["M9", 412.216, 60.63], ["M9", 412.216, 62.63], ["M9", 412.216, 64.63], ["M9", 412.216, 66.63], ["M9", 412.216, 68.63],
+    ["M9", 452.216, 52.63], ["M9", 452.216, 54.63], ["M9", 452.216, 56.63], ["M9", 452.216, 58.63], ["M9", 452.216, 60.63], ["M9", 452.216, 62.63], ["M9", 452.216, 64.63], ["M9", 452.216, 66.63], ["M9", 452.216, 68.63],
+    ["M9", 492.216, 52.63], ["M9", 492.216, 54.63], ["M9", 492.216, 56.63], ["M9", 492.216, 58.63], ["M9", 492.216, 60.63], ["M9", 492.216, 62.63], ["M9", 492.216, 64.63], ["M9", 492.216, 66.63], ["M9", 492.216, 68.63],
+    ["M9", 12.216, 92.63], ["M9", 12.216, 94.63], ["M9", 12.216, 96.63], ["M9", 12.216, 98.63], ["M9", 12.216, 100.63], ["M9", 12.216, 102.63], ["M9", 12.216, 104.63], ["M9", 12.216, 106.63], ["M9", 12.216, 108.63],
+    ["M9", 52.216, 92.63], ["M9", 52.216, 94.63], ["M9", 52.216, 96.63], ["M9", 52.216, 98.63], ["M9", 52.216, 100.63], ["M9", 52.216, 102.63], ["M9", 52.216, 104.63], ["M9", 52.216, 106.63], ["M9", 52.216, 108.63],
+    ["M9", 92.216, 92.63], ["M9", 92.216, 94.63], ["M9", 92.216, 96.63], ["M9", 92.216, 98.63], ["M9", 92.216, 100.63], ["M9", 92.216, 102.63], ["M9", 92.216, 104.63], ["M9", 92.216, 106.63], ["M9", 92.216, 108.63],
+    ["M9", 132.216, 92.63], ["M9", 132.216, 94.63], ["M9", 132.216, 96.63], ["M9", 132.216, 98.63], ["M9", 132.216, 100.63], ["M9", 132.216, 102.63], ["M9", 132.216, 104.63], ["M9", 132.216, 106.63], ["M9", 132.216, 108.63],
+    ["M9", 172.216, 92.63], ["M9", 172.216, 94.63], ["M9", 172.216, 96.63], ["M9", 172.216, 98.63], ["M9", 172.216, 100.63], ["M9", 172.216, 102.63], ["M9", 172.216, 104.63], ["M9", 172.216, 106.63], ["M9", 172.216, 108.63],
+    ["M9", 212.216, 92.63], ["M9", 212.216, 94.63], ["M9", 212.216, 96.63], ["M9", 212.216, 98.63], ["M9", 212.216, 100.63], ["M9", 212.216, 102.63], ["M9", 212.216, 104.63], ["M9", 212.216, 106.63], ["M9", 212.216, 108.63],
+    ["M9", 252.216, 92.63], ["M9", 252.216, 94.63], ["M9", 252.216, 96.63], ["M9", 252.216, 98.63], ["M9", 252.216, 100.63], ["M9", 252.216, 102.63], ["M9", 252.216, 104.63], ["M9", 252.216, 106.63], ["M9", 252.216, 108.63],
+    ["M9", 292.216, 92.63], ["M9", 292.216, 94.63], ["M9", 292.216, 96.63], ["M9", 292.216, 98.63], ["M9", 292.216, 100.63], ["M9", 292.216, 102.63], ["M9", 292.216, 104.63], ["M9", 292.216, 106.63], ["M9", 292.216, 108.63],
+    ["M9", 332.216, 92.63], ["M9", 332.216, 94.63], ["M9", 332.216, 96.63], ["M9", 332.216, 98.63], ["M9", 332.216, 100.63], ["M9", 332.216, 102.63], ["M9", 332.216, 104.63], ["M9", 332.216, 106.63], ["M9", 332.216, 108.63],
+    ["M9", 372.216, 92.63], ["M9", 372.216, 94.63], ["M9", 372.216, 96.63], ["M9", 372.216, 98.63], ["M9", 372.216, 100.63], ["M9", 372.216, 102.63], ["M9", 372.216, 104.63], ["M9", 372.216, 106.63], ["M9", 372.216, 108.63],
+    ["M9", 412.216, 92.63], ["M9", 412.216, 94.63], ["M9", 412.216, 96.63], ["M9", 412.216, 98.63], ["M9", 412.216, 100.63], ["M9", 412.216, 102.63], ["M9", 412.216, 104.63], ["M9", 412.216, 106.63], ["M9", 412.216, 108.63],
+    ["M9", 452.216, 92.63], ["M9", 452.216, 94.63], ["M9", 452.216, 96.63], ["M9", 452.216, 98.63], ["M9", 452.216, 100.63], ["M9", 452.216, 102.63], ["M9", 452.216, 104.63], ["M9", 452.216, 106.63], ["M9", 452.216, 108.63],
+    ["M9", 492.216, 92.63], ["M9", 492.216, 94.63], ["M9", 492.216, 96.63], ["M9", 492.216, 98.63], ["M9", 492.216, 100.63], ["M9", 492.216, 102.63], ["M9", 492.216, 104.63], ["M9", 492.216, 106.63], ["M9", 492.216, 108.63],
+    ["M9", 12.216, 132.63], ["M9", 12.216, 134.63], ["M9", 12.216, 136.63], ["M9", 12.216, 138.63], ["M9", 12.216, 140.63], ["M9", 12.216, 142.63], ["M9", 12.216, 144.63], ["M9", 12.216, 146.63], ["M9", 12.216, 148.63],
+    ["M9", 52.216, 132.63], ["M9", 52.216, 134.63], ["M9", 52.216, 136.63], ["M9", 52.216, 138.63], ["M9", 52.216, 140.63], ["M9", 52.216, 142.63], ["M9", 52.216, 144.63], ["M9", 52.216, 146.63], ["M9", 52.216, 148.63],
+    ["M9", 92.216, 132.63], ["M9", 92.216, 134.63], ["M9", 92.216, 136.63], ["M9", 92.216, 138.63], ["M9", 92.216, 140.63], ["M9", 92.216, 142.63], ["M9", 92.216, 144.63], ["M9", 92.216, 146.63], ["M9", 92.216, 148.63],
+    ["M9", 132.216, 132.63], ["M9", 132.216, 134.63], ["M9", 132.216, 136.63], ["M9", 132.216, 138.63], ["M9", 132.216, 140.63], ["M9", 132.216, 142.63], ["M9", 132.216, 144.63], ["M9", 132.216, 146.63], ["M9", 132.216, 148.63],
+    ["M9", 172.216, 132.63], ["M9", 172.216, 134.63], ["M9", 172.216, 136.63], ["M9", 172.216, 138.63], ["M9", 172.216, 140.63], ["M9", 172.216, 142.63], ["M9", 172.216, 144.63], ["M9", 172.216, 146.63], ["M9", 172.216, 148.63],
+    ["M9", 212.216, 132.63], ["M9", 212.216, 134.63], ["M9", 212.216, 136.63], ["M9", 212.216, 138.63], ["M9", 212.216, 140.63], ["M9", 212.216, 142.63], ["M9", 212.216, 144.63], ["M9", 212.216, 146.63], ["M9", 212.216, 148.63],
+    ["M9", 252.216, 132.63], ["M9", 252.216, 134.63], ["M9", 252.216, 136.63], ["M9", 252.216, 138.63], ["M9", 252.216, 140.63], ["M9", 252.216, 142.63], ["M9", 252.216, 144.63], ["M9", 252.216, 146.63], ["M9", 252.216, 148.63],
+    ["M9", 292.216, 132.63], ["M9", 292.216, 134.63], ["M9", 292.216, 136.63], ["M9", 292.216, 138.63], ["M9", 292.216, 140.63], ["M9", 292.216, 142.63], ["M9", 292.216, 144.63], ["M9", 292.216, 146.63], ["M9", 292.216, 148.63],
+    ["M9", 332.216, 132.63], ["M9", 332.216, 134.63], ["M9", 332.216, 136.63], ["M9", 332.216, 138.63], ["M9", 332.216, 140.63], ["M9", 332.216, 142.63], ["M9", 332.216, 144.63], ["M9", 332.216, 146.63], ["M9", 332.216, 148.63],
+    ["M9", 372.216, 132.63], ["M9", 372.216, 134.63], ["M9", 372.216, 136.63], ["M9", 372.216, 138.63], ["M9", 372.216, 140.63], ["M9", 372.216, 142.63], ["M9", 372.216, 144.63], ["M9", 372.216, 146.63], ["M9", 372.216, 148.63],
+    ["M9", 412.216, 132.63], ["M9", 412.216, 134.63], ["M9", 412.216, 136.63], ["M9", 412.216, 138.63], ["M9", 412.216, 140.63], ["M9", 412.216, 142.63], ["M9", 412.216, 144.63], ["M9", 412.216, 146.63], ["M9", 412.216, 148.63],
+    ["M9", 452.216, 132.63], ["M9", 452.216, 134.63], ["M9", 452.216, 136.63], ["M9", 452.216, 138.63], ["M9", 452.216, 140.63], ["M9", 452.216, 142.63], ["M9", 452.216, 144.63], ["M9", 452.216, 146.63], ["M9", 452.216, 148.63],
+    ["M9", 492.216, 132.63], ["M9", 492.216, 134.63], ["M9", 492.216, 136.63], ["M9", 492.216, 138.63], ["M9", 492.216, 140.63], ["M9", 492.216, 142.63], ["M9", 492.216, 144.63], ["M9", 492.216, 146.63], ["M9", 492.216, 148.63],
 ]
 sources.VSS = [
-    ["M9", 22.216, 3.45], ["M9", 22.216, 5.45], ["M9", 22.216, 7.45], ["M9", 22.216, 9.45], ["M9", 22.216, 11.45], ["M9", 22.216, 13.45], ["M9", 22.216, 15.45], ["M9", 22.216, 17.45], ["M9", 22.216, 19.45],
-    ["M9", 62.216, 3.45], ["M9", 62.216, 5.45], ["M9", 62.216, 7.45], ["M9", 62.216, 9.45], ["M9", 62.216, 11.45], ["M9", 62.216, 13.45], ["M9", 62.216, 15.45], ["M9", 62.216, 17.45], ["M9", 62.216, 19.45],
-    ["M9", 102.216, 3.45], ["M9", 102.216, 5.45], ["M9", 102.216, 7.45], ["M9", 102.216, 9.45], ["M9", 102.216, 11.45], ["M9", 102.216, 13.45], ["M9", 102.216, 15.45], ["M9", 102.216, 17.45], ["M9", 102.216, 19.45],
-    ["M9", 142.216, 3.45], ["M9", 142.216, 5.45], ["M9", 142.216, 7.45], ["M9", 142.216, 9.45], ["M9", 142.216, 11.45], ["M9", 142.216, 13.45], ["M9", 142.216, 15.45], ["M9", 142.216, 17.45], ["M9", 142.216, 19.45],
-    ["M9", 182.216, 3.45], ["M9", 182.216, 5.45], ["M9", 182.216, 7.45], ["M9", 182.216, 9.45], ["M9", 182.216, 11.45], ["M9", 182.216, 13.45], ["M9", 182.216, 15.45], ["M9", 182.216, 17.45], ["M9", 182.216, 19.45],
-    ["M9", 222.216, 3.45], ["M9", 222.216, 5.45], ["M9", 222.216, 7.45], ["M9", 222.216, 9.45], ["M9", 222.216, 11.45], ["M9", 222.216, 13.45], ["M9", 222.216, 15.45], ["M9", 222.216, 17.45], ["M9", 222.216, 19.45],
-    ["M9", 262.216, 3.45], ["M9", 262.216, 5.45], ["M9", 262.216, 7.45], ["M9", 262.216, 9.45], ["M9", 262.216, 11.45], ["M9", 262.216, 13.45], ["M9", 262.216, 15.45], ["M9", 262.216, 17.45], ["M9", 262.216, 19.45],
-    ["M9", 302.216, 3.45], ["M9", 302.216, 5.45], ["M9", 302.216, 7.45], ["M9", 302.216, 9.45], ["M9", 302.216, 11.45], ["M9", 302.216, 13.45], ["M9", 302.216, 15.45], ["M9", 302.216, 17.45], ["M9", 302.216, 19.45],
-    ["M9", 342.216, 3.45], ["M9", 342.216, 5.45], ["M9", 342.216, 7.45], ["M9", 342.216, 9.45], ["M9", 342.216, 11.45], ["M9", 342.216, 13.45], ["M9", 342.216, 15.45], ["M9", 342.216, 17.45], ["M9", 342.216, 19.45],
-    ["M9", 382.216, 3.45], ["M9", 382.216, 5.45], ["M9", 382.216, 7.45], ["M9", 382.216, 9.45], ["M9", 382.216, 11.45], ["M9", 382.216, 13.45], ["M9", 382.216, 15.45], ["M9", 382.216, 17.45], ["M9", 382.216, 19.45],
-    ["M9", 422.216, 3.45], ["M9", 422.216, 5.45], ["M9", 422.216, 7.45], ["M9", 422.216, 9.45], ["M9", 422.216, 11.45], ["M9", 422.216, 13.45], ["M9", 422.216, 15.45], ["M9", 422.216, 17.45], ["M9", 422.216, 19.45],
-    ["M9", 22.216, 43.45], ["M9", 22.216, 45.45], ["M9", 22.216, 47.45], ["M9", 22.216, 49.45], ["M9", 22.216, 51.45], ["M9", 22.216, 53.45], ["M9", 22.216, 55.45], ["M9", 22.216, 57.45], ["M9", 22.216, 59.45],
-    ["M9", 62.216, 43.45], ["M9", 62.216, 45.45], ["M9", 62.216, 47.45], ["M9", 62.216, 49.45], ["M9", 62.216, 51.45], ["M9", 62.216, 53.45], ["M9", 62.216, 55.45], ["M9", 62.216, 57.45], ["M9", 62.216, 59.45],
-    ["M9", 102.216, 43.45], ["M9", 102.216, 45.45], ["M9", 102.216, 47.45], ["M9", 102.216, 49.45], ["M9", 102.216, 51.45], ["M9", 102.216, 53.45], ["M9", 102.216, 55.45], ["M9", 102.216, 57.45], ["M9", 102.216, 59.45],
-    ["M9", 142.216, 43.45], ["M9", 142.216, 45.45], ["M9", 142.216, 47.45], ["M9", 142.216, 49.45], ["M9", 142.216, 51.45], ["M9", 142.216, 53.45], ["M9", 142.216, 55.45], ["M9", 142.216, 57.45], ["M9", 142.216, 59.45],
-    ["M9", 182.216, 43.45], ["M9", 182.216, 45.45], ["M9", 182.216, 47.45], ["M9", 182.216, 49.45], ["M9", 182.216, 51.45], ["M9", 182.216, 53.45], ["M9", 182.216, 55.45], ["M9", 182.216, 57.45], ["M9", 182.216, 59.45],
-    ["M9", 222.216, 43.45], ["M9", 222.216, 45.45], ["M9", 222.216, 47.45], ["M9", 222.216, 49.45], ["M9", 222.216, 51.45], ["M9", 222.216, 53.45], ["M9", 222.216, 55.45], ["M9", 222.216, 57.45], ["M9", 222.216, 59.45],
-    ["M9", 262.216, 43.45], ["M9", 262.216, 45.45], ["M9", 262.216, 47.45], ["M9", 262.216, 49.45], ["M9", 262.216, 51.45], ["M9", 262.216, 53.45], ["M9", 262.216, 55.45], ["M9", 262.216, 57.45], ["M9", 262.216, 59.45],
-    ["M9", 302.216, 43.45], ["M9", 302.216, 45.45], ["M9", 302.216, 47.45], ["M9", 302.216, 49.45], ["M9", 302.216, 51.45], ["M9", 302.216, 53.45], ["M9", 302.216, 55.45], ["M9", 302.216, 57.45], ["M9", 302.216, 59.45],
-    ["M9", 342.216, 43.45], ["M9", 342.216, 45.45], ["M9", 342.216, 47.45], ["M9", 342.216, 49.45], ["M9", 342.216, 51.45], ["M9", 342.216, 53.45], ["M9", 342.216, 55.45], ["M9", 342.216, 57.45], ["M9", 342.216, 59.45],
-    ["M9", 382.216, 43.45], ["M9", 382.216, 45.45], ["M9", 382.216, 47.45], ["M9", 382.216, 49.45], ["M9", 382.216, 51.45], ["M9", 382.216, 53.45], ["M9", 382.216, 55.45], ["M9", 382.216, 57.45], ["M9", 382.216, 59.45],
-    ["M9", 422.216, 43.45], ["M9", 422.216, 45.45], ["M9", 422.216, 47.45], ["M9", 422.216, 49.45], ["M9", 422.216, 51.45], ["M9", 422.216, 53.45], ["M9", 422.216, 55.45], ["M9", 422.216, 57.45], ["M9", 422.216, 59.45],
-    ["M9", 22.216, 83.45], ["M9", 22.216, 85.45], ["M9", 22.216, 87.45], ["M9", 22.216, 89.45], ["M9", 22.216, 91.45], ["M9", 22.216, 93.45], ["M9", 22.216, 95.45], ["M9", 22.216, 97.45], ["M9", 22.216, 99.45],
-    ["M9", 62.216, 83.45], ["M9", 62.216, 85.45], ["M9", 62.216, 87.45], ["M9", 62.216, 89.45], ["M9", 62.216, 91.45], ["M9", 62.216, 93.45], ["M9", 62.216, 95.45], ["M9", 62.216, 97.45], ["M9", 62.216, 99.45],
-    ["M9", 102.216, 83.45], ["M9", 102.216, 85.45], ["M9", 102.216, 87.45], ["M9", 102.216, 89.45], ["M9", 102.216, 91.45], ["M9", 102.216, 93.45], ["M9", 102.216, 95.45], ["M9", 102.216, 97.45], ["M9", 102.216, 99.45],
-    ["M9", 142.216, 83.45], ["M9", 142.216, 85.45], ["M9", 142.216, 87.45], ["M9", 142.216, 89.45], ["M9", 142.216, 91.45], ["M9", 142.216, 93.45], ["M9", 142.216, 95.45], ["M9", 142.216, 97.45], ["M9", 142.216, 99.45],
-    ["M9", 182.216, 83.45], ["M9", 182.216, 85.45], ["M9", 182.216, 87.45], ["M9", 182.216, 89.45], ["M9", 182.216, 91.45], ["M9", 182.216, 93.45], ["M9", 182.216, 95.45], ["M9", 182.216, 97.45], ["M9", 182.216, 99.45],
-    ["M9", 222.216, 83.45], ["M9", 222.216, 85.45], ["M9", 222.216, 87.45], ["M9", 222.216, 89.45], ["M9", 222.216, 91.45], ["M9", 222.216, 93.45], ["M9", 222.216, 95.45], ["M9", 222.216, 97.45], ["M9", 222.216, 99.45],
-    ["M9", 262.216, 83.45], ["M9", 262.216, 85.45], ["M9", 262.216, 87.45], ["M9", 262.216, 89.45], ["M9", 262.216, 91.45], ["M9", 262.216, 93.45], ["M9", 262.216, 95.45], ["M9", 262.216, 97.45], ["M9", 262.216, 99.45],
-    ["M9", 302.216, 83.45], ["M9", 302.216, 85.45], ["M9", 302.216, 87.45], ["M9", 302.216, 89.45], ["M9", 302.216, 91.45], ["M9", 302.216, 93.45], ["M9", 302.216, 95.45], ["M9", 302.216, 97.45], ["M9", 302.216, 99.45],
-    ["M9", 342.216, 83.45], ["M9", 342.216, 85.45], ["M9", 342.216, 87.45], ["M9", 342.216, 89.45], ["M9", 342.216, 91.45], ["M9", 342.216, 93.45], ["M9", 342.216, 95.45], ["M9", 342.216, 97.45], ["M9", 342.216, 99.45],
-    ["M9", 382.216, 83.45], ["M9", 382.216, 85.45], ["M9", 382.216, 87.45], ["M9", 382.216, 89.45], ["M9", 382.216, 91.45], ["M9", 382.216, 93.45], ["M9", 382.216, 95.45], ["M9", 382.216, 97.45], ["M9", 382.216, 99.45],
-    ["M9", 422.216, 83.45], ["M9", 422.216, 85.45], ["M9", 422.216, 87.45], ["M9", 422.216, 89.45], ["M9", 422.216, 91.45], ["M9", 422.216, 93.45], ["M9", 422.216, 95.45], ["M9", 422.216, 97.45], ["M9", 422.216, 99.45],
-    ["M9", 22.216, 123.45], ["M9", 22.216, 125.45], ["M9", 22.216, 127.45], ["M9", 22.216, 129.45], ["M9", 22.216, 131.45], ["M9", 22.216, 133.45], ["M9", 22.216, 135.45], ["M9", 22.216, 137.45], ["M9", 22.216, 139.45],
-    ["M9", 62.216, 123.45], ["M9", 62.216, 125.45], ["M9", 62.216, 127.45], ["M9", 62.216, 129.45], ["M9", 62.216, 131.45], ["M9", 62.216, 133.45], ["M9", 62.216, 135.45], ["M9", 62.216, 137.45], ["M9", 62.216, 139.45],
-    ["M9", 102.216, 123.45], ["M9", 102.216, 125.45], ["M9", 102.216, 127.45], ["M9", 102.216, 129.45], ["M9", 102.216, 131.45], ["M9", 102.216, 133.45], ["M9", 102.216, 135.45], ["M9", 102.216, 137.45], ["M9", 102.216, 139.45],
-    ["M9", 142.216, 123.45], ["M9", 142.216, 125.45], ["M9", 142.216, 127.45], ["M9", 142.216, 129.45], ["M9", 142.216, 131.45], ["M9", 142.216, 133.45], ["M9", 142.216, 135.45], ["M9", 142.216, 137.45], ["M9", 142.216, 139.45],
-    ["M9", 182.216, 123.45], ["M9", 182.216, 125.45], ["M9", 182.216, 127.45], ["M9", 182.216, 129.45], ["M9", 182.216, 131.45], ["M9", 182.216, 133.45], ["M9", 182.216, 135.45], ["M9", 182.216, 137.45], ["M9", 182.216, 139.45],
-    ["M9", 222.216, 123.45], ["M9", 222.216, 125.45], ["M9", 222.216, 127.45], ["M9", 222.216, 129.45], ["M9", 222.216, 131.45], ["M9", 222.216, 133.45], ["M9", 222.216, 135.45], ["M9", 222.216, 137.45], ["M9", 222.216, 139.45],
-    ["M9", 262.216, 123.45], ["M9", 262.216, 125.45], ["M9", 262.216, 127.45], ["M9", 262.216, 129.45], ["M9", 262.216, 131.45], ["M9", 262.216, 133.45], ["M9", 262.216, 135.45], ["M9", 262.216, 137.45], ["M9", 262.216, 139.45],
-    ["M9", 302.216, 123.45], ["M9", 302.216, 125.45], ["M9", 302.216, 127.45], ["M9", 302.216, 129.45], ["M9", 302.216, 131.45], ["M9", 302.216, 133.45], ["M9", 302.216, 135.45], ["M9", 302.216, 137.45], ["M9", 302.216, 139.45],
-    ["M9", 342.216, 123.45], ["M9", 342.216, 125.45], ["M9", 342.216, 127.45], ["M9", 342.216, 129.45], ["M9", 342.216, 131.45], ["M9", 342.216, 133.45], ["M9", 342.216, 135.45], ["M9", 342.216, 137.45], ["M9", 342.216, 139.45],
-    ["M9", 382.216, 123.45], ["M9", 382.216, 125.45], ["M9", 382.216, 127.45], ["M9", 382.216, 129.45], ["M9", 382.216, 131.45], ["M9", 382.216, 133.45], ["M9", 382.216, 135.45], ["M9", 382.216, 137.45], ["M9", 382.216, 139.45],
-    ["M9", 422.216, 123.45], ["M9", 422.216, 125.45], ["M9", 422.216, 127.45], ["M9", 422.216, 129.45], ["M9", 422.216, 131.45], ["M9", 422.216, 133.45], ["M9", 422.216, 135.45], ["M9", 422.216, 137.45], ["M9", 422.216, 139.45],
-    ["M9", 22.216, 163.45], ["M9", 22.216, 165.45], ["M9", 22.216, 167.45], ["M9", 22.216, 169.45], ["M9", 22.216, 171.45], ["M9", 22.216, 173.45], ["M9", 22.216, 175.45], ["M9", 22.216, 177.45], ["M9", 22.216, 179.45],
-    ["M9", 62.216, 163.45], ["M9", 62.216, 165.45], ["M9", 62.216, 167.45], ["M9", 62.216, 169.45], ["M9", 62.216, 171.45], ["M9", 62.216, 173.45], ["M9", 62.216, 175.45], ["M9", 62.216, 177.45], ["M9", 62.216, 179.45],
-    ["M9", 102.216, 163.45], ["M9", 102.216, 165.45], ["M9", 102.216, 167.45], ["M9", 102.216, 169.45], ["M9", 102.216, 171.45], ["M9", 102.216, 173.45], ["M9", 102.216, 175.45], ["M9", 102.216, 177.45], ["M9", 102.216, 179.45],
-    ["M9", 142.216, 163.45], ["M9", 142.216, 165.45], ["M9", 142.216, 167.45], ["M9", 142.216, 169.45], ["M9", 142.216, 171.45], ["M9", 142.216, 173.45], ["M9", 142.216, 175.45], ["M9", 142.216, 177.45], ["M9", 142.216, 179.45],
-    ["M9", 182.216, 163.45], ["M9", 182.216, 165.45], ["M9", 182.216, 167.45], ["M9", 182.216, 169.45], ["M9", 182.216, 171.45], ["M9", 182.216, 173.45], ["M9", 182.216, 175.45], ["M9", 182.216, 177.45], ["M9", 182.216, 179.45],
-    ["M9", 222.216, 163.45], ["M9", 222.216, 165.45], ["M9", 222.216, 167.45], ["M9", 222.216, 169.45], ["M9", 222.216, 171.45], ["M9", 222.216, 173.45], ["M9", 222.216, 175.45], ["M9", 222.216, 177.45], ["M9", 222.216, 179.45],
-    ["M9", 262.216, 163.45], ["M9", 262.216, 165.45], ["M9", 262.216, 167.45], ["M9", 262.216, 169.45], ["M9", 262.216, 171.45], ["M9", 262.216, 173.45], ["M9", 262.216, 175.45], ["M9", 262.216, 177.45], ["M9", 262.216, 179.45],
-    ["M9", 302.216, 163.45], ["M9", 302.216, 165.45], ["M9", 302.216, 167.45], ["M9", 302.216, 169.45], ["M9", 302.216, 171.45], ["M9", 302.216, 173.45], ["M9", 302.216, 175.45], ["M9", 302.216, 177.45], ["M9", 302.216, 179.45],
-    ["M9", 342.216, 163.45], ["M9", 342.216, 165.45], ["M9", 342.216, 167.45], ["M9", 342.216, 169.45], ["M9", 342.216, 171.45], ["M9", 342.216, 173.45], ["M9", 342.216, 175.45], ["M9", 342.216, 177.45], ["M9", 342.216, 179.45],
-    ["M9", 382.216, 163.45], ["M9", 382.216, 165.45], ["M9", 382.216, 167.45], ["M9", 382.216, 169.45], ["M9", 382.216, 171.45], ["M9", 382.216, 173.45], ["M9", 382.216, 175.45], ["M9", 382.216, 177.45], ["M9", 382.216, 179.45],
-    ["M9", 422.216, 163.45], ["M9", 422.216, 165.45], ["M9", 422.216, 167.45], ["M9", 422.216, 169.45], ["M9", 422.216, 171.45], ["M9", 422.216, 173.45], ["M9", 422.216, 175.45], ["M9", 422.216, 177.45], ["M9", 422.216, 179.45],
+    ["M9", 22.216, 32.63], ["M9", 22.216, 34.63], ["M9", 22.216, 36.63], ["M9", 22.216, 38.63], ["M9", 22.216, 40.63], ["M9", 22.216, 42.63], ["M9", 22.216, 44.63], ["M9", 22.216, 46.63], ["M9", 22.216, 48.63],
+    ["M9", 62.216, 32.63], ["M9", 62.216, 34.63], ["M9", 62.216, 36.63], ["M9", 62.216, 38.63], ["M9", 62.216, 40.63], ["M9", 62.216, 42.63], ["M9", 62.216, 44.63], ["M9", 62.216, 46.63], ["M9", 62.216, 48.63],
+    ["M9", 102.216, 32.63], ["M9", 102.216, 34.63], ["M9", 102.216, 36.63], ["M9", 102.216, 38.63], ["M9", 102.216, 40.63], ["M9", 102.216, 42.63], ["M9", 102.216, 44.63], ["M9", 102.216, 46.63], ["M9", 102.216, 48.63],
+    ["M9", 142.216, 32.63], ["M9", 142.216, 34.63], ["M9", 142.216, 36.63], ["M9", 142.216, 38.63], ["M9", 142.216, 40.63], ["M9", 142.216, 42.63], ["M9", 142.216, 44.63], ["M9", 142.216, 46.63], ["M9", 142.216, 48.63],
+    ["M9", 182.216, 32.63], ["M9", 182.216, 34.63], ["M9", 182.216, 36.63], ["M9", 182.216, 38.63], ["M9", 182.216, 40.63], ["M9", 182.216, 42.63], ["M9", 182.216, 44.63], ["M9", 182.216, 46.63], ["M9", 182.216, 48.63],
+    ["M9", 222.216, 32.63], ["M9", 222.216, 34.63], ["M9", 222.216, 36.63], ["M9", 222.216, 38.63], ["M9", 222.216, 40.63], ["M9", 222.216, 42.63], ["M9", 222.216, 44.63], ["M9", 222.216, 46.63], ["M9", 222.216, 48.63],
+    ["M9", 262.216, 32.63], ["M9", 262.216, 34.63], ["M9", 262.216, 36.63], ["M9", 262.216, 38.63], ["M9", 262.216, 40.63], ["M9", 262.216, 42.63], ["M9", 262.216, 44.63], ["M9", 262.216, 46.63], ["M9", 262.216, 48.63],
+    ["M9", 302.216, 32.63], ["M9", 302.216, 34.63], ["M9", 302.216, 36.63], ["M9", 302.216, 38.63], ["M9", 302.216, 40.63], ["M9", 302.216, 42.63], ["M9", 302.216, 44.63], ["M9", 302.216, 46.63], ["M9", 302.216, 48.63],
+    ["M9", 342.216, 32.63], ["M9", 342.216, 34.63], ["M9", 342.216, 36.63], ["M9", 342.216, 38.63], ["M9", 342.216, 40.63], ["M9", 342.216, 42.63], ["M9", 342.216, 44.63], ["M9", 342.216, 46.63], ["M9", 342.216, 48.63],
+    ["M9", 382.216, 32.63], ["M9", 382.216, 34.63], ["M9", 382.216, 36.63], ["M9", 382.216, 38.63], ["M9", 382.216, 40.63], ["M9", 382.216, 42.63], ["M9", 382.216, 44.63], ["M9", 382.216, 46.63], ["M9", 382.216, 48.63],
+    ["M9", 422.216, 32.63], ["M9", 422.216, 34.63], ["M9", 422.216, 36.63], ["M9", 422.216, 38.63], ["M9", 422.216, 40.63], ["M9", 422.216, 42.63], ["M9", 422.216, 44.63], ["M9", 422.216, 46.63], ["M9", 422.216, 48.63],
+    ["M9", 462.216, 32.63], ["M9", 462.216, 34.63], ["M9", 462.216, 36.63], ["M9", 462.216, 38.63], ["M9", 462.216, 40.63], ["M9", 462.216, 42.63], ["M9", 462.216, 44.63], ["M9", 462.216, 46.63], ["M9", 462.216, 48.63],
+    ["M9", 502.216, 32.63], ["M9", 502.216, 34.63], ["M9", 502.216, 36.63], ["M9", 502.216, 38.63], ["M9", 502.216, 40.63], ["M9", 502.216, 42.63], ["M9", 502.216, 44.63], ["M9", 502.216, 46.63], ["M9", 502.216, 48.63],
+    ["M9", 22.216, 72.63], ["M9", 22.216, 74.63], ["M9", 22.216, 76.63], ["M9", 22.216, 78.63], ["M9", 22.216, 80.63], ["M9", 22.216, 82.63], ["M9", 22.216, 84.63], ["M9", 22.216, 86.63], ["M9", 22.216, 88.63],
+    ["M9", 62.216, 72.63], ["M9", 62.216, 74.63], ["M9", 62.216, 76.63], ["M9", 62.216, 78.63], ["M9", 62.216, 80.63], ["M9", 62.216, 82.63], ["M9", 62.216, 84.63], ["M9", 62.216, 86.63], ["M9", 62.216, 88.63],
+    ["M9", 102.216, 72.63], ["M9", 102.216, 74.63], ["M9", 102.216, 76.63], ["M9", 102.216, 78.63], ["M9", 102.216, 80.63], ["M9", 102.216, 82.63], ["M9", 102.216, 84.63], ["M9", 102.216, 86.63], ["M9", 102.216, 88.63],
+    ["M9", 142.216, 72.63], ["M9", 142.216, 74.63], ["M9", 142.216, 76.63], ["M9", 142.216, 78.63], ["M9", 142.216, 80.63], ["M9", 142.216, 82.63], ["M9", 142.216, 84.63], ["M9", 142.216, 86.63], ["M9", 142.216, 88.63],
+    ["M9", 182.216, 72.63], ["M9", 182.216, 74.63], ["M9", 182.216, 76.63], ["M9", 182.216, 78.63], ["M9", 182.216, 80.63], ["M9", 182.216, 82.63], ["M9", 182.216, 84.63], ["M9", 182.216, 86.63], ["M9", 182.216, 88.63],
+    ["M9", 222.216, 72.63], ["M9", 222.216, 74.63], ["M9", 222.216, 76.63], ["M9", 222.216, 78.63], ["M9", 222.216, 80.63], ["M9", 222.216, 82.63], ["M9", 222.216, 84.63], ["M9", 222.216, 86.63], ["M9", 222.216, 88.63],
+    ["M9", 262.216, 72.63], ["M9", 262.216, 74.63], ["M9", 262.216, 76.63], ["M9", 262.216, 78.63], ["M9", 262.216, 80.63], ["M9", 262.216, 82.63], ["M9", 262.216, 84.63], ["M9", 262.216, 86.63], ["M9", 262.216, 88.63],
+    ["M9", 302.216, 72.63], ["M9", 302.216, 74.63], ["M9", 302.216, 76.63], ["M9", 302.216, 78.63], ["M9", 302.216, 80.63], ["M9", 302.216, 82.63], ["M9", 302.216, 84.63], ["M9", 302.216, 86.63], ["M9", 302.216, 88.63],
+    ["M9", 342.216, 72.63], ["M9", 342.216, 74.63], ["M9", 342.216, 76.63], ["M9", 342.216, 78.63], ["M9", 342.216, 80.63], ["M9", 342.216, 82.63], ["M9", 342.216, 84.63], ["M9", 342.216, 86.63], ["M9", 342.216, 88.63],
+    ["M9", 382.216, 72.63], ["M9", 382.216, 74.63], ["M9", 382.216, 76.63], ["M9", 382.216, 78.63], ["M9", 382.216, 80.63], ["M9", 382.216, 82.63], ["M9", 382.216, 84.63], ["M9", 382.216, 86.63], ["M9", 382.216, 88.63],
+    ["M9", 422.216, 72.63], ["M9", 422.216, 74.63], ["M9", 422.216, 76.63], ["M9", 422.216, 78.63], ["M9", 422.216, 80.63], ["M9", 422.216, 82.63], ["M9", 422.216, 84.63], ["M9", 422.216, 86.63], ["M9", 422.216, 88.63],
+    ["M9", 462.216, 72.63], ["M9", 462.216, 74.63], ["M9", 462.216, 76.63], ["M9", 462.216, 78.63], ["M9", 462.216, 80.63], ["M9", 462.216, 82.63], ["M9", 462.216, 84.63], ["M9", 462.216, 86.63], ["M9", 462.216, 88.63],
+    ["M9", 502.216, 72.63], ["M9", 502.216, 74.63], ["M9", 502.216, 76.63], ["M9", 502.216, 78.63], ["M9", 502.216, 80.63], ["M9", 502.216, 82.63], ["M9", 502.216, 84.63], ["M9", 502.216, 86.63], ["M9", 502.216, 88.63],
+    ["M9", 22.216, 112.63], ["M9", 22.216, 114.63], ["M9", 22.216, 116.63], ["M9", 22.216, 118.63], ["M9", 22.216, 120.63], ["M9", 22.216, 122.63], ["M9", 22.216, 124.63], ["M9", 22.216, 126.63], ["M9", 22.216, 128.63],
+    ["M9", 62.216, 112.63], ["M9", 62.216, 114.63], ["M9", 62.216, 116.63], ["M9", 62.216, 118.63], ["M9", 62.216, 120.63], ["M9", 62.216, 122.63], ["M9", 62.216, 124.63], ["M9", 62.216, 126.63], ["M9", 62.216, 128.63],
+    ["M9", 102.216, 112.63], ["M9", 102.216, 114.63], ["M9", 102.216, 116.63], ["M9", 102.216, 118.63], ["M9", 102.216, 120.63], ["M9", 102.216, 122.63], ["M9", 102.216, 124.63], ["M9", 102.216, 126.63], ["M9", 102.216, 128.63],
+    ["M9", 142.216, 112.63], ["M9", 142.216, 114.63], ["M9", 142.216, 116.63], ["M9", 142.216, 118.63], ["M9", 142.216, 120.63], ["M9", 142.216, 122.63], ["M9", 142.216, 124.63], ["M9", 142.216, 126.63], ["M9", 142.216, 128.63],
+    ["M9", 182.216, 112.63], ["M9", 182.216, 114.63], ["M9", 182.216, 116.63], ["M9", 182.216, 118.63], ["M9", 182.216, 120.63], ["M9", 182.216, 122.63], ["M9", 182.216, 124.63], ["M9", 182.216, 126.63], ["M9", 182.216, 128.63],
+    ["M9", 222.216, 112.63], ["M9", 222.216, 114.63], ["M9", 222.216, 116.63], ["M9", 222.216, 118.63], ["M9", 222.216, 120.63], ["M9", 222.216, 122.63], ["M9", 222.216, 124.63], ["M9", 222.216, 126.63], ["M9", 222.216, 128.63],
+    ["M9", 262.216, 112.63], ["M9", 262.216, 114.63], ["M9", 262.216, 116.63], ["M9", 262.216, 118.63], ["M9", 262.216, 120.63], ["M9", 262.216, 122.63], ["M9", 262.216, 124.63], ["M9", 262.216, 126.63], ["M9", 262.216, 128.63],
+    ["M9", 302.216, 112.63], ["M9", 302.216, 114.63], ["M9", 302.216, 116.63], ["M9", 302.216, 118.63], ["M9", 302.216, 120.63], ["M9", 302.216, 122.63], ["M9", 302.216, 124.63], ["M9", 302.216, 126.63], ["M9", 302.216, 128.63],
+    ["M9", 342.216, 112.63], ["M9", 342.216, 114.63], ["M9", 342.216, 116.63], ["M9", 342.216, 118.63], ["M9", 342.216, 120.63], ["M9", 342.216, 122.63], ["M9", 342.216, 124.63], ["M9", 342.216, 126.63], ["M9", 342.216, 128.63],
+    ["M9", 382.216, 112.63], ["M9", 382.216, 114.63], ["M9", 382.216, 116.63], ["M9", 382.216, 118.63], ["M9", 382.216, 120.63], ["M9", 382.216, 122.63], ["M9", 382.216, 124.63], ["M9", 382.216, 126.63], ["M9", 382.216, 128.63],
+    ["M9", 422.216, 112.63], ["M9", 422.216, 114.63], ["M9", 422.216, 116.63], ["M9", 422.216, 118.63], ["M9", 422.216, 120.63], ["M9", 422.216, 122.63], ["M9", 422.216, 124.63], ["M9", 422.216, 126.63], ["M9", 422.216, 128.63],
+    ["M9", 462.216, 112.63], ["M9", 462.216, 114.63], ["M9", 462.216, 116.63], ["M9", 462.216, 118.63], ["M9", 462.216, 120.63], ["M9", 462.216, 122.63], ["M9", 462.216, 124.63], ["M9", 462.216, 126.63], ["M9", 462.216, 128.63],
+    ["M9", 502.216, 112.63], ["M9", 502.216, 114.63], ["M9", 502.216, 116.63], ["M9", 502.216, 118.63], ["M9", 502.216, 120.63], ["M9", 502.216, 122.63], ["M9", 502.216, 124.63], ["M9", 502.216, 126.63], ["M9", 502.216, 128.63],
 ]
