@@ -552,7 +552,8 @@ def run_level(layout, report, work, libraries, sim):
     config = ROOT / "signoff" / f"{netlist.top}.toml"
     if config.exists():
         for macro in tomllib.loads(config.read_text()).get("macro", []):
-            models[macro["name"]] = [ROOT / model for model in macro.get("model", [])]
+            if macro.get("model"):
+                models[macro["name"]] = [ROOT / model for model in macro["model"]]
     stubs = block_stubs(blocks_file, models)
 
     masters = {master for master, _ in netlist.instances.values()}
