@@ -188,3 +188,13 @@ overflow. Area is the placed design area, macros and hardened slices included.
      - 0
      - 9025
      - ``slice_signoff_02.rst``
+   * - top_signoff_02
+     - top
+     - sign-off, SIGNOFF OPEN (ir, drc)
+     - +131.5
+     - 0
+     - +8.5
+     - 0 route edges, 0 in the spine
+     - 5463 markers in 2 rules, all inside the slices
+     - 84681
+     - ``top_signoff_02.rst``
