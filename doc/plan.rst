@@ -579,7 +579,7 @@ The first synthesis of each level at SS, with LVT named first and the registers 
      - 8 slices
      - 1,997 um2
 
-A slice is about 12,200 cells after synthesis and 13,600 once placed with its scan flops, taps and repair buffers, about half of the 24,000 in the first estimate. The top's spine logic is about 12,900 cells, close to its 12,000. The block as placed so far holds about 126,500 cells, against the 204,000 of the estimate, before clock trees and the macro hold buffers are added.
+A slice is about 12,200 cells after synthesis and 13,600 once placed with its scan flops, taps and repair buffers, about half of the 24,000 in the first estimate. The top's spine logic is about 12,900 cells, close to its 12,000. The block as placed held about 126,500 cells, and as routed, with clock trees and hold buffers, it holds 132,503 (14,206 in each slice and 18,855 in the top), against the 204,000 of the estimate.
 
 ``QUEUES`` moves the cell count very little, because it changes only a few address and compare bits, while above 512 it doubles the macros to 160 and breaks the plan of 80. It therefore stays at 512, and the planned sizes are corrected instead: the slice estimate is about 14,000 placed cells and the block about 125,000 to 135,000 before hold buffers. No logic is added to reach the earlier figure.
 
