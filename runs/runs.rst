@@ -198,3 +198,13 @@ overflow. Area is the placed design area, macros and hardened slices included.
      - 5463 markers in 2 rules, all inside the slices
      - 84681
      - ``top_signoff_02.rst``
+   * - top_ir_01
+     - top
+     - power grid trial and sign-off ir on a copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 84681
+     - ``top_ir_01.rst``

@@ -112,8 +112,8 @@ are per rail and slice, south row then north row.
      - 0.84%
      - 1.05%
 
-Without the M8 change the worst point is in the south row (``u_slice1``, 12.7 mV on VSS), where the cuts
-were already doubled, so the top's straps and not the cuts limit it there. With the slices at 40.4 mW, a
+Without the M8 change the worst point is in the south row (``u_slice1``, 12.7 mV on VSS), which the new
+cut rule leaves as it was, so the top's straps and not the cuts limit the drop there. With the slices at 40.4 mW, a
 trial with the M7 change, the old M8 straps and the north row's cuts still halved read 2.25% on VSS,
 which leaves too little margin.
 
@@ -147,19 +147,34 @@ Sign-off's ``power`` and ``ir`` checks on the changed top, with the slices at th
      - 2016
 
 Adding the slice's own 0.20% (VDD) and 0.33% (VSS) gives at most 1.2% per rail, inside the 3% budget.
-The ``aqm_top:ir`` row of ``signoff/pending`` must be removed when the change is taken up.
+The ``aqm_top:ir`` row of ``signoff/pending`` must be removed when the change is taken up. The change to the flow scripts and settings is kept as ``top_ir_01.diff`` beside this record (for ``patch -p1`` from the project's root), and is not yet applied to the flow, because neither level has been routed with it.
 
 The slice's checks on its changed copy:
 
-SLICE_RESULTS
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``grid``, ``macros``, ``lvs``
+     - pass
+   * - ``power``
+     - pass, 32.43 mW
+   * - ``ir``
+     - pass, 0.203% on VDD and 0.326% on VSS, as before (limit 0.6%)
+   * - ``drc``
+     - pass, on 36 of the slice's 104 windows
+
+The solver fed the slice over its 2016 pin shapes a net on M6, which cover the same wires as the whole
+pins did, so its own drop did not move.
 
 What was not checked
 --------------------
 
 The top was not routed again. Its copy holds the new M7 bundles and M8 straps on top of the old signal
-wiring, so it has shorts that ``ir`` does not judge, and its routing, DRC, LVS and timing must come from a
-run of the flow from the power grid on. The M7 supply wires over the slices double, and their M7 signal
-use was 3.6% of capacity. The changed grid script ran on a fresh floorplan of the top with the new
+wiring, where it may short to signal wires, which ``ir`` does not judge. Its routing, DRC, LVS and timing
+must come from a run of the flow from the power grid on. The M7 supply wires over the slices double, where
+the top's signals used 3.6% of M7. The changed grid script ran on a fresh floorplan of the top with the new
 abstract and drew the same grid, with 1344 cuts per rail and slice in both rows and ``check_power_grid``
 passing on both nets. The slice's pins were changed by script in its routed database, not by a run of its
 flow from the power grid. Its changed grid script drew the same 2016 pieces a net on a fresh floorplan.
