@@ -35,3 +35,8 @@ min = 900
 [[goal]]
 figure = "bench_deq_per_kcycle"
 min = 900
+
+# Outline at RTL freeze: 54% starting utilization of cells at first synthesis and the ten macros, 124.254 x 72.630 um
+[[goal]]
+figure = "die_area_um2"
+max = 9025

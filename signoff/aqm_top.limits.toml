@@ -91,3 +91,8 @@ min = 900
 [[goal]]
 figure = "bench_deq_per_kcycle"
 min = 900
+
+# Outline at RTL freeze: two rows of four slices, three 8 um channels, a 12 um spine and 2 um margins, 525.1 x 161.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 84681
