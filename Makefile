@@ -260,7 +260,7 @@ ci-early: $(SLICE)/6_detail_place.odb $(TOP)/aqm_top.v
 	signoff run signoff/aqm_slice.toml --early $(SLICE)/6_detail_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/ci/slice_early
 	signoff run signoff/aqm_top.toml --early $(TOP)/aqm_top.v -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_early
 
-ci: ci-function-slice ci-function-top ci-flow equiv-slice test-checks ci-early check-reset test-script-cases
+ci: ci-function-slice ci-function-top ci-flow equiv-slice test-checks ci-early check-reset check-bumps test-script-cases
 
 # ---------------------------------------------------------------- project checks beyond sign-off
 
@@ -304,13 +304,17 @@ check-flat:
 	mkdir -p $(CHECKS)/flat
 	cd $(CHECKS)/flat && $(PNR_RUN) -log flat.log $(CURDIR)/scripts/flat_timing.tcl
 
+# Bump feed points of the top's drop analysis against the bump plan
+check-bumps: $(SLICE)/1_floorplan.odb
+	python3 scripts/bump_sources.py --check --slice $(SLICE)/1_floorplan.def signoff/aqm_top.toml
+
 # Each check script must reject its bad input
 test-script-cases: $(SLICE)/6_detail_place.odb
 	env SIM_RUN="$(SIM_RUN)" PNR_RUN="$(PNR_RUN)" bash tests/cases/run_script_cases.sh
 
-checks: check-scan check-reset check-slvt check-floorplan test-script-cases
+checks: check-scan check-reset check-slvt check-floorplan check-bumps test-script-cases
 
-.PHONY: check-scan check-reset check-slvt check-floorplan check-audit check-flat test-script-cases checks
+.PHONY: check-scan check-reset check-slvt check-floorplan check-audit check-flat check-bumps test-script-cases checks
 
 clean:
 	rm -rf $(SLICE) $(TOP)

@@ -71,5 +71,9 @@ expect_failure flat_long_clock "FAIL insertion" "FAIL skew" "flat: FAIL"
 command=(bash -c "cd '$work' && env SLICE_NETLIST='$work/none.v' $PNR_RUN -log flat_missing.log '$root/scripts/flat_timing.tcl'")
 expect_failure flat_missing "input missing" "flat: FAIL"
 
+# Bump points: one VDD point 1 um north of its place in the bump plan
+command=(python3 scripts/bump_sources.py --check --die 525.12 161.26 "$cases/bump_point_moved.toml")
+expect_failure bump_point_moved "VDD point (M9, 52.216, 14.63) missing" "VDD point (M9, 52.216, 15.63) not in the bump plan" "bumps: FAIL"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
