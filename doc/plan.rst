@@ -243,7 +243,7 @@ Pool and time base
 Resets and the epoch
 ~~~~~~~~~~~~~~~~~~~~
 
-Each reset is synchronized to its own clock, stretched to at least three management cycles, and passed to the other domain by request and acknowledge. When either domain enters reset, the inbound FIFO is closed and both FIFO pointers are frozen before either side clears, and the pointers are cleared only after both sides have acknowledged. Release runs in the reverse order. During a core reset ``mgmt_in_ready`` opens only to take the tail of a packet that the reset cut, which is discarded.
+Each reset is synchronized to its own clock and passed to the other domain by request and acknowledge. Once the acknowledge is back, the management reset is held for four more management cycles and the core reset for eight more core cycles. With the handshake, each reset lasts at least four management cycles in all. When either domain enters reset, the inbound FIFO is closed and both FIFO pointers are frozen before either side clears, and the pointers are cleared only after both sides have acknowledged. Release runs in the reverse order. During a core reset ``mgmt_in_ready`` opens only to take the tail of a packet that the reset cut, which is discarded.
 
 The epoch bit is held in ``aqm_reset_ctrl`` and must survive a core reset. It is cleared when both resets are asserted together and inverted by every core reset alone. The slices stamp it into each verdict and compare it with each dequeue, so a dequeue of a packet enqueued before a core reset cannot make an empty queue look non-empty and drive its p toward p_max.
 
@@ -313,36 +313,41 @@ The slice size was first derived from the estimate of 24,000 cells and then reco
 
 The height follows from two macros stacked (67.2 um) against the spine edge, 3.24 um of rows under the stacks for the macro halo and the outer pins' escape, and about 1 um of margin on each side. The width is the area divided by that height. The descriptor and verdict port logic sits at the outer ends of the regions between the stacks, which reach from the spine edge to the outer edge. A first drawing kept a 14 um band of rows along the outer edge for it, which made the slice 108.1 x 83.4 um and the block 2.5:1 (run ``slice_aspect_01``).
 
-The arrangement below is that of the south-row slice, with its outer edge to the south. From west to east the slice holds:
+The arrangement below is that of the south-row slice, with its outer edge to the south. From west to east the slice holds the regions below, whose widths are taken from the floorplan as placed and add up to the 124.254 um die.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 15 60
 
    * - Region
-     - Width
+     - Width (um)
      - Content
    * - Margin
-     - about 1 um
+     - 0.972
      -
    * - Arrival quad
-     - 32.7 um
-     - ``u_arr0`` to ``u_arr3`` in two stacks of two, pin edges facing a 16 um channel with the read registers, merge and adders of the enqueue accumulate stage
+     - 32.714
+     - ``u_arr0`` to ``u_arr3`` in two stacks of two, pin edges facing a 15.994 um channel with the read registers, merge and adders of the enqueue accumulate stage
    * - Verdict region
-     - about 24 um
+     - 19.396
      - E1 to E4 control, LFSR and verdict logic
    * - Drop-probability stack
-     - 8.4 um
+     - 8.360
      - ``u_dp0`` and ``u_dp1`` stacked, pins facing west toward the verdict logic
    * - Sweep region
-     - about 36 um
+     - 29.116
      - PI datapath, class registers, occupancy counts and register access, near the spine edge
    * - Departure quad
-     - 32.7 um
+     - 32.714
      - ``u_dep0`` to ``u_dep3`` as the arrival quad, with the dequeue accumulate stage in its channel
    * - Margin
-     - about 1 um
+     - 0.982
+     - 0.972 um outside the core and 0.010 um of core rows east of the quad
+   * - Die
+     - 124.254
      -
+
+The macros are placed on the 54 nm site grid, which makes each quad channel 15.994 um and leaves 0.010 um of core east of the departure quad.
 
 Macros use R0 and MY only, because their signal pins are on M4 along one vertical edge. In each quad the west stack is MY and the east stack R0, so both pin edges face the channel. The hold buffers and the padded scan flops and adders of the accumulate stage also go into the channels, and the 16 um width leaves room for them.
 

@@ -1,9 +1,23 @@
 Runs
 ====
 
-Every run is at the SS corner (0.63 V, 100 C) with ideal clocks, since no level has a clock tree yet.
-Hold figures at placement are therefore indicative only. Overflow is the global placer's final density
-overflow. Area is the placed design area, macros and hardened slices included.
+Each row is one run of the flow or of sign-off, and its record holds the cause, the fix and the full
+figures. Setup figures are at the SS corner (0.63 V, 100 C).
+
+Placement rows (``*_place_*`` and ``slice_aspect_01``) are timed with ideal clocks, so their hold figures
+are indicative only. Their overflow is the global placer's final density overflow, and DRC was not run.
+
+Route rows (``*_route_*``) are timed after the clock tree, with propagated clocks and extracted
+parasitics, setup at SS and hold at SS and FF. Their overflow counts the global router's overflowing
+gcell edges, and DRC counts the detailed router's violations. The trial ``slice_route_01`` stopped before
+extraction, so its timing figures are not extracted ones.
+
+Sign-off rows (``*_signoff_*``) give sign-off's own figures, also with propagated clocks
+and extracted parasitics: the worst slack over both modes at SS and FF, and the markers of its DRC deck.
+
+Area is the placed design area, macros and hardened slices included, except in ``slice_signoff_02``,
+``top_signoff_02`` and ``top_ir_01``, where it is the die area. The runs that time nothing
+(``power_grid_01``, ``equiv_slice_01`` and ``top_ir_01``) show n/a for timing.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +102,16 @@ overflow. Area is the placed design area, macros and hardened slices included.
      - not run
      - 75017
      - ``top_place_01.rst``
+   * - equiv_slice_01
+     - slice
+     - equivalence of the stitched netlist with the RTL, in two steps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``equiv_slice_01.rst``
    * - slice_route_01
      - slice
      - detailed route (trial)
@@ -128,6 +152,16 @@ overflow. Area is the placed design area, macros and hardened slices included.
      - 0
      - 74900
      - ``top_route_01.rst``
+   * - slice_signoff_01
+     - slice
+     - whole sign-off of slice_route_02, failed on structure, gatesim, ir and record
+     - +61.7
+     - n/a
+     - +8.7
+     - 0 route edges
+     - 0
+     - n/a
+     - ``slice_signoff_01.rst``
    * - slice_route_03
      - slice
      - final, sign-off layout checks
