@@ -54,6 +54,7 @@
    "+test=limits",
    "+test=config",
    "+test=core_reset",
+   "+test=double_reset",
    "+test=mgmt_reset",
    "+test=first_access",
    "+test=short_period"

@@ -217,7 +217,7 @@ A dequeue descriptor accepted in cycle ``c`` with queue q below ``QUEUES`` and a
 3. The delay average a becomes a + step, where diff = s - a and step = ceil(diff / 2^k) for diff > 0, -ceil(-diff / 2^k) for diff < 0, and 0 for diff = 0. k is ``AVG_SHIFT`` of the class. The average so moves at least one unit toward the sample whenever they differ.
 4. The length is subtracted from the occupancy of the class. If the result would be negative the occupancy becomes 0 and ``ERROR_FLAGS[0]`` is set.
 
-A dequeue with q at or above ``QUEUES`` changes nothing and adds 1 to ``DEQ_RANGE_ERRORS``. A dequeue whose epoch differs from the current one changes nothing and adds 1 to ``DEQ_STALE``. A dequeue that is both adds 1 to each counter. Such dequeues are still accepted.
+A dequeue with q at or above ``QUEUES`` changes nothing and adds 1 to ``DEQ_RANGE_ERRORS``. A dequeue whose epoch differs from the current one changes nothing and adds 1 to ``DEQ_STALE``. A dequeue that is both adds 1 to each counter. Such dequeues are still accepted. The epoch is one bit, so only the packets of the epoch before the current one are found stale (see A core reset alone).
 
 An admission and a dequeue of the same class in the same cycle both apply to the occupancy. Occupancy saturates at 2^28 - 1.
 
@@ -322,12 +322,14 @@ Both reset pins are asynchronous. Inside the block each reset is synchronized to
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
 
-This is power-up. Every register takes its default, every record is cleared, and the epoch is 0.
+This is power-up. Every register takes its default, every record is cleared, and the epoch is 0. Since the epoch is set to 0 and not inverted, a packet from before a power-up may look current after it: the traffic manager must start empty after a power-up, as it does when the whole device is powered up.
 
 A core reset alone
 ~~~~~~~~~~~~~~~~~~
 
 Every core register takes its default, the records are cleared, time restarts at 0, and any sweep is abandoned. Verdicts owed for descriptors accepted before the reset are not returned. The epoch is inverted, so dequeues of packets enqueued before the reset are ignored (see Dequeue) and do not corrupt the cleared records.
+
+Because the epoch is one bit, it tells apart only the packets of the current epoch and those of the epoch before it. A packet enqueued before two core resets and dequeued after both carries the current epoch again, and its dequeue is applied to the cleared records like any other. Its bytes and sojourn are then counted against a queue that never admitted it, and its length is taken from the class occupancy, which may underflow. To keep the records sound, dequeue or discard every packet whose verdict was returned before a core reset, and do so before you pull ``core_rst_n`` low for the next core reset.
 
 On the management side:
 
@@ -444,7 +446,7 @@ Slice registers (targets 0 to 7, 15)
      - ``DEQ_STALE``
      - counter
      - 0
-     - dequeues from an earlier epoch
+     - dequeues whose epoch is not the current one
    * - 0x0005
      - ``SWEEP_OVERRUNS``
      - counter

@@ -126,6 +126,10 @@ package aqm_bench_pkg;
         // Verdict of the last enqueue accepted on each pipe, for directed checks
         bit [23:0] last_verdict [8];
 
+        // Dequeue descriptors built from the verdicts of scripted enqueues, while keep_verdicts is set
+        bit        keep_verdicts = 0;
+        bit [47:0] kept [8][$];
+
         // Management host state
         tx_t         tx_queue [$];
         bit          tx_release = 0;
@@ -234,6 +238,9 @@ package aqm_bench_pkg;
             end
             if (random_traffic && verdict[1:0] != 2) begin
                 pending[p].push_back('{{3'($urandom), verdict[22], verdict[21:2], enq_current[p][23:0]}, cyc});
+            end
+            if (keep_verdicts && verdict[1:0] != 2) begin
+                kept[p].push_back({3'($urandom), verdict[22], verdict[21:2], enq_current[p][23:0]});
             end
             recent_queue[p][2] = recent_queue[p][1];
             recent_queue[p][1] = recent_queue[p][0];
@@ -934,6 +941,15 @@ package aqm_bench_pkg;
             note("core reset released");
         endtask
 
+        // Pulse the core reset, then wait for the slices to enter it and for the clear after it to end
+        task core_reset_cleared(real width_ns);
+            core_reset_pulse(width_ns);
+            while (core_pin_reset) begin
+                @(negedge pins.core_clk);
+            end
+            wait_synced();
+        endtask
+
         task mgmt_reset_pulse(real width_ns);
             #($urandom_range(3999) / 1000.0);
             note($sformatf("management reset asserted for %0.2f ns", width_ns));
@@ -968,6 +984,13 @@ package aqm_bench_pkg;
 
         function bit ready_cycle(int c);
             return c >= CLEAR_CYCLES && c % 10 != 9;
+        endfunction
+
+        function int first_ready(int c);
+            while (!ready_cycle(c)) begin
+                c++;
+            end
+            return c;
         endfunction
 
         // Seed every slice with its own value
@@ -1888,6 +1911,137 @@ package aqm_bench_pkg;
             check_records('{500, 501});
         endtask
 
+        // Two core resets in quick succession, with descriptors held across both
+        task test_double_reset();
+            bit [47:0] older  [8][$];
+            bit [47:0] middle [8][$];
+            int        ids [$];
+            int        at;
+            int        gap;
+            int        queue_old;
+            int        queue_mid;
+            int        queue_new;
+
+            // Round 0 reads the stale count between the resets. Round 1 resets again as soon as the verdicts are back.
+            for (int round = 0; round < 2; round++) begin
+                queue_old = 200 + 8 * round;
+                queue_mid = 300 + 8 * round;
+                queue_new = 400 + 8 * round;
+
+                // Start late, so that the held stamps lie ahead of the time after the resets and their sojourn wraps.
+                if (round == 0) begin
+                    wait_until(1000);
+                end
+                note($sformatf("round %0d, epoch %0d: six packets to queue %0d + pipe, verdicts kept",
+                               round, model.epoch, queue_old));
+                at = first_ready(cyc + 2);
+                keep_verdicts = 1;
+                for (int p = 0; p < PIPES; p++) begin
+                    for (int i = 0; i < 6; i++) begin
+                        push_enq(p, enq_descriptor(queue_old + p, 100 + 40 * i + p, i % 4), at);
+                    end
+                end
+                drain();
+                keep_verdicts = 0;
+                for (int p = 0; p < PIPES; p++) begin
+                    older[p] = kept[p];
+                    kept[p].delete();
+                    if (older[p].size() != 6) begin
+                        fail($sformatf("test error: %0d verdicts kept on pipe %0d", older[p].size(), p));
+                    end
+                end
+                check_record(3, queue_old + 3);
+
+                // reset, dequeue three as stale, enqueue four
+                core_reset_cleared(3.2);
+                note($sformatf("epoch %0d: three held packets dequeued as stale, four new ones to queue %0d + pipe",
+                               model.epoch, queue_mid));
+                at = first_ready(cyc + 1);
+                keep_verdicts = 1;
+                for (int p = 0; p < PIPES; p++) begin
+                    for (int i = 0; i < 3; i++) begin
+                        push_deq(p, older[p].pop_front(), at);
+                    end
+                    for (int i = 0; i < 4; i++) begin
+                        push_enq(p, enq_descriptor(queue_mid + p, 64 + 16 * i, 2), at);
+                    end
+                end
+                drain(0);
+                keep_verdicts = 0;
+                for (int p = 0; p < PIPES; p++) begin
+                    middle[p] = kept[p];
+                    kept[p].delete();
+                    if (model.slices[p].deq_stale != 3 || middle[p].size() != 4) begin
+                        fail($sformatf("test error on pipe %0d: %0d stale dequeues and %0d verdicts kept between the resets",
+                                       p, model.slices[p].deq_stale, middle[p].size()));
+                    end
+                end
+                if (round == 0) begin
+                    note("DEQ_STALE of every slice and two records between the resets");
+                    ids.delete();
+                    for (int s = 0; s < PIPES; s++) begin
+                        ids.push_back(send_read(s, 16'h0002, 3));
+                    end
+                    foreach (ids[i]) begin
+                        host_wait(ids[i]);
+                        compare_read(requests[ids[i]]);
+                    end
+                    check_record(5, queue_old + 5);
+                    check_record(5, queue_mid + 5);
+                end
+
+                // reset again
+                gap = cyc - CLEAR_CYCLES;
+                core_reset_cleared(3.2);
+                note($sformatf("epoch %0d after the second reset, asserted %0d cycles after ready rose from the first",
+                               model.epoch, gap));
+
+                // Give the even pipes class bytes first, so that the aliased dequeues take real occupancy there
+                // and underflow on the odd pipes.
+                at = first_ready(cyc + 1);
+                for (int p = 0; p < PIPES; p += 2) begin
+                    for (int i = 0; i < 4; i++) begin
+                        push_enq(p, enq_descriptor(queue_new + p, 1000), at);
+                    end
+                end
+                drain();
+                note("dequeue the packets from between the resets (stale) and those held across both (current again)");
+                at = first_ready(cyc + 1);
+                for (int p = 0; p < PIPES; p++) begin
+                    while (middle[p].size() > 0) begin
+                        push_deq(p, middle[p].pop_front(), at);
+                    end
+                    while (older[p].size() > 0) begin
+                        push_deq(p, older[p].pop_front(), at);
+                    end
+                end
+                drain(20);
+                for (int p = 0; p < PIPES; p++) begin
+                    if (model.slices[p].deq_stale != 4 || model.slices[p].dep_pkts[queue_old + p] != 3) begin
+                        fail($sformatf("test error on pipe %0d: model has %0d stale dequeues and %0d departures of queue %0d",
+                                       p, model.slices[p].deq_stale, model.slices[p].dep_pkts[queue_old + p], queue_old + p));
+                    end
+                end
+                note($sformatf("model, slice 0: queue %0d departed %0d bytes with none admitted, average %0d, class 0 holds %0d bytes, slice 1 underflow %0d",
+                               queue_old, model.slices[0].dep_bytes[queue_old], model.slices[0].avg[queue_old],
+                               model.slices[0].occupancy[0], model.slices[1].underflow));
+
+                note("counters, occupancy, class sums and records after the second reset");
+                for (int s = 0; s < PIPES; s++) begin
+                    check_registers(s, 16'h0001, 7);
+                    check_registers(s, 16'h0016 + 8 * s, 1);
+                end
+                check_registers(8, 16'h0028, 8);
+                for (int s = 0; s < PIPES; s++) begin
+                    check_record(s, queue_old + s);
+                end
+                for (int s = 0; s < 2; s++) begin
+                    check_record(s, queue_mid + s);
+                    check_record(s, queue_new + s);
+                end
+            end
+        endtask
+
         // Management reset alone
         task test_mgmt_reset();
             int          id;
@@ -2349,6 +2503,7 @@ package aqm_bench_pkg;
                 "limits":       test_limits();
                 "config":       test_config();
                 "core_reset":   test_core_reset();
+                "double_reset": test_double_reset();
                 "mgmt_reset":   test_mgmt_reset();
                 "first_access": test_first_access();
                 "short_period": test_short_period();
