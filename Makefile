@@ -225,10 +225,12 @@ cts-top: $(TOP)/7_cts.odb
 route-top: $(TOP)/9_route.odb
 final-top: $(TOP)/final.gds
 
+include handoff.mk
+
 # ---------------------------------------------------------------- later stages
 
 # Hand-off views of both levels
-views: views-slice final-top
+views: views-slice views-top
 
 # Sign-off of every level from a clean checkout: the slice first, since the top's check of its levels reads
 # the slice's own run, then the top, then the project's own checks on the final databases
@@ -317,7 +319,7 @@ checks: check-scan check-reset check-slvt check-floorplan check-bumps test-scrip
 .PHONY: check-scan check-reset check-slvt check-floorplan check-audit check-flat check-bumps test-script-cases checks
 
 clean:
-	rm -rf $(SLICE) $(TOP)
+	rm -rf $(SLICE) $(TOP) $(BUILD)/handoff
 
 .PHONY: synth-slice place-slice abstract-slice check-slice ci-flow equiv-slice synth-top place-top ci-function-slice ci-function-top ci-early \
         cts-slice route-slice final-slice views-slice cts-top route-top final-top views signoff checks-final test-checks ci clean

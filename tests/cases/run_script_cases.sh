@@ -75,5 +75,11 @@ expect_failure flat_missing "input missing" "flat: FAIL"
 command=(python3 scripts/bump_sources.py --check --die 525.12 161.26 "$cases/bump_point_moved.toml")
 expect_failure bump_point_moved "VDD point (M9, 52.216, 14.63) missing" "VDD point (M9, 52.216, 15.63) not in the bump plan" "bumps: FAIL"
 
+# Reserved tracks: an abstract whose M6 blockages leave all reserved tracks open but two, one closed by a
+# stray blockage and one by a pin
+command=(python3 scripts/reserved_tracks.py --tech "${TECH_LEF:-}" --lef "$cases/reserved_tracks_closed.lef" \
+    --def "$cases/reserved_tracks_case.def" --settings flow/settings_slice.tcl)
+expect_failure reserved_tracks_closed "17 of 19 reserved M6 tracks open" "closed at 1.232, 3.280 um" "tracks: FAIL"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
