@@ -13,7 +13,7 @@ proc bundle_tracks {grid_origin step every group} {
 }
 
 # Draw VDD and VSS bundles on layer across the core, alternating, one pair each pitch (all in dbu)
-proc draw_bundles {layer_name every pitch} {
+proc draw_bundles {layer_name every pitch piece} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set layer [$tech findLayer $layer_name]
@@ -68,10 +68,21 @@ proc draw_bundles {layer_name every pitch} {
             set hi [expr {$centre + $width / 2}]
             if {$horizontal} {
                 odb::dbSBox_create $swire $layer $along_low $lo $along_high $hi STRIPE
-                odb::dbBox_create $pin $layer $along_low $lo $along_high $hi
             } else {
                 odb::dbSBox_create $swire $layer $lo $along_low $hi $along_high STRIPE
-                odb::dbBox_create $pin $layer $lo $along_low $hi $along_high
+            }
+
+            # Give the pin as short pieces of the wire. The drop analysis of the level above draws the
+            # block's current at the middle of each pin shape, so whole-length shapes put it all in one
+            # column. Each piece overlaps the next by one track, so that a wire crossing from above
+            # always lands wholly on one piece.
+            for {set start $along_low} {$start < $along_high} {incr start $piece} {
+                set end [expr {min($start + $piece + $step, $along_high)}]
+                if {$horizontal} {
+                    odb::dbBox_create $pin $layer $start $lo $end $hi
+                } else {
+                    odb::dbBox_create $pin $layer $lo $start $hi $end
+                }
             }
         }
         $pin setPlacementStatus FIRM

@@ -33,7 +33,7 @@ pdngen
 
 # M6 bundles, which are the block's supply pins
 source $flow_dir/bundles.tcl
-set bundles [draw_bundles $pin_layer $reserved_every [expr {round($bundle_pitch * $dbu)}]]
+set bundles [draw_bundles $pin_layer $reserved_every [expr {round($bundle_pitch * $dbu)}] [expr {round($pin_piece * $dbu)}]]
 set vias [join_bundles $bundles $pin_layer $strap_layer VIA56 60]
 puts "power: [llength [dict get $bundles VDD]] VDD and [llength [dict get $bundles VSS]] VSS wires on $pin_layer, $vias vias to $strap_layer"
 check_power_grid -net VDD

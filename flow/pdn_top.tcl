@@ -46,8 +46,8 @@ foreach {net track} {VDD 0 VDD 1 VDD 2 VSS 4 VSS 5 VSS 6} {
     set offset [expr {$group_start + $track * [[$tech findLayer $bundle_layer] getPitch] / double($dbu)}]
     add_pdn_stripe -grid core -layer $bundle_layer -nets $net -width 0.032 -pitch $bundle_pitch -offset $offset
 }
-add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing [expr {$upper_pitch / 2 - $upper_width}] \
-    -pitch $upper_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing [expr {$m8_pitch / 2 - $upper_width}] \
+    -pitch $m8_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing [expr {$upper_pitch / 2 - $upper_width}] \
     -pitch $upper_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -65,38 +65,45 @@ add_pdn_connect -grid slices -layers [list M6 $bundle_layer] -cut_pitch {0.078 0
 
 pdngen
 
-# Neighbouring bundle wires are one track apart, too close for cuts side by side. Keep the cuts to the
-# slices' pins on the diagonal, where the M7 wire's place in its bundle equals the M6 wire's, and the
-# cuts to the top's wide straps on the outer two wires of each bundle.
+# Neighbouring bundle wires are one track apart, too close for cuts side by side, and pdngen draws only
+# the outer two wires of each M7 bundle. Keep the cuts to the top's wide straps on those two wires, and
+# the cuts to the slices' pins on the outer two wires of each pin bundle, which are the cuts with no other
+# pin cut one track above or below on the same M7 wire. A rule by track number would lose half the cuts
+# of the mirrored row, whose pin bundles sit one track higher on the top's M6 grid.
 proc bundle_index {value origin pitch every} {
     return [expr {(($value - $origin) / $pitch) % $every}]
 }
-set m6 [$tech findLayer M6]
+set m6_pitch [[$tech findLayer M6] getPitch]
 set m7 [$tech findLayer $bundle_layer]
 lassign [[$block findTrackGrid $m7] getGridPatternX 0] m7_origin
-set m6_origin [lindex [[$block findTrackGrid $m6] getGridPatternY 0] 0]
-set m6_origin [expr {$m6_origin % [$m6 getPitch]}]
 set removed 0
 foreach net_name {VDD VSS} {
+    set cuts {}
+    set pin_cuts [dict create]
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL"} {
                 continue
             }
-            set bottom [[$via getBottomLayer] getName]
-            if {$bottom ni [list M6 $bundle_layer]} {
+            if {[[$via getBottomLayer] getName] ni [list M6 $bundle_layer]} {
                 continue
             }
-            lassign [$box getViaXY] x y
-            set wire [bundle_index $x $m7_origin [$m7 getPitch] $reserved_every]
-            set keep [expr {$wire != 1}]
-            if {$bottom eq "M6" && [[$via getBBox] dy] <= [$m6 getPitch]} {
-                set keep [expr {$wire == [bundle_index $y $m6_origin [$m6 getPitch] $reserved_every]}]
+            lappend cuts $box
+            if {[[$via getBottomLayer] getName] eq "M6" && [[$via getBBox] dy] <= $m6_pitch} {
+                dict set pin_cuts [join [$box getViaXY] ,] 1
             }
-            if {!$keep} {
-                odb::dbSBox_destroy $box
-                incr removed
-            }
+        }
+    }
+    foreach box $cuts {
+        lassign [$box getViaXY] x y
+        if {[dict exists $pin_cuts $x,$y]} {
+            set keep [expr {![dict exists $pin_cuts $x,[expr {$y - $m6_pitch}]] || ![dict exists $pin_cuts $x,[expr {$y + $m6_pitch}]]}]
+        } else {
+            set keep [expr {[bundle_index $x $m7_origin [$m7 getPitch] $reserved_every] != 1}]
+        }
+        if {!$keep} {
+            odb::dbSBox_destroy $box
+            incr removed
         }
     }
 }

@@ -30,6 +30,7 @@ set strap_width 0.216
 set strap_pitch 2.688
 set pin_layer M6
 set bundle_pitch 5.12
+set pin_piece 2.56
 
 # Scan
 set scan_chains {core_clk 4}

@@ -34,9 +34,11 @@ set strap_pitch 5.376
 set spine_layer M6
 set spine_strap_width 0.288
 set bundle_layer M7
-set bundle_pitch 10.24
+set bundle_pitch 5.12
 set upper_width 1.6
 set upper_pitch 20.0
+# M8 straps at half the M9 pitch, since each M7 bundle carries its slice's current to the nearest M8 strap
+set m8_pitch 10.0
 
 # Scan
 set scan_chains {core_clk 3 mgmt_clk 1}
