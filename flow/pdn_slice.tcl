@@ -27,9 +27,51 @@ add_pdn_connect -grid core -layers [list M2 $strap_layer]
 
 # The macros' supply rails are on M4, under the M5 straps
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid sram -layers [list M4 $strap_layer]
+add_pdn_connect -grid sram -layers [list M4 $strap_layer] -max_rows 1
 
 pdngen
+
+# Trim the M4 pads of the macro vias. pdngen stretches each pad to the full 96 nm of the macro's rail,
+# and the deck rejects an M4 shape whose height is an even multiple of the 24 nm minimum width, which
+# the empty macro leaves standing alone in the GDS. One cut row with a 72 nm pad stays inside the rail.
+set trimmed 0
+set grazing_vias {}
+foreach via [$block getVias] {
+    foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+            set height [$box getDY]
+        }
+    }
+    if {![info exists height] || $height % 48 != 0} {
+        unset -nocomplain height
+        continue
+    }
+    if {[$via hasParams]} {
+        set params [$via getViaParams]
+        $params setYBottomEnclosure [expr {[$params getYBottomEnclosure] - 12}]
+        $via setViaParams $params
+        incr trimmed
+    } else {
+        lappend grazing_vias [$via getName]
+    }
+    puts "power: via [$via getName] had an M4 pad $height nm high"
+    unset height
+}
+
+# Remove the fixed vias that pdngen drops where a strap only grazes a macro's rail end. Their M4 pad is
+# 96 nm high too, and each rail keeps its vias under the straps that cross it fully.
+set grazing 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] && [set via [$box getBlockVia]] ne "NULL" && [$via getName] in $grazing_vias} {
+                odb::dbSBox_destroy $box
+                incr grazing
+            }
+        }
+    }
+}
+puts "power: $trimmed via definitions trimmed, $grazing grazing M4 to M5 vias removed"
 
 # M6 bundles, which are the block's supply pins
 source $flow_dir/bundles.tcl
