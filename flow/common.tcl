@@ -242,3 +242,29 @@ proc report_corner_summary {file} {
     puts "timing: $line"
     close $out
 }
+
+# Report scan_en at the shift rate. Sign-off holds it constant in both modes, so only the flow times its
+# tree, against the ten-cycle multicycle of the flow's constraints.
+proc report_scan_enable {file} {
+    set port [get_ports scan_en]
+    set worst_slew 0
+    set worst_pin ""
+    foreach pin [get_fanout -from $port] {
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {$slew > $worst_slew} {
+                set worst_slew $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+    }
+    set report [open $file w]
+    puts $report "scan_en endpoints: [llength [get_fanout -from $port -endpoints_only]]"
+    puts $report [format "scan_en worst slew: %.1f ps at %s" $worst_slew $worst_pin]
+    foreach {check corner} {max ss min ff} {
+        set path [find_timing_paths -from $port -path_delay $check -corner $corner]
+        puts $report [format "scan_en %s slack at %s: %.1f ps to %s" [expr {$check eq "max" ? "setup" : "hold"}] \
+            $corner [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+    close $report
+}

@@ -32,4 +32,5 @@ report_stage_timing final_timing.rpt
 report_corner_summary final_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > final_drv.rpt
 report_clock_skew > final_skew.rpt
+report_scan_enable final_scan_enable.rpt
 report_design_area > final_area.rpt

@@ -23,5 +23,6 @@ report_stage_timing final_timing.rpt
 report_clock_skew -include_internal_latency > final_skew.rpt
 report_clock_skew -hold -include_internal_latency >> final_skew.rpt
 report_clock_latency -include_internal_latency >> final_skew.rpt
+report_scan_enable final_scan_enable.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > final_drv.rpt
 report_design_area > final_area.rpt
