@@ -3,6 +3,7 @@
 module aqm_cfg_response (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
     input  wire        start,
     input  wire [31:0] word,
     output reg         cfg_rsp_valid,
@@ -26,7 +27,19 @@ module aqm_cfg_response (
         end
     end
 
-    always @(posedge clk) begin
+    // The gate also opens in reset. Keep the load condition here as well, because the
+    // port shows the low byte in every cycle.
+    wire shift_clk;
+
+    aqm_clock_gate u_gate_shift (
+        .clk         (clk),
+        .rst         (rst),
+        .enable      (start || cfg_rsp_valid),
+        .test_enable (scan_en),
+        .gated_clk   (shift_clk)
+    );
+
+    always @(posedge shift_clk) begin
         if (start) begin
             shift <= word;
         end else if (cfg_rsp_valid) begin

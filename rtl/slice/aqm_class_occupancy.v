@@ -3,6 +3,7 @@
 module aqm_class_occupancy (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
     input  wire         admit_valid,
     input  wire [2:0]   admit_class,
     input  wire [13:0]  admit_length,
@@ -21,13 +22,24 @@ module aqm_class_occupancy (
 
     generate
         for (c = 0; c < 8; c = c + 1) begin : g_class
-            wire [13:0] add   = (admit_valid && admit_class == c) ? admit_length : 14'd0;
-            wire [13:0] sub   = (depart_valid && depart_class == c) ? depart_length : 14'd0;
+            wire        admit  = admit_valid && (admit_class == c);
+            wire        depart = depart_valid && (depart_class == c);
+            wire [13:0] add    = admit ? admit_length : 14'd0;
+            wire [13:0] sub    = depart ? depart_length : 14'd0;
             reg  [27:0] bytes;
-            wire [29:0] total = {2'b00, bytes} + {16'd0, add} - {16'd0, sub};
+            wire [29:0] total  = {2'b00, bytes} + {16'd0, add} - {16'd0, sub};
+            wire        bytes_clk;
+
+            aqm_clock_gate u_gate_bytes (
+                .clk         (clk),
+                .rst         (rst),
+                .enable      (admit || depart),
+                .test_enable (scan_en),
+                .gated_clk   (bytes_clk)
+            );
 
             // saturate at zero and at 2^28 - 1
-            always @(posedge clk) begin
+            always @(posedge bytes_clk) begin
                 if (rst) begin
                     bytes <= 28'd0;
                 end else if (total[29]) begin

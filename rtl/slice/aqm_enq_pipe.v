@@ -6,6 +6,7 @@ module aqm_enq_pipe #(
 ) (
     input  wire                     clk,
     input  wire                     rst,
+    input  wire                     scan_en,
     input  wire                     clearing,
     input  wire [6:0]               clear_row,
 
@@ -93,34 +94,49 @@ module aqm_enq_pipe #(
     aqm_lfsr u_lfsr (
         .clk     (clk),
         .rst     (rst),
+        .scan_en (scan_en),
         .advance (e1_desc),
         .load    (seed_load),
         .seed    (seed),
         .draw    (e1_draw)
     );
 
-    reg [2:0]   term_class_q;
-    reg [15:0]  term_value_q;
-    reg [127:0] terms;
+    reg  [2:0]   term_class_q;
+    reg  [15:0]  term_value_q;
+    wire [127:0] terms;
 
     always @(posedge clk) begin
         term_class_q <= term_class;
         term_value_q <= term_value;
     end
 
-    integer c;
+    // hold each class's term
+    genvar c;
 
-    always @(posedge clk) begin
-        if (rst) begin
-            terms <= 128'd0;
-        end else begin
-            for (c = 0; c < 8; c = c + 1) begin
-                if (term_class_q == c[2:0]) begin
-                    terms[c*16 +: 16] <= term_value_q;
+    generate
+        for (c = 0; c < 8; c = c + 1) begin : g_term
+            wire       term_clk;
+            reg [15:0] term;
+
+            aqm_clock_gate u_gate_term (
+                .clk         (clk),
+                .rst         (rst),
+                .enable      (term_class_q == c),
+                .test_enable (scan_en),
+                .gated_clk   (term_clk)
+            );
+
+            always @(posedge term_clk) begin
+                if (rst) begin
+                    term <= 16'd0;
+                end else begin
+                    term <= term_value_q;
                 end
             end
+
+            assign terms[c*16 +: 16] = term;
         end
-    end
+    endgenerate
 
     // register stage E2
     reg                e2_desc;

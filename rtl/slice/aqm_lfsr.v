@@ -3,6 +3,7 @@
 module aqm_lfsr (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
     input  wire        advance,
     input  wire        load,
     input  wire [31:0] seed,
@@ -27,12 +28,23 @@ module aqm_lfsr (
 
     wire [31:0] state_next = leap(state);
 
-    always @(posedge clk) begin
+    // step or load the state
+    wire state_clk;
+
+    aqm_clock_gate u_gate_state (
+        .clk         (clk),
+        .rst         (rst),
+        .enable      (load || advance),
+        .test_enable (scan_en),
+        .gated_clk   (state_clk)
+    );
+
+    always @(posedge state_clk) begin
         if (rst) begin
             state <= 32'd1;
         end else if (load) begin
             state <= (seed == 32'd0) ? 32'd1 : seed;
-        end else if (advance) begin
+        end else begin
             state <= state_next;
         end
     end

@@ -5,6 +5,7 @@ module aqm_pi_sweep #(
 ) (
     input  wire                   clk,
     input  wire                   rst,
+    input  wire                   scan_en,
     input  wire                   clearing,
     input  wire [6:0]             clear_row,
 
@@ -29,12 +30,21 @@ module aqm_pi_sweep #(
     output wire [63:0]            dp_wr_mask
 );
 
-    // hold the slot's drop-probability half-word
-    always @(posedge clk) begin
-        if (pseudo_s3) begin
-            slot_probability <= probability;
-            slot_last_delay  <= last_delay;
-        end
+    // Hold the slot's drop-probability half-word. This gate and the delay's also open in
+    // reset, which loads values that no write or capture reads before the next sweep slot.
+    wire slot_half_clk;
+
+    aqm_clock_gate u_gate_slot_half (
+        .clk         (clk),
+        .rst         (rst),
+        .enable      (pseudo_s3),
+        .test_enable (scan_en),
+        .gated_clk   (slot_half_clk)
+    );
+
+    always @(posedge slot_half_clk) begin
+        slot_probability <= probability;
+        slot_last_delay  <= last_delay;
     end
 
     // select the class gains of the slot's queue
@@ -73,12 +83,19 @@ module aqm_pi_sweep #(
     end
 
     // S5: form the errors
-    reg [15:0] delay;
+    reg  [15:0] delay;
+    wire        delay_clk;
 
-    always @(posedge clk) begin
-        if (sweep_s4) begin
-            delay <= sweep_delay;
-        end
+    aqm_clock_gate u_gate_delay (
+        .clk         (clk),
+        .rst         (rst),
+        .enable      (sweep_s4),
+        .test_enable (scan_en),
+        .gated_clk   (delay_clk)
+    );
+
+    always @(posedge delay_clk) begin
+        delay <= sweep_delay;
     end
 
     reg [16:0] error_target;

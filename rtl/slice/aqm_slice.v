@@ -61,6 +61,7 @@ module aqm_slice #(
         .clk        (core_clk),
         .rst        (rst),
         .rst_port   (!core_rst_n),
+        .scan_en    (scan_en),
         .ready      (ready),
         .sweep_slot (sweep_slot),
         .clearing   (clearing),
@@ -96,6 +97,7 @@ module aqm_slice #(
     ) u_sweep (
         .clk                 (core_clk),
         .rst                 (rst),
+        .scan_en             (scan_en),
         .sweep_slot          (sweep_slot),
         .clear_done          (clear_done),
         .tick                (tb_tick),
@@ -164,6 +166,7 @@ module aqm_slice #(
     ) u_enq (
         .clk          (core_clk),
         .rst          (rst),
+        .scan_en      (scan_en),
         .clearing     (clearing),
         .clear_row    (clear_row),
         .enq_accept   (enq_accept),
@@ -248,6 +251,7 @@ module aqm_slice #(
     ) u_pi (
         .clk              (core_clk),
         .rst              (rst),
+        .scan_en          (scan_en),
         .clearing         (clearing),
         .clear_row        (clear_row),
         .pseudo_s3        (pseudo_s3),
@@ -275,6 +279,7 @@ module aqm_slice #(
     aqm_class_occupancy u_occupancy (
         .clk            (core_clk),
         .rst            (rst),
+        .scan_en        (scan_en),
         .admit_valid    (admit_valid),
         .admit_class    (admit_class),
         .admit_length   (admit_length),
@@ -293,6 +298,7 @@ module aqm_slice #(
     ) u_regs (
         .clk                 (core_clk),
         .rst                 (rst),
+        .scan_en             (scan_en),
         .cfg_req_valid       (cfg_req_valid),
         .cfg_req_write       (cfg_req_write),
         .cfg_req_addr        (cfg_req_addr),

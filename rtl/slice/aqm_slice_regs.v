@@ -5,6 +5,7 @@ module aqm_slice_regs #(
 ) (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     input  wire         cfg_req_valid,
     input  wire         cfg_req_write,
@@ -23,12 +24,12 @@ module aqm_slice_regs #(
     input  wire         occupancy_underflow,
     input  wire [223:0] occupancy,
 
-    output reg  [95:0]  alphas,
-    output reg  [95:0]  betas,
-    output reg  [127:0] targets,
-    output reg  [127:0] p_maxes,
-    output reg  [127:0] mark_limits,
-    output reg  [31:0]  avg_shifts,
+    output wire [95:0]  alphas,
+    output wire [95:0]  betas,
+    output wire [127:0] targets,
+    output wire [127:0] p_maxes,
+    output wire [127:0] mark_limits,
+    output wire [31:0]  avg_shifts,
 
     output reg  [31:0]  seed,
     output reg          seed_load,
@@ -105,97 +106,182 @@ module aqm_slice_regs #(
         end
     end
 
-    reg [31:0] enq_range_count;
-    reg [31:0] deq_range_count;
-    reg [31:0] deq_stale_count;
-    reg [31:0] overrun_count;
-    reg [31:0] sweep_count;
-    reg        underflow_flag;
+    // Count each event and clear on a write of its word, in the order enq_range,
+    // deq_range, deq_stale, overrun and sweep
+    localparam [14:0] COUNT_WORDS = {3'd7, 3'd5, 3'd4, 3'd3, 3'd2};
+
+    wire [4:0]   count_event = {sweep_event, overrun_event, deq_stale_event, deq_range_event, enq_range_event};
+    wire [159:0] counts;
+
+    genvar k;
+
+    generate
+        for (k = 0; k < 5; k = k + 1) begin : g_count
+            wire       clear = general_write && (word == COUNT_WORDS[k*3 +: 3]);
+            wire       count_clk;
+            reg [31:0] count;
+
+            aqm_clock_gate u_gate_count (
+                .clk         (clk),
+                .rst         (rst),
+                .enable      (clear || count_event[k]),
+                .test_enable (scan_en),
+                .gated_clk   (count_clk)
+            );
+
+            always @(posedge count_clk) begin
+                if (rst || clear) begin
+                    count <= 32'd0;
+                end else begin
+                    count <= count + 32'd1;
+                end
+            end
+
+            assign counts[k*32 +: 32] = count;
+        end
+    endgenerate
+
+    wire [31:0] enq_range_count = counts[0*32 +: 32];
+    wire [31:0] deq_range_count = counts[1*32 +: 32];
+    wire [31:0] deq_stale_count = counts[2*32 +: 32];
+    wire [31:0] overrun_count   = counts[3*32 +: 32];
+    wire [31:0] sweep_count     = counts[4*32 +: 32];
+
+    reg underflow_flag;
 
     always @(posedge clk) begin
         if (rst) begin
-            enq_range_count <= 32'd0;
-            deq_range_count <= 32'd0;
-            deq_stale_count <= 32'd0;
-            overrun_count   <= 32'd0;
-            sweep_count     <= 32'd0;
-            underflow_flag  <= 1'b0;
-        end else begin
-            if (general_write && word == 3'd2) begin
-                enq_range_count <= 32'd0;
-            end else begin
-                enq_range_count <= enq_range_count + {31'd0, enq_range_event};
-            end
-            if (general_write && word == 3'd3) begin
-                deq_range_count <= 32'd0;
-            end else begin
-                deq_range_count <= deq_range_count + {31'd0, deq_range_event};
-            end
-            if (general_write && word == 3'd4) begin
-                deq_stale_count <= 32'd0;
-            end else begin
-                deq_stale_count <= deq_stale_count + {31'd0, deq_stale_event};
-            end
-            if (general_write && word == 3'd5) begin
-                overrun_count <= 32'd0;
-            end else begin
-                overrun_count <= overrun_count + {31'd0, overrun_event};
-            end
-            if (general_write && word == 3'd7) begin
-                sweep_count <= 32'd0;
-            end else begin
-                sweep_count <= sweep_count + {31'd0, sweep_event};
-            end
-            if (underflow_event) begin
-                underflow_flag <= 1'b1;
-            end else if (general_write && word == 3'd6 && wdata[0]) begin
-                underflow_flag <= 1'b0;
-            end
+            underflow_flag <= 1'b0;
+        end else if (underflow_event) begin
+            underflow_flag <= 1'b1;
+        end else if (general_write && word == 3'd6 && wdata[0]) begin
+            underflow_flag <= 1'b0;
         end
     end
 
     // load the seed
+    wire seed_write = general_write && (word == 3'd1);
+    wire seed_clk;
+
     always @(posedge clk) begin
         if (rst) begin
-            seed      <= 32'd1;
             seed_load <= 1'b0;
         end else begin
-            seed_load <= general_write && (word == 3'd1);
-            if (general_write && word == 3'd1) begin
-                seed <= wdata;
-            end
+            seed_load <= seed_write;
         end
     end
 
-    // write the class registers
-    integer c;
+    aqm_clock_gate u_gate_seed (
+        .clk         (clk),
+        .rst         (rst),
+        .enable      (seed_write),
+        .test_enable (scan_en),
+        .gated_clk   (seed_clk)
+    );
 
-    always @(posedge clk) begin
+    always @(posedge seed_clk) begin
         if (rst) begin
-            for (c = 0; c < 8; c = c + 1) begin
-                alphas[c*12 +: 12]      <= 12'd0;
-                betas[c*12 +: 12]       <= 12'd0;
-                targets[c*16 +: 16]     <= 16'h0080;
-                p_maxes[c*16 +: 16]     <= 16'hFFFF;
-                mark_limits[c*16 +: 16] <= 16'd0;
-                avg_shifts[c*4 +: 4]    <= 4'd4;
+            seed <= 32'd1;
+        end else begin
+            seed <= wdata;
+        end
+    end
+
+    // Write the class registers, each field of each class on a gate of its own. The
+    // four-bit shifts are too small to gate and keep their enable.
+    genvar c;
+
+    generate
+        for (c = 0; c < 8; c = c + 1) begin : g_class
+            wire        selected = class_write && (class_index == c);
+            wire        alpha_clk;
+            wire        beta_clk;
+            wire        target_clk;
+            wire        p_max_clk;
+            wire        mark_limit_clk;
+            reg  [11:0] alpha;
+            reg  [11:0] beta;
+            reg  [15:0] target;
+            reg  [15:0] p_max;
+            reg  [15:0] mark_limit;
+            reg  [3:0]  avg_shift;
+
+            aqm_clock_gate u_gate_alpha (
+                .clk         (clk),
+                .rst         (rst),
+                .enable      (selected && word == 3'd0),
+                .test_enable (scan_en),
+                .gated_clk   (alpha_clk)
+            );
+
+            aqm_clock_gate u_gate_beta (
+                .clk         (clk),
+                .rst         (rst),
+                .enable      (selected && word == 3'd1),
+                .test_enable (scan_en),
+                .gated_clk   (beta_clk)
+            );
+
+            aqm_clock_gate u_gate_target (
+                .clk         (clk),
+                .rst         (rst),
+                .enable      (selected && word == 3'd2),
+                .test_enable (scan_en),
+                .gated_clk   (target_clk)
+            );
+
+            aqm_clock_gate u_gate_p_max (
+                .clk         (clk),
+                .rst         (rst),
+                .enable      (selected && word == 3'd3),
+                .test_enable (scan_en),
+                .gated_clk   (p_max_clk)
+            );
+
+            aqm_clock_gate u_gate_mark_limit (
+                .clk         (clk),
+                .rst         (rst),
+                .enable      (selected && word == 3'd4),
+                .test_enable (scan_en),
+                .gated_clk   (mark_limit_clk)
+            );
+
+            always @(posedge alpha_clk) begin
+                alpha <= rst ? 12'd0 : wdata[11:0];
             end
-        end else if (class_write) begin
-            for (c = 0; c < 8; c = c + 1) begin
-                if (class_index == c[2:0]) begin
-                    case (word)
-                        3'd0: alphas[c*12 +: 12]      <= wdata[11:0];
-                        3'd1: betas[c*12 +: 12]       <= wdata[11:0];
-                        3'd2: targets[c*16 +: 16]     <= wdata[15:0];
-                        3'd3: p_maxes[c*16 +: 16]     <= wdata[15:0];
-                        3'd4: mark_limits[c*16 +: 16] <= wdata[15:0];
-                        3'd5: avg_shifts[c*4 +: 4]    <= wdata[3:0];
-                        default: ;
-                    endcase
+
+            always @(posedge beta_clk) begin
+                beta <= rst ? 12'd0 : wdata[11:0];
+            end
+
+            always @(posedge target_clk) begin
+                target <= rst ? 16'h0080 : wdata[15:0];
+            end
+
+            always @(posedge p_max_clk) begin
+                p_max <= rst ? 16'hFFFF : wdata[15:0];
+            end
+
+            always @(posedge mark_limit_clk) begin
+                mark_limit <= rst ? 16'd0 : wdata[15:0];
+            end
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    avg_shift <= 4'd4;
+                end else if (selected && word == 3'd5) begin
+                    avg_shift <= wdata[3:0];
                 end
             end
+
+            assign alphas[c*12 +: 12]      = alpha;
+            assign betas[c*12 +: 12]       = beta;
+            assign targets[c*16 +: 16]     = target;
+            assign p_maxes[c*16 +: 16]     = p_max;
+            assign mark_limits[c*16 +: 16] = mark_limit;
+            assign avg_shifts[c*4 +: 4]    = avg_shift;
         end
-    end
+    endgenerate
 
     // queue a record capture
     always @(posedge clk) begin
@@ -208,24 +294,43 @@ module aqm_slice_regs #(
         end
     end
 
-    always @(posedge clk) begin
-        if (start_capture) begin
-            capture_queue       <= record_queue[9:0];
-            capture_clear_drops <= (word == 3'd7);
-        end
+    // The gate also opens in reset, which loads a queue that is used only after the
+    // next capture request has loaded it again.
+    wire capture_clk;
+
+    aqm_clock_gate u_gate_capture (
+        .clk         (clk),
+        .rst         (rst),
+        .enable      (start_capture),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    always @(posedge capture_clk) begin
+        capture_queue       <= record_queue[9:0];
+        capture_clear_drops <= (word == 3'd7);
     end
 
     // load the holding register
-    reg [63:0] held_arrival;
-    reg [63:0] held_departure;
-    reg [31:0] held_probability;
+    reg  [63:0] held_arrival;
+    reg  [63:0] held_departure;
+    reg  [31:0] held_probability;
+    wire        held_clk;
 
-    always @(posedge clk) begin
+    aqm_clock_gate u_gate_held (
+        .clk         (clk),
+        .rst         (rst),
+        .enable      (capture_load || empty_capture),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+    );
+
+    always @(posedge held_clk) begin
         if (rst || empty_capture) begin
             held_arrival     <= 64'd0;
             held_departure   <= 64'd0;
             held_probability <= 32'd0;
-        end else if (capture_load) begin
+        end else begin
             held_arrival     <= arrival;
             held_departure   <= departure;
             held_probability <= {slot_last_delay, slot_probability};
@@ -301,6 +406,7 @@ module aqm_slice_regs #(
     aqm_cfg_response u_response (
         .clk           (clk),
         .rst           (rst),
+        .scan_en       (scan_en),
         .start         (reply_start),
         .word          (reply_word),
         .cfg_rsp_valid (cfg_rsp_valid),

@@ -4,6 +4,7 @@ module aqm_slot_ctrl (
     input  wire       clk,
     input  wire       rst,
     input  wire       rst_port,
+    input  wire       scan_en,
     output reg        ready,
     output reg        sweep_slot,
     output wire       clearing,
@@ -20,17 +21,32 @@ module aqm_slot_ctrl (
     always @(posedge clk) begin
         // Start at cycle 1, since the registered reset ends one cycle after the port.
         if (rst) begin
-            slot        <= 4'd1;
-            sweep_slot  <= 1'b0;
-            ready       <= 1'b0;
-            clear_count <= 8'd1;
+            slot       <= 4'd1;
+            sweep_slot <= 1'b0;
+            ready      <= 1'b0;
         end else begin
             slot       <= slot_next;
             sweep_slot <= (slot_next == 4'd9);
             ready      <= clear_done_next && (slot_next != 4'd9) && !rst_port;
-            if (!clear_count[7]) begin
-                clear_count <= clear_count + 8'd1;
-            end
+        end
+    end
+
+    // count the clear, then stop
+    wire clear_count_clk;
+
+    aqm_clock_gate u_gate_clear_count (
+        .clk         (clk),
+        .rst         (rst),
+        .enable      (!clear_count[7]),
+        .test_enable (scan_en),
+        .gated_clk   (clear_count_clk)
+    );
+
+    always @(posedge clear_count_clk) begin
+        if (rst) begin
+            clear_count <= 8'd1;
+        end else begin
+            clear_count <= clear_count + 8'd1;
         end
     end
 

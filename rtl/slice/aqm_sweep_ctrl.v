@@ -5,6 +5,7 @@ module aqm_sweep_ctrl #(
 ) (
     input  wire       clk,
     input  wire       rst,
+    input  wire       scan_en,
     input  wire       sweep_slot,
     input  wire       clear_done,
     input  wire       tick,
@@ -46,23 +47,41 @@ module aqm_sweep_ctrl #(
     assign overrun       = tick && running;
     assign sweep_done    = take_sweep && last_queue;
 
+    wire start = tick && !running;
+
     always @(posedge clk) begin
         if (rst) begin
             running     <= 1'b0;
-            sweep_queue <= 10'd0;
             group_count <= 5'd0;
-        end else if (tick && !running) begin
+        end else if (start) begin
             running     <= 1'b1;
-            sweep_queue <= 10'd0;
             group_count <= 5'd0;
         end else if (take_sweep) begin
-            sweep_queue <= sweep_queue + 10'd1;
             group_count <= group_full ? 5'd1 : group_count + 5'd1;
             if (last_queue) begin
                 running <= 1'b0;
             end
         end else if (take_capture) begin
             group_count <= 5'd0;
+        end
+    end
+
+    // step the swept queue
+    wire sweep_queue_clk;
+
+    aqm_clock_gate u_gate_sweep_queue (
+        .clk         (clk),
+        .rst         (rst),
+        .enable      (start || take_sweep),
+        .test_enable (scan_en),
+        .gated_clk   (sweep_queue_clk)
+    );
+
+    always @(posedge sweep_queue_clk) begin
+        if (rst || start) begin
+            sweep_queue <= 10'd0;
+        end else begin
+            sweep_queue <= sweep_queue + 10'd1;
         end
     end
 
@@ -79,10 +98,20 @@ module aqm_sweep_ctrl #(
         end
     end
 
-    always @(posedge clk) begin
-        if (sweep_slot) begin
-            slot_queue <= issue_queue;
-        end
+    // The gate also opens in reset, and the queue loaded then is never used, since the
+    // slot's kind is cleared until the next sweep slot loads both.
+    wire slot_queue_clk;
+
+    aqm_clock_gate u_gate_slot_queue (
+        .clk         (clk),
+        .rst         (rst),
+        .enable      (sweep_slot),
+        .test_enable (scan_en),
+        .gated_clk   (slot_queue_clk)
+    );
+
+    always @(posedge slot_queue_clk) begin
+        slot_queue <= issue_queue;
     end
 
     always @(posedge clk) begin

@@ -5,6 +5,7 @@ module aqm_cfg_engine (
     input  wire        core_reset,
     input  wire        power_up,
     input  wire        mgmt_down,
+    input  wire        scan_en,
 
     input  wire        request_valid,
     output reg         request_ready,
@@ -144,24 +145,10 @@ module aqm_cfg_engine (
             case (state)
                 IDLE: begin
                     if (request_valid) begin
-                        opcode    <= head_opcode;
-                        target    <= head_target;
-                        count     <= head_count;
-                        address   <= request_data[15:0];
-                        malformed <= head_malformed;
-                        to_top    <= (head_target == 4'd8);
-                        state     <= HEADER;
-                        if (head_target == 4'd15) begin
-                            target_mask <= 8'hFF;
-                        end else if (head_target[3]) begin
-                            target_mask <= 8'h00;
-                        end else begin
-                            target_mask <= 8'h01 << head_target[2:0];
-                        end
+                        state <= HEADER;
                     end
                 end
                 HEADER: begin
-                    remaining <= count;
                     if (response_ready) begin
                         if (malformed) begin
                             state <= (opcode == 4'd2 && count != 8'd0) ? DISCARD : STATUS;
@@ -173,11 +160,8 @@ module aqm_cfg_engine (
                     end
                 end
                 DISCARD: begin
-                    if (request_valid) begin
-                        remaining <= remaining - 8'd1;
-                        if (remaining == 8'd1) begin
-                            state <= STATUS;
-                        end
+                    if (request_valid && remaining == 8'd1) begin
+                        state <= STATUS;
                     end
                 end
                 READ_SEND: begin
@@ -191,30 +175,22 @@ module aqm_cfg_engine (
                 READ_TOP: begin
                     top_wait <= top_wait + 3'd1;
                     if (top_wait == 3'd4) begin
-                        word  <= top_rdata | local_rdata;
                         state <= READ_PUSH;
                     end
                 end
                 READ_SLICE: begin
                     if (target_free) begin
-                        word  <= slice_word;
                         state <= READ_PUSH;
                     end
                 end
                 READ_PUSH: begin
                     if (response_ready) begin
-                        address   <= address + 16'd1;
-                        remaining <= remaining - 8'd1;
-                        state     <= (remaining == 8'd1) ? STATUS : READ_SEND;
+                        state <= (remaining == 8'd1) ? STATUS : READ_SEND;
                     end
                 end
                 WRITE_WORD: begin
-                    if (request_valid && target_free) begin
-                        address   <= address + 16'd1;
-                        remaining <= remaining - 8'd1;
-                        if (remaining == 8'd1) begin
-                            state <= WRITE_WAIT;
-                        end
+                    if (request_valid && target_free && remaining == 8'd1) begin
+                        state <= WRITE_WAIT;
                     end
                 end
                 WRITE_WAIT: begin
@@ -234,6 +210,83 @@ module aqm_cfg_engine (
         end
     end
 
+    // Load the packet registers, each bank through a gate of its own. The gates also
+    // open in reset, which loads values that no state reads before the next packet
+    // loads them again.
+    wire running        = ~core_reset & ~mgmt_down;
+    wire header_load    = running & (state == IDLE) & request_valid;
+    wire header_step    = running & (state == HEADER);
+    wire discard_step   = running & (state == DISCARD) & request_valid;
+    wire read_step      = running & (state == READ_PUSH) & response_ready;
+    wire write_step     = running & (state == WRITE_WORD) & request_valid & target_free;
+    wire address_load   = header_load | read_step | write_step;
+    wire remaining_load = header_step | discard_step | read_step | write_step;
+    wire word_load      = running & (((state == READ_TOP) & (top_wait == 3'd4)) | ((state == READ_SLICE) & target_free));
+
+    wire header_clk;
+    wire address_clk;
+    wire remaining_clk;
+    wire word_clk;
+
+    aqm_clock_gate u_gate_header (
+        .clk         (core_clk),
+        .rst         (core_reset),
+        .enable      (header_load),
+        .test_enable (scan_en),
+        .gated_clk   (header_clk)
+    );
+
+    aqm_clock_gate u_gate_address (
+        .clk         (core_clk),
+        .rst         (core_reset),
+        .enable      (address_load),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+    );
+
+    aqm_clock_gate u_gate_remaining (
+        .clk         (core_clk),
+        .rst         (core_reset),
+        .enable      (remaining_load),
+        .test_enable (scan_en),
+        .gated_clk   (remaining_clk)
+    );
+
+    aqm_clock_gate u_gate_word (
+        .clk         (core_clk),
+        .rst         (core_reset),
+        .enable      (word_load),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    always @(posedge header_clk) begin
+        opcode    <= head_opcode;
+        target    <= head_target;
+        count     <= head_count;
+        malformed <= head_malformed;
+        to_top    <= (head_target == 4'd8);
+        if (head_target == 4'd15) begin
+            target_mask <= 8'hFF;
+        end else if (head_target[3]) begin
+            target_mask <= 8'h00;
+        end else begin
+            target_mask <= 8'h01 << head_target[2:0];
+        end
+    end
+
+    always @(posedge address_clk) begin
+        address <= (state == IDLE) ? request_data[15:0] : address + 16'd1;
+    end
+
+    always @(posedge remaining_clk) begin
+        remaining <= (state == HEADER) ? count : remaining - 8'd1;
+    end
+
+    always @(posedge word_clk) begin
+        word <= (state == READ_TOP) ? (top_rdata | local_rdata) : slice_word;
+    end
+
     // Read the engine's own registers
     always @(posedge core_clk) begin
         case (cfg_req_addr)
@@ -250,12 +303,23 @@ module aqm_cfg_engine (
         malformed_bump <= ~core_reset & ~mgmt_down & (state == HEADER) & malformed & response_ready;
     end
 
-    always @(posedge core_clk) begin
-        if (power_up) begin
+    // Gate with power_up, the count's own reset. With core_reset the gate would open
+    // in a core reset and the count would step.
+    wire malformed_clear = cfg_req_top & cfg_req_write & (cfg_req_addr == 16'h0004);
+    wire malformed_clk;
+
+    aqm_clock_gate u_gate_malformed_count (
+        .clk         (core_clk),
+        .rst         (power_up),
+        .enable      (malformed_clear | malformed_bump),
+        .test_enable (scan_en),
+        .gated_clk   (malformed_clk)
+    );
+
+    always @(posedge malformed_clk) begin
+        if (power_up || malformed_clear) begin
             malformed_count <= 32'd0;
-        end else if (cfg_req_top && cfg_req_write && cfg_req_addr == 16'h0004) begin
-            malformed_count <= 32'd0;
-        end else if (malformed_bump) begin
+        end else begin
             malformed_count <= malformed_count + 32'd1;
         end
     end
@@ -271,12 +335,22 @@ module aqm_cfg_engine (
         end
     end
 
-    always @(posedge core_clk) begin
-        if (send_top || send_mask != 8'h00) begin
-            cfg_req_write <= send_write;
-            cfg_req_addr  <= address;
-            cfg_req_wdata <= request_data;
-        end
+    // The gate also opens in reset, which loads a request that goes out with no valid
+    // and is read by the top's registers only after the next access.
+    wire request_clk;
+
+    aqm_clock_gate u_gate_request (
+        .clk         (core_clk),
+        .rst         (core_reset),
+        .enable      (send_top || send_mask != 8'h00),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+    );
+
+    always @(posedge request_clk) begin
+        cfg_req_write <= send_write;
+        cfg_req_addr  <= address;
+        cfg_req_wdata <= request_data;
     end
 
     // Register the responses after their run along the spine
@@ -314,10 +388,20 @@ module aqm_cfg_engine (
     assign target_byte_valid = rsp_valid[target[2:0]];
     assign target_byte       = rsp_data[8*target[2:0] +: 8];
 
-    always @(posedge core_clk) begin
-        if (target_byte_valid) begin
-            slice_word <= {target_byte, slice_word[31:8]};
-        end
+    // The gate also opens in reset, and a read then waits for all four bytes of its
+    // own response before it takes the word.
+    wire slice_word_clk;
+
+    aqm_clock_gate u_gate_slice_word (
+        .clk         (core_clk),
+        .rst         (core_reset),
+        .enable      (target_byte_valid),
+        .test_enable (scan_en),
+        .gated_clk   (slice_word_clk)
+    );
+
+    always @(posedge slice_word_clk) begin
+        slice_word <= {target_byte, slice_word[31:8]};
     end
 
 endmodule

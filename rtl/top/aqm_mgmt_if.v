@@ -5,6 +5,7 @@ module aqm_mgmt_if (
     input  wire        mgmt_reset,
     input  wire        mgmt_fifo_clear,
     input  wire        core_down,
+    input  wire        scan_en,
 
     input  wire        mgmt_in_valid,
     output wire        mgmt_in_ready,
@@ -43,7 +44,7 @@ module aqm_mgmt_if (
     wire        inbound_valid;
     wire        inbound_ready;
 
-    reg  [23:0] pending [0:7];
+    wire [191:0] pending;
     reg  [2:0]  pending_write;
     reg  [2:0]  pending_read;
     reg  [3:0]  pending_count;
@@ -92,29 +93,41 @@ module aqm_mgmt_if (
     assign in_data_accept   = in_accept & ~in_header;
     assign inbound_valid    = mgmt_in_valid & ~mgmt_reset & (in_header ? ~pending_full : ~in_cut);
 
-    always @(posedge mgmt_clk) begin
+    wire in_remaining_clk;
+
+    aqm_clock_gate u_gate_in_remaining (
+        .clk         (mgmt_clk),
+        .rst         (mgmt_reset),
+        .enable      (in_accept),
+        .test_enable (scan_en),
+        .gated_clk   (in_remaining_clk)
+    );
+
+    always @(posedge in_remaining_clk) begin
         if (mgmt_reset) begin
             in_remaining <= 8'd0;
-            in_cut       <= 1'b0;
+        end else if (in_header) begin
+            in_remaining <= (mgmt_in_data[31:28] == 4'd2) ? mgmt_in_data[23:16] : 8'd0;
         end else begin
-            if (in_header_accept) begin
-                in_remaining <= (mgmt_in_data[31:28] == 4'd2) ? mgmt_in_data[23:16] : 8'd0;
-            end else if (in_data_accept) begin
-                in_remaining <= in_remaining - 8'd1;
-            end
+            in_remaining <= in_remaining - 8'd1;
+        end
+    end
 
-            // Swallow the tail of a packet cut by a core reset
-            if (core_down_rise && !in_header && !(in_data_accept && in_remaining == 8'd1)) begin
-                in_cut <= 1'b1;
-            end else if (in_data_accept && in_remaining == 8'd1) begin
-                in_cut <= 1'b0;
-            end
+    // Swallow the tail of a packet cut by a core reset
+    always @(posedge mgmt_clk) begin
+        if (mgmt_reset) begin
+            in_cut <= 1'b0;
+        end else if (core_down_rise && !in_header && !(in_data_accept && in_remaining == 8'd1)) begin
+            in_cut <= 1'b1;
+        end else if (in_data_accept && in_remaining == 8'd1) begin
+            in_cut <= 1'b0;
         end
     end
 
     aqm_async_fifo #(
         .WIDTH (32)
     ) u_inbound (
+        .scan_en     (scan_en),
         .write_clk   (mgmt_clk),
         .write_clear (mgmt_fifo_clear),
         .write_run   (mgmt_fifo_run),
@@ -132,14 +145,34 @@ module aqm_mgmt_if (
     // Queue the headers of unanswered requests
     assign pending_full       = pending_count[3];
     assign pending_push       = in_header_accept;
-    assign pending_head       = pending[pending_read];
+    assign pending_head       = pending[pending_read*24 +: 24];
     assign pending_count_next = pending_count + {3'd0, pending_push} - {3'd0, pending_pop};
 
-    always @(posedge mgmt_clk) begin
-        if (pending_push) begin
-            pending[pending_write] <= {mgmt_in_data[31:24], mgmt_in_data[15:0]};
+    // Write each header through a gate of its own. A reset also opens every gate and
+    // loads the entries, which is harmless because the pointers and the drain count
+    // restart at zero, so no entry is read before it is written again.
+    genvar e;
+
+    generate
+        for (e = 0; e < 8; e = e + 1) begin : g_pending
+            wire        pending_clk;
+            reg  [23:0] header;
+
+            aqm_clock_gate u_gate_pending (
+                .clk         (mgmt_clk),
+                .rst         (mgmt_reset),
+                .enable      (pending_push && pending_write == e),
+                .test_enable (scan_en),
+                .gated_clk   (pending_clk)
+            );
+
+            always @(posedge pending_clk) begin
+                header <= {mgmt_in_data[31:24], mgmt_in_data[15:0]};
+            end
+
+            assign pending[e*24 +: 24] = header;
         end
-    end
+    endgenerate
 
     always @(posedge mgmt_clk) begin
         if (mgmt_reset) begin
@@ -160,6 +193,7 @@ module aqm_mgmt_if (
     aqm_async_fifo #(
         .WIDTH (32)
     ) u_outbound (
+        .scan_en     (scan_en),
         .write_clk   (core_clk),
         .write_clear (core_fifo_clear),
         .write_run   (core_fifo_run),
@@ -228,9 +262,8 @@ module aqm_mgmt_if (
     // Outbound framing
     always @(posedge mgmt_clk) begin
         if (mgmt_reset) begin
-            out_state     <= OUT_HEADER;
-            out_remaining <= 8'd0;
-            out_cut       <= 1'b0;
+            out_state <= OUT_HEADER;
+            out_cut   <= 1'b0;
         end else begin
             if (out_load) begin
                 case (out_state)
@@ -239,13 +272,11 @@ module aqm_mgmt_if (
                             out_cut   <= 1'b1;
                             out_state <= OUT_STATUS;
                         end else begin
-                            out_cut       <= 1'b0;
-                            out_remaining <= outbound_data[23:16];
-                            out_state     <= (outbound_data[23:16] == 8'd0) ? OUT_STATUS : OUT_DATA;
+                            out_cut   <= 1'b0;
+                            out_state <= (outbound_data[23:16] == 8'd0) ? OUT_STATUS : OUT_DATA;
                         end
                     end
                     OUT_DATA: begin
-                        out_remaining <= out_remaining - 8'd1;
                         if (out_remaining == 8'd1) begin
                             out_state <= OUT_STATUS;
                         end
@@ -261,6 +292,28 @@ module aqm_mgmt_if (
             if (core_down_rise && out_state != OUT_HEADER) begin
                 out_cut <= 1'b1;
             end
+        end
+    end
+
+    // Count the data words of the response
+    wire out_remaining_load = out_load && ((out_state == OUT_HEADER && !drain_active) || out_state == OUT_DATA);
+    wire out_remaining_clk;
+
+    aqm_clock_gate u_gate_out_remaining (
+        .clk         (mgmt_clk),
+        .rst         (mgmt_reset),
+        .enable      (out_remaining_load),
+        .test_enable (scan_en),
+        .gated_clk   (out_remaining_clk)
+    );
+
+    always @(posedge out_remaining_clk) begin
+        if (mgmt_reset) begin
+            out_remaining <= 8'd0;
+        end else if (out_state == OUT_HEADER) begin
+            out_remaining <= outbound_data[23:16];
+        end else begin
+            out_remaining <= out_remaining - 8'd1;
         end
     end
 
@@ -284,7 +337,19 @@ module aqm_mgmt_if (
         end
     end
 
-    always @(posedge mgmt_clk) begin
+    // The gate also opens in reset. Keep the load condition here as well, because the
+    // port shows this register in every cycle.
+    wire out_data_clk;
+
+    aqm_clock_gate u_gate_out_data (
+        .clk         (mgmt_clk),
+        .rst         (mgmt_reset),
+        .enable      (out_load),
+        .test_enable (scan_en),
+        .gated_clk   (out_data_clk)
+    );
+
+    always @(posedge out_data_clk) begin
         if (out_load) begin
             out_data <= next_data;
         end

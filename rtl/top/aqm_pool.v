@@ -3,6 +3,7 @@
 module aqm_pool (
     input  wire         core_clk,
     input  wire         core_reset,
+    input  wire         scan_en,
     input  wire [2:0]   time_class,
     input  wire [115:0] column_sum,
 
@@ -23,12 +24,12 @@ module aqm_pool (
 
     localparam [30:0] LIMIT_DEFAULT = 31'h7FFFFFFF;
 
-    reg  [30:0] class_limit [0:7];
-    reg  [15:0] class_term  [0:7];
-    reg  [30:0] total_limit;
-    reg  [15:0] total_term;
-    reg  [30:0] class_sum   [0:7];
-    reg  [7:0]  class_over;
+    wire [247:0] class_limit;
+    wire [127:0] class_term;
+    reg  [30:0]  total_limit;
+    reg  [15:0]  total_term;
+    wire [247:0] class_sum;
+    wire [7:0]   class_over;
 
     reg  [115:0] column_sum_local;
     reg  [29:0]  west_sum;
@@ -47,6 +48,7 @@ module aqm_pool (
     wire        pool_address;
 
     integer c;
+    genvar  k;
 
     // Register the column sums after their run along the spine
     always @(posedge core_clk) begin
@@ -62,17 +64,34 @@ module aqm_pool (
     end
 
     // Store each class sum and compare it with its limit
-    always @(posedge core_clk) begin
-        if (core_reset) begin
-            class_over <= 8'h00;
-            for (c = 0; c < 8; c = c + 1) begin
-                class_sum[c] <= 31'd0;
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : g_sum
+            wire        sum_clk;
+            reg  [30:0] sum;
+            reg         over;
+
+            aqm_clock_gate u_gate_sum (
+                .clk         (core_clk),
+                .rst         (core_reset),
+                .enable      (sum_class == k),
+                .test_enable (scan_en),
+                .gated_clk   (sum_clk)
+            );
+
+            always @(posedge sum_clk) begin
+                if (core_reset) begin
+                    sum  <= 31'd0;
+                    over <= 1'b0;
+                end else begin
+                    sum  <= slice_total;
+                    over <= (slice_total > class_limit[k*31 +: 31]);
+                end
             end
-        end else begin
-            class_sum[sum_class]  <= slice_total;
-            class_over[sum_class] <= (slice_total > class_limit[sum_class]);
+
+            assign class_sum[k*31 +: 31] = sum;
+            assign class_over[k]         = over;
         end
-    end
+    endgenerate
 
     // Add the class sums and compare the total with its limit
     always @(posedge core_clk) begin
@@ -82,7 +101,7 @@ module aqm_pool (
             total_over <= (total > {3'd0, total_limit});
         end
         for (c = 0; c < 4; c = c + 1) begin
-            pair_total[c] <= {1'b0, class_sum[2*c]} + {1'b0, class_sum[2*c+1]};
+            pair_total[c] <= {1'b0, class_sum[2*c*31 +: 31]} + {1'b0, class_sum[(2*c+1)*31 +: 31]};
         end
         quad_total[0] <= {1'b0, pair_total[0]} + {1'b0, pair_total[1]};
         quad_total[1] <= {1'b0, pair_total[2]} + {1'b0, pair_total[3]};
@@ -90,7 +109,7 @@ module aqm_pool (
     end
 
     // Broadcast one class term each cycle
-    assign class_part  = class_over[time_class] ? class_term[time_class] : 16'd0;
+    assign class_part  = class_over[time_class] ? class_term[time_class*16 +: 16] : 16'd0;
     assign total_part  = total_over ? total_term : 16'd0;
     assign term_sum    = {1'b0, class_part} + {1'b0, total_part};
 
@@ -104,31 +123,70 @@ module aqm_pool (
         end
     end
 
-    // Write the pool registers
-    always @(posedge core_clk) begin
-        if (core_reset) begin
-            total_limit <= LIMIT_DEFAULT;
-            total_term  <= 16'd0;
-            for (c = 0; c < 8; c = c + 1) begin
-                class_limit[c] <= LIMIT_DEFAULT;
-                class_term[c]  <= 16'd0;
+    // Write the pool registers, each through a gate of its own
+    wire pool_write = reg_write && pool_address;
+
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : g_class
+            wire        limit_clk;
+            wire        term_clk;
+            reg  [30:0] limit;
+            reg  [15:0] term;
+
+            aqm_clock_gate u_gate_limit (
+                .clk         (core_clk),
+                .rst         (core_reset),
+                .enable      (pool_write && reg_addr[5:3] == 3'd2 && reg_addr[2:0] == k),
+                .test_enable (scan_en),
+                .gated_clk   (limit_clk)
+            );
+
+            aqm_clock_gate u_gate_term (
+                .clk         (core_clk),
+                .rst         (core_reset),
+                .enable      (pool_write && reg_addr[5:3] == 3'd3 && reg_addr[2:0] == k),
+                .test_enable (scan_en),
+                .gated_clk   (term_clk)
+            );
+
+            always @(posedge limit_clk) begin
+                limit <= core_reset ? LIMIT_DEFAULT : reg_wdata[30:0];
             end
-        end else if (reg_write && pool_address) begin
-            case (reg_addr[5:3])
-                3'd2: class_limit[reg_addr[2:0]] <= reg_wdata[30:0];
-                3'd3: class_term[reg_addr[2:0]]  <= reg_wdata[15:0];
-                3'd4: begin
-                    if (reg_addr[2:0] == 3'd0) begin
-                        total_limit <= reg_wdata[30:0];
-                    end
-                    if (reg_addr[2:0] == 3'd1) begin
-                        total_term <= reg_wdata[15:0];
-                    end
-                end
-                default: begin
-                end
-            endcase
+
+            always @(posedge term_clk) begin
+                term <= core_reset ? 16'd0 : reg_wdata[15:0];
+            end
+
+            assign class_limit[k*31 +: 31] = limit;
+            assign class_term[k*16 +: 16]  = term;
         end
+    endgenerate
+
+    wire total_limit_clk;
+    wire total_term_clk;
+
+    aqm_clock_gate u_gate_total_limit (
+        .clk         (core_clk),
+        .rst         (core_reset),
+        .enable      (pool_write && reg_addr[5:3] == 3'd4 && reg_addr[2:0] == 3'd0),
+        .test_enable (scan_en),
+        .gated_clk   (total_limit_clk)
+    );
+
+    aqm_clock_gate u_gate_total_term (
+        .clk         (core_clk),
+        .rst         (core_reset),
+        .enable      (pool_write && reg_addr[5:3] == 3'd4 && reg_addr[2:0] == 3'd1),
+        .test_enable (scan_en),
+        .gated_clk   (total_term_clk)
+    );
+
+    always @(posedge total_limit_clk) begin
+        total_limit <= core_reset ? LIMIT_DEFAULT : reg_wdata[30:0];
+    end
+
+    always @(posedge total_term_clk) begin
+        total_term <= core_reset ? 16'd0 : reg_wdata[15:0];
     end
 
     // Read the pool registers
@@ -138,8 +196,8 @@ module aqm_pool (
         reg_rdata <= 32'd0;
         if (pool_address) begin
             case (reg_addr[5:3])
-                3'd2: reg_rdata <= {1'b0, class_limit[reg_addr[2:0]]};
-                3'd3: reg_rdata <= {16'd0, class_term[reg_addr[2:0]]};
+                3'd2: reg_rdata <= {1'b0, class_limit[reg_addr[2:0]*31 +: 31]};
+                3'd3: reg_rdata <= {16'd0, class_term[reg_addr[2:0]*16 +: 16]};
                 3'd4: begin
                     if (reg_addr[2:0] == 3'd0) begin
                         reg_rdata <= {1'b0, total_limit};
@@ -148,7 +206,7 @@ module aqm_pool (
                         reg_rdata <= {16'd0, total_term};
                     end
                 end
-                3'd5: reg_rdata <= {1'b0, class_sum[reg_addr[2:0]]};
+                3'd5: reg_rdata <= {1'b0, class_sum[reg_addr[2:0]*31 +: 31]};
                 default: begin
                 end
             endcase

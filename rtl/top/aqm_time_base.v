@@ -4,6 +4,7 @@ module aqm_time_base (
     input  wire        core_clk,
     input  wire        core_reset,
     input  wire        epoch_in,
+    input  wire        scan_en,
 
     input  wire        reg_write,
     input  wire [15:0] reg_addr,
@@ -24,12 +25,22 @@ module aqm_time_base (
     reg  [23:0] tick_count;
 
     // Hold the period register
-    always @(posedge core_clk) begin
+    wire period_clk;
+
+    aqm_clock_gate u_gate_period (
+        .clk         (core_clk),
+        .rst         (core_reset),
+        .enable      (reg_write && reg_addr == 16'h0001),
+        .test_enable (scan_en),
+        .gated_clk   (period_clk)
+    );
+
+    always @(posedge period_clk) begin
         if (core_reset) begin
             period         <= PERIOD_DEFAULT;
             tick_threshold <= PERIOD_DEFAULT - 24'd2;
             period_single  <= 1'b0;
-        end else if (reg_write && reg_addr == 16'h0001) begin
+        end else begin
             period         <= reg_wdata;
             tick_threshold <= (reg_wdata <= 24'd2) ? 24'd0 : reg_wdata - 24'd2;
             period_single  <= (reg_wdata <= 24'd1);
