@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by reading only. Each finding is a concrete case that the plan as first written got wrong, worked through step by step. The table gives its severity, the change made to the plan or the reason that none was needed, and the bench run or flow run that covers it. Every serious finding has a test or a run. Rows DR-20 to DR-24 were found in a later reading of the plan, and their fixes are in *Interface and registers*.
+The plan was reviewed against the requirements before any design work, by reading only. Each finding is a concrete case that the plan as first written got wrong, worked through step by step. The table gives its severity, the change made to the plan or the reason that none was needed, and the bench run or flow run that covers it. Every serious finding has a test or a run. Rows DR-20 to DR-24 were found in a later reading of the plan, and their fixes are in *Interface and registers*. Rows DR-25 and DR-26 were found in a review of the first routed pass.
 
 Bench runs are named by their ``test`` plusarg. Every bench run passes at commit ``aceb2ea`` in sign-off's bench check at both levels. Each bench check was also seen to fail when the reference model was given the fault that the finding describes (L of 7 or 9, a changed LFSR tap, the unrounded average, no empty-queue rule, no epoch, the 31-slot rule at 30 or 32). The layout runs name their records in ``runs/``.
 
@@ -60,7 +60,7 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes at commit
    * - DR-08
      - With synchronous resets and clock gates enabled only by function or ``scan_en``, a gated register such as the LFSR or a class register never sees the reset edge. The LFSR stays unknown, or 0 after a shift, and programmed registers survive a core reset.
      - serious
-     - The synchronous reset is ORed into every gate's enable in ``aqm_clock_gate``.
+     - The synchronous reset is ORed into every gate's enable in ``aqm_clock_gate``. Until commit ``8a3eeb9`` the only gates were those of the macro clock pins, and the registers named here loaded through enable muxes, so the finding applied to no register until DR-25 gated them.
      - test=core_reset after programming the registers, and the four-state reset simulation
      - passes
    * - DR-09
@@ -158,4 +158,16 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes at commit
      - serious
      - A waiting capture takes the slot after every 31 sweep slots. A sweep of 768 queues then takes at most 7,920 cycles, within the 8,000 of the default period.
      - test=short_period
+     - passes
+   * - DR-25
+     - The requirements ask for clock gating, and the plan and DR-08 call the LFSR, the class and configuration registers, the capture holding register, the counters and the FIFO storage gated. Only the macro clock pins were gated, and every other bank loaded through an enable mux, so the register clock power was spent in every cycle.
+     - serious
+     - Every bank of eight flops or more that loads under one enable is gated through ``aqm_clock_gate`` at both levels and in both domains, with its reset ORed into the enable: 71 new gates in the slice and 81 at the top (commit ``8a3eeb9``). The tree builder balances the gated branches.
+     - all bench runs, test=core_reset and the four-state reset simulation for the reset through the gates, coverage and mutants, the flat timing script for insertion and skew
+     - bench, coverage and mutants pass; flat timing on the routed layout not yet run
+   * - DR-26
+     - The epoch is one bit. A descriptor that the traffic manager holds across two quick core resets carries the current epoch again, and its dequeue is applied to the cleared records: bytes and sojourn go to a queue that never admitted them, and the class occupancy can underflow.
+     - serious
+     - No RTL change. *Interface and registers* states the condition that keeps the records sound: every packet from before a core reset is dequeued or discarded before the next core reset, and the traffic manager starts empty after a power-up.
+     - test=double_reset, with descriptors held across one and across both resets, checked against the model
      - passes

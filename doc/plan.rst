@@ -468,6 +468,39 @@ Scan and test
 
 The design uses muxed-D scan with ASAP7's SDFH flops. Their output is QN, so the chains invert, and you must allow for that in any shift pattern. No scan flop has an asynchronous reset, so every reset is synchronous behind a synchronizer. Clock gates are ICG cells behind ``aqm_clock_gate`` with their test enable on ``scan_en``. The synchronous reset is ORed into every gate's functional enable, so gated registers such as the LFSR and the class registers see the reset edge.
 
+Every register bank of eight flops or more that loads under one common enable takes its clock through such a gate, in both clock domains, and so does each macro clock pin. Registers that load every cycle, such as the pipeline stages and the spine stages, are not gated. The gates and gated flops at each level are counted from the RTL and its synthesis at commit ``8a3eeb9``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and domain
+     - Gates
+     - Flops
+     - Gated flops
+     - Share
+   * - Slice, ``core_clk``
+     - 91 (20 on macro clock pins, 71 on register banks)
+     - 2,988
+     - 1,430
+     - 47.9%
+   * - Top, ``core_clk``
+     - 52
+     - 3,096
+     - 1,455
+     - 47.0%
+   * - Top, ``mgmt_clk``
+     - 29
+     - 823
+     - 772
+     - 93.8%
+   * - Block (eight slices and the top)
+     - 809
+     - 27,823
+     - 13,667
+     - 49.1%
+
+The largest gated banks are the class registers of the slice (40 gates, 576 flops), the capture holding register (160 flops), the class occupancy counters (8 x 28), the event counters (5 x 32) and the storage entries of both management FIFOs (16 gates of 32 flops each). A bank without a reset loads its input while the reset holds its gate open. Each such bank is written again before it is read after a reset, and the two banks that drive ports (``cfg_rsp_data`` of the slice and ``mgmt_out_data`` of the top) keep their load condition, so the ports do not change during reset.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 15 20 40
@@ -584,6 +617,8 @@ The first synthesis of each level at SS, with LVT named first and the registers 
      - 8 slices
      - 1,997 um2
 
+After the clock gating of the register banks (commit ``8a3eeb9``), which removed the enable muxes, synthesis gives 7,650 logic cells, 91 clock gates and 1,720 um2 in the slice, and 5,102 logic cells, 81 clock gates and 1,700 um2 in the top. The outlines stay as frozen. The counts below the table are those of the first pass.
+
 A slice is about 12,200 cells after synthesis and 13,600 once placed with its scan flops, taps and repair buffers, about half of the 24,000 in the first estimate. The top's spine logic is about 12,900 cells, close to its 12,000. The block as placed held about 126,500 cells, and as routed, with clock trees and hold buffers, it holds 132,503 (14,206 in each slice and 18,855 in the top), against the 204,000 of the estimate.
 
 ``QUEUES`` moves the cell count very little, because it changes only a few address and compare bits, while above 512 it doubles the macros to 160 and breaks the plan of 80. It therefore stays at 512, and the planned sizes are corrected instead: the slice estimate is about 14,000 placed cells and the block about 125,000 to 135,000 before hold buffers. No logic is added to reach the earlier figure.
@@ -593,6 +628,6 @@ The floorplan follows from these counts. At 54% starting utilization, 1,846 um2 
 RTL freeze
 ----------
 
-The RTL of both levels is frozen as it stands at commit ``52eabc0``. The routed timing, the sign-off reports and the tests of the first full pass called for no RTL change: setup and hold are met at both levels and across them, and the bench, coverage and mutant checks pass. From here on an RTL change needs a reason from a report, a review or a failing test, given in its commit, and the bench's coverage runs in CI at every landing.
+The RTL of both levels was first frozen at commit ``52eabc0``, after a full pass in which the routed timing, the sign-off reports and the tests called for no RTL change. Review finding DR-25 then asked for the register banks to be clock gated, and the RTL is frozen again as it stands at commit ``8a3eeb9``, which names that finding. An RTL change needs a reason from a report, a review or a failing test, given in its commit, and the bench's coverage runs in CI at every landing.
 
 At the freeze the slice is 124.254 x 72.630 um (9,024 um2). Its core is sized from the first synthesis at the 54% starting utilization (1,844 um2 of cells and 2,809 um2 of macros over 8,620 um2 of core), with the height set by two stacked macros. The top is 525.1 x 161.3 um (84,700 um2): four slices, three 8 um channels and 2 um margins across, and two slice rows, the 12 um spine and 2 um margins down, so every channel and the spine stay within 12 um.
