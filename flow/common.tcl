@@ -262,9 +262,15 @@ proc report_scan_enable {file} {
     puts $report "scan_en endpoints: [llength [get_fanout -from $port -endpoints_only]]"
     puts $report [format "scan_en worst slew: %.1f ps at %s" $worst_slew $worst_pin]
     foreach {check corner} {max ss min ff} {
-        set path [find_timing_paths -from $port -path_delay $check -corner $corner]
+        # One path for each path group, so keep the worst
+        set worst ""
+        foreach path [find_timing_paths -from $port -path_delay $check -corner $corner] {
+            if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+                set worst $path
+            }
+        }
         puts $report [format "scan_en %s slack at %s: %.1f ps to %s" [expr {$check eq "max" ? "setup" : "hold"}] \
-            $corner [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+            $corner [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
     }
     close $report
 }
