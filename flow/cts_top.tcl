@@ -74,6 +74,7 @@ for {set step 0} {$step < $steps} {incr step} {
 # buffer drives the north and south slice, and a second buffer at the column taps the top's own sinks.
 set tap_nets {}
 set column_taps [dict create]
+set gate_taps [dict create]
 foreach side {west east} pair [list [lrange $column_xs 0 1] [lrange $column_xs 2 3]] {
     set quarter_x [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
     set quarter_net [add_clock_buffer core_clk_centre_$side $trunk_buffer $centre_x $spine_y $net]
@@ -87,10 +88,16 @@ foreach side {west east} pair [list [lrange $column_xs 0 1] [lrange $column_xs 2
         set tap_net [add_clock_buffer core_clk_top$column $trunk_buffer $column_x $spine_y $column_net]
         lappend tap_nets [$tap_net getName]
         dict set column_taps $column $tap_net
+
+        # The clock gates get a tap of their own, which is delayed less, since their registers see the
+        # clock a gate and a tree later
+        set gate_net [add_clock_buffer core_clk_gates$column $trunk_buffer $column_x $spine_y $column_net]
+        lappend tap_nets [$gate_net getName]
+        dict set gate_taps $column $gate_net
     }
 }
 
-# Hang each top sink on the tap of the nearest column
+# Hang each top sink on the tap of the nearest column, the clock gates on its gate tap
 foreach iterm $top_sinks {
     lassign [[$iterm getInst] getLocation] x y
     set nearest 0
@@ -99,11 +106,15 @@ foreach iterm $top_sinks {
             set nearest $column
         }
     }
-    $iterm connect [dict get $column_taps $nearest]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        $iterm connect [dict get $gate_taps $nearest]
+    } else {
+        $iterm connect [dict get $column_taps $nearest]
+    }
 }
 set trunk_buffers {}
 foreach inst [$block getInsts] {
-    if {[regexp {^core_clk_(trunk[0-9]+|centre_west|centre_east|quarter[0-9]|column[0-9]|top[0-9])_buf$} [$inst getName]]} {
+    if {[regexp {^core_clk_(trunk[0-9]+|centre_west|centre_east|quarter[0-9]|column[0-9]|top[0-9]|gates[0-9])_buf$} [$inst getName]]} {
         lappend trunk_buffers $inst
     }
 }
@@ -122,10 +133,23 @@ foreach inst $trunk_buffers {
 }
 set_dont_touch [get_nets core_clk]
 
-# Build the top's own trees below the taps, and an ordinary tree for the management clock
+# List the output net of every clock gate too. With a list of nets the tree builder stops at each gate,
+# and a gate would otherwise drive its whole bank through one wire.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+            lappend gated_nets [$gated getName]
+        }
+    }
+}
+puts "clock: [llength $gated_nets] gated nets"
+
+# Build the top's own trees below the taps and the gates, and an ordinary tree for the management clock
 set_propagated_clock [all_clocks]
-clock_tree_synthesis -clk_nets [concat $tap_nets mgmt_clk] -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    {*}[clock_tree_limits $clock_max_skew]
+clock_tree_synthesis -clk_nets [concat $tap_nets mgmt_clk $gated_nets] -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers {*}[clock_tree_limits $clock_max_skew]
 connect_supplies
 estimate_parasitics -placement
 
@@ -190,7 +214,7 @@ proc mean_arrival {iterms {table {}}} {
     return [expr {$sum / [llength $iterms]}]
 }
 
-# The register clock pins below a tap net, through the tree's buffers
+# The register clock pins below a tap net, through the tree's buffers and the clock gates
 proc tree_sinks {net} {
     set sinks {}
     set queue [list $net]
@@ -203,6 +227,11 @@ proc tree_sinks {net} {
             set inst [$iterm getInst]
             if {[regexp {^BUF} [[$inst getMaster] getName]]} {
                 lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[regexp {^ICG} [[$inst getMaster] getName]]} {
+                if {[$iterm getMTerm] ne [[$inst findITerm CLK] getMTerm]} {
+                    continue
+                }
+                lappend queue [[$inst findITerm GCLK] getNet]
             } else {
                 lappend sinks $iterm
             }
@@ -254,12 +283,19 @@ proc set_tap_delay {tap_net count} {
     }
 }
 
-# Delay each column's tap until its sinks see the clock when the slices' registers do
-set tap_sinks [dict create]
+# Delay each column's taps until their registers see the clock when the slices' registers do
+set taps {}
 dict for {column tap_net} $column_taps {
-    dict set tap_sinks $column [tree_sinks $tap_net]
+    lappend taps [list $column $tap_net]
+    lappend taps [list $column [dict get $gate_taps $column]]
 }
-set chains [dict create 0 0 1 0 2 0 3 0]
+set tap_sinks [dict create]
+set chains [dict create]
+foreach tap $taps {
+    lassign $tap column tap_net
+    dict set tap_sinks [$tap_net getName] [tree_sinks $tap_net]
+    dict set chains [$tap_net getName] 0
+}
 set rounds 4
 if {$slice_insertion <= 0.0} {
     puts "clock: the slice's view has ideal clocks, so the taps get no delay"
@@ -267,18 +303,24 @@ if {$slice_insertion <= 0.0} {
 }
 for {set round 0} {$round < $rounds} {incr round} {
     set changed 0
-    dict for {column tap_net} $column_taps {
+    foreach tap $taps {
+        lassign $tap column tap_net
+        set name [$tap_net getName]
+        set sinks [dict get $tap_sinks $name]
+        if {![llength $sinks]} {
+            continue
+        }
         set slice_arrival [mean_arrival [dict get $columns [lindex $column_xs $column]] $insertion_table]
-        set top_arrival [mean_arrival [dict get $tap_sinks $column]]
-        set count [dict get $chains $column]
+        set top_arrival [mean_arrival $sinks]
+        set count [dict get $chains $name]
         set wanted [expr {max(0, $count + int(round(($slice_arrival - $top_arrival) / $delay_stage)))}]
         if {$wanted > $delay_chain_limit} {
-            error "column $column would need $wanted delay buffers, more than $delay_chain_limit"
+            error "$name would need $wanted delay buffers, more than $delay_chain_limit"
         }
-        puts "clock: column $column slice registers at [format %.1f $slice_arrival] ps, top registers at [format %.1f $top_arrival] ps, delay chain $count -> $wanted"
+        puts "clock: $name, slice registers at [format %.1f $slice_arrival] ps, top registers at [format %.1f $top_arrival] ps, delay chain $count -> $wanted"
         if {$wanted != $count} {
             set_tap_delay $tap_net $wanted
-            dict set chains $column $wanted
+            dict set chains $name $wanted
             set changed 1
         }
     }
@@ -290,7 +332,7 @@ for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
 }
 foreach inst [$block getInsts] {
-    if {[regexp {^core_clk_top[0-9]+_delay[0-9]+_buf$} [$inst getName]]} {
+    if {[regexp {^core_clk_(top|gates)[0-9]+_delay[0-9]+_buf$} [$inst getName]]} {
         set_dont_touch [get_cells [$inst getName]]
     }
 }
