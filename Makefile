@@ -233,14 +233,18 @@ include handoff.mk
 views: views-slice views-top
 
 # Sign-off of every level from a clean checkout: the slice first, since the top's check of its levels reads
-# the slice's own run, then the top, then the project's own checks on the final databases
+# the slice's own run, then the top, then the project's own checks on the final databases. Every step runs
+# even when one before it fails, and the target fails if any did. SIGNOFF_FLAGS=--release for a release.
+SIGNOFF_FLAGS ?=
 signoff: views
-	signoff run signoff/aqm_slice.toml -j 8
-	signoff run signoff/aqm_top.toml -j 8
-	$(MAKE) --no-print-directory checks-final
+	status=0; \
+	signoff run signoff/aqm_slice.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/aqm_top.toml -j 12 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks-final || status=1; \
+	exit $$status
 
 checks-final: $(SLICE)/final.odb $(TOP)/final.odb
-	$(MAKE) --no-print-directory check-scan check-reset check-floorplan check-audit check-flat check-slvt \
+	$(MAKE) --no-print-directory -k check-scan check-reset check-floorplan check-audit check-flat check-slvt check-bumps \
 	    SLVT_INPUTS="$(TOP)/final.v $(SLICE)/final.v" \
 	    SCAN_LAYOUTS="$(SLICE)/final.odb $(SLICE)/scan_chains.txt $(TOP)/final.odb $(TOP)/scan_chains.txt"
 
