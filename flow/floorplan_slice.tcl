@@ -39,8 +39,11 @@ set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 # Two macros stacked, with a band of full rows under them for the port logic and taps
 set core_rows [expr {int(ceil((2 * $macro_height + $macro_free_band) / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+set sized_sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+set core_sites $frozen_core_sites
 set core_width [expr {$core_sites * $site_width}]
+puts "floorplan: the netlist asks for $sized_sites sites at [expr {round(100 * $core_utilization)}]%, the frozen outline has $core_sites"
+puts "floorplan: starting utilization [format %.2f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%"
 set die_width [expr {$core_width + 2 * $die_margin_x}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]
 puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
