@@ -88,3 +88,44 @@ workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 macro_mw.fakeregfile_128x64 = 1.2
+
+# Design review findings, each with its RTL fix undone
+[[fault]]
+patch = "tests/faults/dr01_late_probability.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr02_truncated_average.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr03_sweep_ignores_empty.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr04_single_step_lfsr.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr08_gate_without_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr10_capture_during_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr20_stale_dequeue_applied.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr23_capture_per_word.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr24_capture_starved.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr25_lfsr_gate_without_reset.patch"
+fails = "bench"

@@ -2070,6 +2070,8 @@ package aqm_bench_pkg;
             wait_cycles(1500);
 
             note("record read waiting for a sweep slot when the management reset hits");
+            // Capture queue 19 first, so that the read below waits for a whole group of 31 sweep slots
+            check_record(2, 19);
             id = send_read(2, 16'h8000 + 8 * 20, 7);
             while (!requests[id].sent) begin
                 @(negedge pins.mgmt_clk);
