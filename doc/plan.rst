@@ -349,6 +349,12 @@ The arrangement below is that of the south-row slice, with its outer edge to the
 
 The macros are placed on the 54 nm site grid, which makes each quad channel 15.994 um and leaves 0.010 um of core east of the departure quad.
 
+.. image:: images/slice_routed.png
+   :width: 640
+   :alt: aqm_slice after routing
+
+The picture shows the routed slice of run ``slice_signoff_03`` in the south-row orientation, with the supply wiring hidden: the arrival quad at the west, the two drop-probability macros in the middle and the departure quad at the east, each quad's channel between its two stacks.
+
 Macros use R0 and MY only, because their signal pins are on M4 along one vertical edge. In each quad the west stack is MY and the east stack R0, so both pin edges face the channel. The hold buffers and the padded scan flops and adders of the accumulate stage also go into the channels, and the 16 um width leaves room for them.
 
 Enqueue and verdict pins are on the outer edge under the west half, and dequeue pins under the east half. The spine-edge pins (``cfg_``, ``pool_``, ``tb_``, scan and reset) are grouped in about 56 um at the middle of the north edge, with ``core_clk`` at its center. The spine port registers sit below those pins, in the verdict and sweep regions.
