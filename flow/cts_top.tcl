@@ -78,6 +78,13 @@ set gate_taps [dict create]
 foreach side {west east} pair [list [lrange $column_xs 0 1] [lrange $column_xs 2 3]] {
     set quarter_x [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
     set quarter_net [add_clock_buffer core_clk_centre_$side $trunk_buffer $centre_x $spine_y $net]
+
+    # The clock gates of each side get a tap of their own at the centre, ahead of the quarter and column
+    # stages, since their registers see the clock a gate and a cluster driver later. It is keyed by the
+    # side's first column.
+    set gate_net [add_clock_buffer core_clk_gates_$side $trunk_buffer $centre_x $spine_y $net]
+    lappend tap_nets [$gate_net getName]
+    dict set gate_taps [lsearch $column_xs [lindex $pair 0]] $gate_net
     foreach column_x $pair {
         set column [lsearch $column_xs $column_x]
         set column_net [add_clock_buffer core_clk_quarter$column $trunk_buffer $quarter_x $spine_y $quarter_net]
@@ -88,12 +95,6 @@ foreach side {west east} pair [list [lrange $column_xs 0 1] [lrange $column_xs 2
         set tap_net [add_clock_buffer core_clk_top$column $trunk_buffer $column_x $spine_y $column_net]
         lappend tap_nets [$tap_net getName]
         dict set column_taps $column $tap_net
-
-        # The clock gates get a tap of their own, which is delayed less, since their registers see the
-        # clock a gate and a tree later
-        set gate_net [add_clock_buffer core_clk_gates$column $trunk_buffer $column_x $spine_y $column_net]
-        lappend tap_nets [$gate_net getName]
-        dict set gate_taps $column $gate_net
     }
 }
 
@@ -107,14 +108,65 @@ foreach iterm $top_sinks {
         }
     }
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        $iterm connect [dict get $gate_taps $nearest]
+        $iterm connect [dict get $gate_taps [expr {$nearest < 2 ? 0 : 2}]]
     } else {
         $iterm connect [dict get $column_taps $nearest]
     }
 }
+
+# The input pins on a net
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Give every clock gate of both clocks one level of cluster drivers, each for up to gate_cluster registers
+# taken in order along the row, so that gated branches carry the same single stage and the trunk
+# ends at the gate
+set gate_drivers 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set loads [lsort -command {apply {{a b} {
+        lassign [[$a getInst] getLocation] ax ay
+        lassign [[$b getInst] getLocation] bx by
+        expr {$ay != $by ? $ay - $by : $ax - $bx}
+    }}} [net_loads $gated]]
+    set groups [expr {int(ceil([llength $loads] / double($gate_cluster)))}]
+    set size [expr {int(ceil([llength $loads] / double(max($groups, 1))))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set output [add_clock_buffer clock_gate_cluster$gate_drivers $gate_buffer [expr {$sum_x / [llength $members]}] \
+            [expr {$sum_y / [llength $members] / $row_height * $row_height}] $gated]
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        incr gate_drivers
+    }
+}
+puts "clock: $gate_drivers cluster drivers below the clock gates"
+
 set trunk_buffers {}
 foreach inst [$block getInsts] {
-    if {[regexp {^core_clk_(trunk[0-9]+|centre_west|centre_east|quarter[0-9]|column[0-9]|top[0-9]|gates[0-9])_buf$} [$inst getName]]} {
+    if {[regexp {^core_clk_(trunk[0-9]+|centre_west|centre_east|quarter[0-9]|column[0-9]|top[0-9]|gates_west|gates_east)_buf$} [$inst getName]]} {
         lappend trunk_buffers $inst
     }
 }
@@ -133,22 +185,10 @@ foreach inst $trunk_buffers {
 }
 set_dont_touch [get_nets core_clk]
 
-# List the output net of every clock gate too. With a list of nets the tree builder stops at each gate,
-# and a gate would otherwise drive its whole bank through one wire.
-set gated_nets {}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated ne "NULL"} {
-            lappend gated_nets [$gated getName]
-        }
-    }
-}
-puts "clock: [llength $gated_nets] gated nets"
-
-# Build the top's own trees below the taps and the gates, and an ordinary tree for the management clock
+# Build the top's own trees below the taps, and an ordinary tree for the management clock. With a list of
+# nets the tree builder stops at each clock gate, whose cluster drivers are placed above.
 set_propagated_clock [all_clocks]
-clock_tree_synthesis -clk_nets [concat $tap_nets mgmt_clk $gated_nets] -root_buf $clock_root_buffer \
+clock_tree_synthesis -clk_nets [concat $tap_nets mgmt_clk] -root_buf $clock_root_buffer \
     -buf_list $clock_buffers {*}[clock_tree_limits $clock_max_skew]
 connect_supplies
 estimate_parasitics -placement
@@ -240,17 +280,6 @@ proc tree_sinks {net} {
     return $sinks
 }
 
-# The input pins on a net
-proc net_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
 # Delay a tap by a chain of buffers between the tap buffer and the tree, which keeps its own balance
 proc set_tap_delay {tap_net count} {
     set block [ord::get_db_block]
@@ -287,7 +316,9 @@ proc set_tap_delay {tap_net count} {
 set taps {}
 dict for {column tap_net} $column_taps {
     lappend taps [list $column $tap_net]
-    lappend taps [list $column [dict get $gate_taps $column]]
+}
+dict for {column tap_net} $gate_taps {
+    lappend taps [list $column $tap_net]
 }
 set tap_sinks [dict create]
 set chains [dict create]
@@ -332,7 +363,7 @@ for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
 }
 foreach inst [$block getInsts] {
-    if {[regexp {^core_clk_(top|gates)[0-9]+_delay[0-9]+_buf$} [$inst getName]]} {
+    if {[regexp {^core_clk_(top[0-9]+|gates_west|gates_east)_delay[0-9]+_buf$} [$inst getName]]} {
         set_dont_touch [get_cells [$inst getName]]
     }
 }
