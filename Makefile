@@ -208,7 +208,8 @@ place-top: $(TOP)/6_detail_place.odb
 TOP_SLICE_VIEWS := $(wildcard $(SLICE)/aqm_slice_ff.lib $(SLICE)/aqm_slice_tt.lib)
 $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),cts_top,$(TOP)/6_detail_place.odb,7_cts.odb,$(TOP_FLOW_COMMON) $(TOP_SLICE_VIEWS)))
 $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),route_top,$(TOP)/7_cts.odb,9_route.odb,$(TOP_FLOW_COMMON)))
-$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),final_top,$(TOP)/9_route.odb,final.odb,$(TOP_FLOW_COMMON)))
+$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),eco_top,$(TOP)/9_route.odb,9_eco.odb,$(TOP_FLOW_COMMON)))
+$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),final_top,$(TOP)/9_eco.odb,final.odb,$(TOP_FLOW_COMMON)))
 
 # The top's GDS holds the slices by their own GDS. The SRAMs have no layout and stay empty cells.
 TOP_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(SLICE))/aqm_slice.gds
@@ -223,6 +224,7 @@ $(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/aqm_slice.gds $(SLICE)/aqm_slice.lef
 
 cts-top: $(TOP)/7_cts.odb
 route-top: $(TOP)/9_route.odb
+eco-top: $(TOP)/9_eco.odb
 final-top: $(TOP)/final.gds
 
 include handoff.mk

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_stage_corners 9_route.odb
+load_stage_corners 9_eco.odb
 set_propagated_clock [all_clocks]
 
 # Fill every gap in the rows

@@ -69,6 +69,10 @@ set delay_chain_limit 30
 # Timing repair after the tree, in ps
 set setup_margin 10
 set hold_margin 20
+# Repair on the routed database: loads within eco_slew_margin percent of the cells' 320 ps slew limit get a buffer
+set eco_slew_limit 320.0
+set eco_slew_margin 10
+set eco_buffer BUFx8_ASAP7_75t_R
 
 # Fill, decoupling cells first, in each threshold flavour so that implants abut their own kind
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
