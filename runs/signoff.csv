@@ -4,19 +4,19 @@ aqm_slice,bench_deq_per_kcycle,900
 aqm_slice,bench_enq_per_kcycle,900
 aqm_slice,bench_traffic_end_ns,15547
 aqm_slice,bench_traffic_start_ns,1277
-aqm_slice,cell_area_um2,2230.19
+aqm_slice,cell_area_um2,2170.96
 aqm_slice,core_area_um2,8619.19
 aqm_slice,die_area_um2,9024.57
 aqm_slice,excepted_endpoints,16
 aqm_slice,exceptions,6
-aqm_slice,hold_slack_ns,0.007265
+aqm_slice,hold_slack_ns,0.008911
 aqm_slice,multicycles,19
 aqm_slice,period_ns,1
-aqm_slice,power_mw,32.4288
-aqm_slice,setup_slack_ns,0.056361
-aqm_slice,synth_cells,12193
-aqm_slice,timed_endpoints,13982
-aqm_slice,wire_length_um,118179
+aqm_slice,power_mw,30.3802
+aqm_slice,setup_slack_ns,0.061808
+aqm_slice,synth_cells,10729
+aqm_slice,timed_endpoints,14124
+aqm_slice,wire_length_um,106075
 aqm_top,bench_cycles,14270
 aqm_top,bench_deq_per_kcycle,900
 aqm_top,bench_enq_per_kcycle,900
