@@ -1,43 +1,82 @@
 Integration notes
 =================
 
-``aqm_top`` is a hard block of about 568 x 180 um that serves the eight egress pipes of the switch. Each pipe connects to its own slice through the ``p<i>_`` ports on the block edge that faces it, pipes 0 to 3 on the south edge and 4 to 7 on the north edge. The clocks, resets, management ports and scan ports are on the west edge around the middle. This page gives what the block needs from the chip and its neighbours, and what you receive at hand-off. The behaviour at every port is specified in *Interface and registers*.
+``aqm_top`` is a hard block of 525.12 x 161.26 um that serves the eight egress pipes of the switch. Pipe i connects to the slice ``u_slice<i>`` through the ``p<i>_`` ports on the block edge that faces it. The clocks, resets, management ports and scan ports are on the west edge at the spine. This page gives what the block needs from the chip and its neighbours, and what you receive at hand-off. The behaviour at every port is specified in *Interface and registers*.
 
-Clocks
-------
+The figures on this page were taken from the routed layout of run ``top_signoff_03`` and from the views that ``make handoff`` wrote on it.
+
+Pins
+----
+
+Every signal pin is on the south, north or west edge. The east edge has none, and the supply pins are on M9 over the whole block (see Power).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 10 12 54 12 12
 
-   * - Clock
-     - Frequency
-     - Requirement
-   * - ``core_clk``
-     - 1.0 GHz
-     - The block's own tree reaches every flop and macro within 600 ps of the block pin, with at most 100 ps of skew across both levels. The plan expects about 557 ps.
-   * - ``mgmt_clk``
-     - 250 MHz
-     - Asynchronous to ``core_clk``. It feeds only the management logic at the west end.
-   * - both, in scan shift
-     - 100 MHz
-     - Both clocks run at 10 ns while ``scan_en`` is high.
+   * - Edge
+     - Layer
+     - Ports
+     - In
+     - Out
+   * - South
+     - M5
+     - ``p0_`` to ``p3_``, pipes 0 to 3 from west to east
+     - 392
+     - 108
+   * - North
+     - M5
+     - ``p4_`` to ``p7_``, pipes 4 to 7 from west to east
+     - 392
+     - 108
+   * - West
+     - M4 (87), M6 (58)
+     - ``core_clk``, ``mgmt_clk``, ``core_rst_n``, ``mgmt_rst_n``, ``mgmt_in_*``, ``mgmt_out_*``, ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
+     - 75
+     - 70
+   * - Total
+     -
+     -
+     - 859
+     - 286
 
-The traffic-manager blocks next to this one balance their own trees to the same 600 ps, so the port registers on both sides see the same edge. The hand-off Liberty gives the block's actual insertion. Where it is below 600 ps, add the difference in the chip tree ahead of the block pin, or carry it into the chip timing, because the descriptor and verdict budgets below assume balanced edges.
+Each pipe has 98 input pins (``enq_valid``, ``enq_data[47:0]``, ``deq_valid``, ``deq_data[47:0]``) and 27 output pins (``enq_ready``, ``deq_ready``, ``vrd_valid``, ``vrd_data[23:0]``). They sit on the block edge directly over the slice pins that they feed, and pipes i and i + 4 use the same span across, one on each edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Pipes
+     - Enqueue and verdict pins, x (um)
+     - Dequeue pins, x (um)
+   * - 0 and 4
+     - 2.892 to 62.988
+     - 65.100 to 125.196
+   * - 1 and 5
+     - 135.180 to 195.276
+     - 197.388 to 257.484
+   * - 2 and 6
+     - 267.468 to 327.564
+     - 329.676 to 389.772
+   * - 3 and 7
+     - 399.756 to 459.852
+     - 461.964 to 522.060
+
+The west pins lie between y = 74.70 and 86.56 um, within the height of the spine. ``core_clk`` is on M6 at y = 80.46 um, and ``mgmt_clk`` is on M4.
 
 Port timing
 -----------
 
-Each budget is the part of the cycle that the logic and wires outside the block may use. For an input it runs from the clock edge to the block pin. For an output it runs from the block pin to the neighbour's register.
+Each budget is the part of the cycle that the logic and wires outside the block may use. Every budget counts from the clock edge as it reaches the block's registers, taken at their mean clock arrival (see Clocks). For an input it runs from that edge to the block pin. For an output it runs from the block pin to the neighbour's register. Every minimum is 0 ps, which means that the block meets hold with no delay outside it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 15 20 20
+   :widths: 52 12 12 24
 
    * - Ports
      - Clock
      - Direction
-     - Outside the block
+     - Outside the block (max)
    * - ``p<i>_enq_valid``, ``p<i>_enq_data``, ``p<i>_deq_valid``, ``p<i>_deq_data``
      - core
      - in
@@ -58,23 +97,135 @@ Each budget is the part of the cycle that the logic and wires outside the block 
      - mgmt
      - out
      - 2.0 ns
+   * - ``scan_en``, ``scan_in[34:0]``
+     - core
+     - in
+     - 500 ps
+   * - ``scan_out[34:0]``
+     - core
+     - out
+     - 500 ps
+   * - ``scan_in[35]``
+     - mgmt
+     - in
+     - 2.0 ns
+   * - ``scan_out[35]``
+     - mgmt
+     - out
+     - 2.0 ns
 
-Every pipe port passes through a port buffer in the top straight to its slice, so all eight pipes have the same timing.
+The budgets are the same in both modes. In the functional mode the scan ports also get the shift period of ten core cycles as a multicycle, since they carry data only while ``scan_en`` is high. ``core_rst_n`` and ``mgmt_rst_n`` have no budget, because they are asynchronous. Inside the block each runs straight to its synchronizer, on a wire held to one core period.
+
+Every pipe port passes through a port buffer in the top straight to its slice, and all eight pipes have the same timing.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Clock
+     - Period
+     - Use
+   * - ``core_clk``
+     - 1.0 ns
+     - the slices and the spine logic
+   * - ``mgmt_clk``
+     - 4.0 ns
+     - asynchronous to ``core_clk``, feeds only the management logic at the west end through a separate small tree
+   * - both, in the shift mode
+     - 10 ns
+     - while ``scan_en`` is high
+
+The hand-off Liberty of the top carries the insertion of both trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. The table gives those values for a rising edge at 0 ps input transition, and the registers' mean clock arrival, which the session that wrote each view printed. All figures are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Corner
+     - ``core_clk`` min
+     - ``core_clk`` max
+     - ``core_clk`` mean
+     - ``mgmt_clk`` min
+     - ``mgmt_clk`` max
+     - ``mgmt_clk`` mean
+   * - SS, 0.63 V, 100 C
+     - 350.7
+     - 432.9
+     - 398.3
+     - 149.6
+     - 181.0
+     - 162.8
+   * - TT, 0.70 V, 25 C
+     - 261.9
+     - 331.0
+     - 299.6
+     - 109.7
+     - 134.1
+     - 119.5
+   * - FF, 0.77 V, 0 C
+     - 211.6
+     - 273.9
+     - 244.2
+     - 87.2
+     - 107.7
+     - 95.3
+
+The port budgets count from the mean arrival, and the traffic-manager blocks and the management host balance their trees to it. Their registers on these ports must see each edge one mean arrival after it reaches the block's clock pin, which is 398.3 ps for ``core_clk`` at SS. Drive the block's pin that much ahead of the neighbours' registers in the chip tree, or carry the difference into the chip timing, because the budgets above assume balanced edges.
+
+Resets
+------
+
+``core_rst_n`` and ``mgmt_rst_n`` are asynchronous and active low. Inside the block each reset is synchronized to its own clock and passed to the other domain by a request and acknowledge. Once the acknowledge is back, the management reset is held for four more management cycles and the core reset for eight more core cycles, and each then ends when its pin is high. Keep both clocks running through a reset of either domain, because each domain waits for the other's acknowledge.
+
+Hold ``core_rst_n`` low for at least 3 core cycles and ``mgmt_rst_n`` for at least 3 management cycles. At power-up assert both together. Each can also be asserted alone. A slice enters reset between 3 and 10 core cycles after ``core_rst_n`` falls at the pin, so descriptors may still be accepted and verdicts returned in those cycles. The table gives what you then see at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Ports
+     - Core reset alone
+     - Management reset alone
+   * - ``p<i>_enq_ready``, ``p<i>_deq_ready``
+     - low through the reset and the 128-cycle clear that follows it
+     - unchanged
+   * - ``p<i>_vrd_valid``
+     - low, and verdicts owed when the slice enters reset are never sent
+     - unchanged
+   * - ``p<i>_deq_data`` epoch
+     - dequeues of packets enqueued before the reset are accepted, ignored and counted in ``DEQ_STALE``
+     - unchanged
+   * - ``mgmt_in_ready``
+     - high only to take the rest of a request that the reset cut, and new requests wait until the reset ends
+     - low while the management logic is in reset
+   * - ``mgmt_out``
+     - every request received in full and not yet answered gets a header and status 0x02, in order, and a response cut in mid-stream is completed with zero words and status 0x02
+     - responses not yet sent are dropped
+   * - State
+     - core registers at their defaults, records cleared, time restarted at 0, epoch inverted
+     - configuration registers, records and traffic unchanged
+
+Reset epoch
+~~~~~~~~~~~
+
+The block stamps a one-bit epoch into every verdict (``vrd_data[22]``) and compares the epoch of every dequeue descriptor (``deq_data[44]``) with the current one. Every core reset alone inverts it, and both resets together set it to 0. A dequeue with the other epoch belongs to a packet enqueued before the last core reset, so it changes no record and is counted in ``DEQ_STALE``.
+
+Because the epoch is one bit, it tells apart only the current epoch and the one before it. The traffic manager must keep two rules for the records to stay sound:
+
+- Dequeue or discard every packet whose verdict was returned before a core reset, and finish before you pull ``core_rst_n`` low for the next core reset. A packet that stays buffered across two core resets carries the current epoch again, and its dequeue is applied to the cleared records of a queue that never admitted it.
+- Start empty after a power-up. The epoch is then set to 0 and not inverted, so a packet from before the power-up may look current.
 
 Traffic manager
 ---------------
 
-Descriptors and verdicts
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-``p<i>_enq_ready`` and ``p<i>_deq_ready`` are equal and follow a fixed pattern. They are low through a core reset and the 128-cycle clear that follows it, and then high in every cycle except one in ten, which is kept for the PI sweep. Nothing else lowers them, so each port takes exactly 900 descriptors in 1,000 cycles when you offer them, which covers the 893 million minimum frames a second of a 600 Gb/s pipe.
+``p<i>_enq_ready`` and ``p<i>_deq_ready`` are equal and follow a fixed pattern. They are low through a core reset and the clear that follows it, and then high in every cycle except one in ten, which is kept for the PI sweep. Nothing else lowers them, so each port takes exactly 900 descriptors in 1,000 cycles when you offer them, which covers the 893 million minimum frames a second of a 600 Gb/s pipe.
 
 A verdict comes exactly four cycles after its descriptor was accepted, with ``vrd_valid`` high for that one cycle. The verdict port has no ready, so the traffic manager must take every verdict in the cycle it is valid.
 
-Queue q of a pipe is numbered port x 8 + class, so its class is q[2:0]. The block serves queues 0 to 511 (``QUEUES``). A higher queue number is dropped and counted as an error.
-
-Fields to carry
-~~~~~~~~~~~~~~~
+Queue q of a pipe is numbered port x 8 + class, which makes its class q[2:0]. The block serves queues 0 to 511 (``QUEUES``). A higher queue number is dropped and counted as an error.
 
 The traffic manager must store two fields of each verdict with the packet and return them in the packet's dequeue descriptor.
 
@@ -90,9 +241,9 @@ The traffic manager must store two fields of each verdict with the packet and re
      - enqueue timestamp, time[23:4] in 16 ns units, for the sojourn
    * - ``vrd_data[22]``
      - ``deq_data[44]``
-     - reset epoch, which marks dequeues of packets enqueued before a core reset
+     - reset epoch (see Reset epoch)
 
-The sojourn is taken modulo 2^20 of 16 ns units and saturates at 0xFFFF units (about 1.05 ms). A packet that stays buffered longer than 2^20 units (about 16.8 ms) gets a wrong sojourn. The epoch is one bit, so a packet that stays buffered across two core resets carries the current epoch again and is counted. Drop or drain such packets after a core reset.
+The sojourn is taken modulo 2^20 of 16 ns units and saturates at 0xFFFF units (about 1.05 ms). A packet that stays buffered longer than 2^20 units (about 16.8 ms) gets a wrong sojourn.
 
 Software
 --------
@@ -107,110 +258,188 @@ After power-up and after every core reset, every core register is at its default
 
 After a management reset alone the requests in flight are dropped without a response. A write among them may or may not have taken effect, so send those requests again.
 
-Resets
-------
-
-``core_rst_n`` and ``mgmt_rst_n`` are asynchronous and active low. Hold ``core_rst_n`` low for at least 3 core cycles and ``mgmt_rst_n`` for at least 3 management cycles, with the clocks running, because both are synchronized and every flop resets synchronously. At power-up assert both together. Each can also be asserted alone, and the table gives what you then see at the ports.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 42 36
-
-   * - Ports
-     - Core reset alone
-     - Management reset alone
-   * - ``p<i>_enq_ready``, ``p<i>_deq_ready``
-     - low through the reset and the 128-cycle clear
-     - unchanged
-   * - ``p<i>_vrd_valid``
-     - low, and verdicts owed for descriptors accepted before the reset are never sent
-     - unchanged
-   * - ``p<i>_deq_data`` epoch
-     - dequeues of packets enqueued before the reset are accepted, ignored and counted in ``DEQ_STALE``
-     - unchanged
-   * - ``mgmt_in_ready``
-     - high only to take the rest of a request that the reset cut, and new requests wait until the reset ends
-     - low while the management logic is in reset
-   * - ``mgmt_out``
-     - every request received in full and not yet answered gets a header and status 0x02, in order, and a response cut in mid-stream is completed with zero words and status 0x02
-     - responses not yet sent are dropped
-   * - State
-     - core registers at their defaults, records cleared, time restarted at 0, epoch inverted
-     - configuration registers, records and traffic unchanged
-
 Scan
 ----
 
-``scan_en`` high shifts every chain by one bit a clock, with both clocks at 100 MHz. In functional mode ``scan_en`` must be low. The flops are SDFH scan flops with an inverted output, so a chain may invert its data. Each chain holds at most 2,000 flops.
+The block has 36 scan chains. ``scan_en`` high shifts every chain by one bit a clock, with both clocks at 10 ns. In the functional mode ``scan_en`` must be low. Each chain stays in one clock domain.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 34 20 20
 
    * - ``scan_in`` and ``scan_out`` bits
      - Chains
+     - Clock
+     - Flops in each chain
    * - 4i to 4i + 3
-     - slice i (``u_slice<i>``), chains 0 to 3, core domain
+     - slice i (``u_slice<i>``), its chains 0 to 3
+     - ``core_clk``
+     - 747
    * - 32 to 34
-     - top, core domain
+     - top
+     - ``core_clk``
+     - 1,032
    * - 35
-     - top, management domain
+     - top
+     - ``mgmt_clk``
+     - 823
+
+The longest chain takes 1,032 shift cycles, 10.32 us at the shift rate. The scan flops are ASAP7's SDFH cells, whose output is QN, so the chains invert and you must allow for that in every shift pattern.
 
 Power
 -----
 
-The block's grid ends in wide M8 and M9 straps. The chip must place one bump of each rail every 40 um over the block, with 16 um pads over the M9 straps, because the static drop analysis feeds the grid only under those pads. The 3% static drop per rail is split into 2.4% from the bumps to the slice pins and 0.6% inside each slice. The drop in the chip's package and bumps is outside that budget.
+The supply pins are the top's M9 straps, 1.6 um wide and running the full height of the block. The hand-off LEF gives them as one pin ``VDD`` (``USE POWER``) and one pin ``VSS`` (``USE GROUND``), each a set of strap rectangles.
 
-The block draws about 250 mW, for about 2.5 W/mm2. That figure is an estimate, because it counts each SRAM macro at the 2 mW that the requirements assume and the macro's power model is typical only.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Pin
+     - Straps
+     - Strap centres, x (um)
+     - Span, y (um)
+   * - ``VDD``
+     - 26
+     - 12.216, then every 20 um to 512.216
+     - 0.261 to 160.929
+   * - ``VSS``
+     - 27
+     - 2.216, then every 20 um to 522.216
+     - 0.261 to 160.929
+
+The static drop analysis assumes one bump of each rail every 40 um, with a 16 um pad over every second M9 strap of its rail. Each bump feeds its strap at nine points 2 um apart under the pad, and not along the whole strap. The chip must place its bumps as the table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 14 14
+
+   * - Rail
+     - Bump centres, x (um)
+     - Bump centres, y (um)
+     - Bumps
+     - Feed points
+   * - ``VDD``
+     - 12.216, then every 40 um to 492.216
+     - 20.63, 60.63, 100.63, 140.63
+     - 52
+     - 468
+   * - ``VSS``
+     - 22.216, then every 40 um to 502.216
+     - 40.63, 80.63, 120.63
+     - 39
+     - 351
+
+The VSS row at 80.63 um lies on the middle of the block's height, in the spine, and the VDD rows sit half a bump pitch off, so the pads stay apart. The 819 feed points stand in the ``[power]`` table of the top's sign-off configuration, generated by ``scripts/bump_sources.py`` from this bump plan, and ``make check-bumps`` fails when they differ from it. If the chip places its bumps otherwise, change the plan in that script, rewrite the points with ``--write``, and run the drop analysis again, because the drop figures hold only for the plan they were computed with.
+
+The static drop is held to 3% per rail in all. A slice takes 0.6% of it inside its grid, and the top takes 2.4% from the bumps to the slice pins. The drop in the chip's package and bumps is outside that budget. The measured drop of both levels is given in the Status section of the README and in the record of run ``top_signoff_03``.
 
 Routing over the block
 ----------------------
 
-The block uses M1 to M7 for signals and M8 and M9 for power. Chip routing may use these tracks, which the block keeps free of metal of any kind:
+The block uses M1 to M7 for signals and M8 and M9 for power. Chip routing may use only the reserved tracks, which the block keeps free of metal of any kind.
 
-- one M6 track in four over the eight slice areas,
-- one M7 track in four over the whole block.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 24 24
 
-The hand-off LEF leaves these tracks out of its obstructions. Note that the M6 tracks are kept free only over the slices, and not across the channels and the spine.
+   * - Layer
+     - Reserved
+     - Tracks
+     - Direction
+   * - M7
+     - one track in four over the whole block, from x = 0.208 um on a 0.064 um pitch
+     - 2,051
+     - vertical
+   * - M6
+     - one track in four over each of the eight slices
+     - 283 a slice, 2,264 in all
+     - horizontal
+
+Note that the M6 tracks are kept free only over the slices, and not across the channels and the spine.
+
+The hand-off LEF of each level leaves these tracks open in its obstructions. The slice's abstract that the flow writes for building the top keeps them closed, to keep the top's router off them. Take both LEFs from the hand-off folder, and never the slice's LEF from its build folder. The reserved-track reports of the hand-off check every reserved track against the LEF with 0.048 um of clearance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Report
+     - Tracks open
+     - Result
+   * - ``aqm_top``
+     - 2,051 of 2,051 M7 tracks, and 283 of 283 M6 tracks over each of ``u_slice0`` to ``u_slice7``
+     - PASS
+   * - ``aqm_slice``
+     - 283 of 283 M6 tracks
+     - PASS
+
+Manufacturability audit
+-----------------------
+
+The hand-off audits both routed databases against the project's manufacturability rules, and a failed audit stops the hand-off. Both pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 26 24
+
+   * - Level
+     - Clock trunk
+     - Reserved tracks
+     - Padding
+   * - ``aqm_top``
+     - 121 trunk nets of ``core_clk`` and ``mgmt_clk``, 2,409.6 um, every piece on M6 or M7 or at a pin
+     - no signal shape on the 2,051 reserved M7 tracks
+     - a free site on both sides of all 6,359 pin-dense instances
+   * - ``aqm_slice``
+     - 47 trunk nets of ``core_clk``, 1,243.8 um, every piece on M5 or M6 or at a pin
+     - no signal shape on the 283 reserved M6 tracks
+     - a free site on both sides of all 6,166 pin-dense instances
 
 Hand-off views
 --------------
 
-``make`` builds the hand-off views from a clean checkout into ``build/``: ``make final-slice views-slice`` for the slice and ``make final-top`` for the top. The status column says which exist so far. None is committed, since they are built.
+``make handoff`` writes the views of both levels into ``build/handoff/``, in the folders ``aqm_top`` and ``aqm_slice``. ``MANIFEST.txt`` beside them lists every file with the stage that made it and its SHA-256, and the target fails if either folder holds a file that the list does not name. None of the views is committed, since they are built. It builds no view other than these.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 38 16
+   :widths: 14 30 30 26
 
    * - View
-     - Levels
+     - ``aqm_top``
+     - ``aqm_slice``
      - Content
-     - Status
    * - GDS
-     - ``aqm_top`` with the slices merged, and ``aqm_slice``
+     - ``aqm_top.gds``, with the slices merged
+     - ``aqm_slice.gds``
      - layout
-     - built for both levels
    * - LEF
-     - ``aqm_top``, ``aqm_slice``
-     - outline, pins, supply pins, and obstructions with the reserved tracks left open
-     - built for the slice; the top's is not built yet
+     - ``aqm_top.lef``
+     - ``aqm_slice.lef``
+     - outline, signal and supply pins, and obstructions with the reserved tracks left open
    * - Liberty
-     - ``aqm_top``, ``aqm_slice``, one file per corner (SS at 0.63 V and 100 C, and FF)
-     - port timing and clock insertion
-     - built for the slice at SS, TT and FF, one corner a session; the top's is not built yet
+     - ``aqm_top_ss.lib``, ``aqm_top_tt.lib``, ``aqm_top_ff.lib``
+     - ``aqm_slice_ss.lib``, ``aqm_slice_tt.lib``, ``aqm_slice_ff.lib``
+     - port timing and clock insertion in the functional mode with ``scan_en`` low, one corner a file
    * - Netlist
-     - ``aqm_top``, ``aqm_slice``
+     - ``aqm_top.v``
+     - ``aqm_slice.v``
      - Verilog with the scan chains stitched
-     - built for both levels (``final.v``)
    * - SPEF
-     - ``aqm_top``, ``aqm_slice``, per corner
-     - parasitics
-     - built for the slice at SS, TT and FF and for the top at SS and FF; the corners carry the same values, because the kit has one set of extraction rules
+     - ``aqm_top_ss.spef``, ``aqm_top_tt.spef``, ``aqm_top_ff.spef``
+     - ``aqm_slice_ss.spef``, ``aqm_slice_tt.spef``, ``aqm_slice_ff.spef``
+     - parasitics from the kit's one set of extraction rules, one corner a file
    * - SDC
-     - one file per mode (``func`` and ``shift``)
-     - clocks, port budgets and exceptions
-     - committed in ``constraints/``
-   * - Audit results
-     - ``aqm_top``, ``aqm_slice``
-     - the manufacturability audit of each routed database
-     - run on both routed databases, clean
+     - ``aqm_top_func.sdc``, ``aqm_top_shift.sdc``
+     - ``aqm_slice_func.sdc``, ``aqm_slice_shift.sdc``
+     - clocks, port budgets and exceptions of each mode, copied from the committed constraints
+   * - Reserved tracks
+     - ``aqm_top_reserved_tracks.rpt``
+     - ``aqm_slice_reserved_tracks.rpt``
+     - the check of the reserved tracks in the LEF
+   * - Audit
+     - ``aqm_top_route_audit.rpt``
+     - ``aqm_slice_route_audit.rpt``
+     - the manufacturability audit of the routed database
+
+The SDC files place their budgets with ``at_mean_arrival``, which they read from the sign-off installation. A timer that reads them needs that installation too.
