@@ -40,8 +40,15 @@ $(eval $(call handoff_copy,$(HANDOFF_SLICE)/aqm_slice.v,$(SLICE)/final.v))
 $(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call handoff_copy,$(HANDOFF_SLICE)/aqm_slice_$(corner).lib,$(SLICE)/aqm_slice_$(corner).lib)) \
     $(eval $(call handoff_copy,$(HANDOFF_SLICE)/aqm_slice_$(corner).spef,$(SLICE)/final_$(corner).spef)))
-$(foreach mode,$(HANDOFF_MODES), \
-    $(eval $(call handoff_copy,$(HANDOFF_SLICE)/aqm_slice_$(mode).sdc,constraints/aqm_slice_$(mode).sdc)))
+# handoff_sdc(level, design, level dir, hand-off dir, mode): the mode's constraints resolved on the layout
+define handoff_sdc
+$(4)/$(2)_$(5).sdc: $(3)/final.odb constraints/$(2)_$(5).sdc flow/handoff_sdc.tcl flow/common.tcl flow/settings_$(1).tcl
+	@echo "writing the $(5) constraints of $(2)"
+	@mkdir -p $(4)
+	$$(call handoff_run,$(1),$(2),$(HANDOFF_WORK)/$(1),handoff_sdc,handoff_sdc_$(5),VIEW_MODE=$(5) \
+	    VIEW_LAYOUT=$(abspath $(3))/final.odb VIEW_OUT=$(abspath $(4)) SDC_FILE=$(CURDIR)/constraints/$(2)_$(5).sdc)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,slice,aqm_slice,$(SLICE),$(HANDOFF_SLICE),$(mode))))
 
 HANDOFF_SLICE_LEF_ENV = VIEW_LAYOUT=$(abspath $(SLICE))/final.odb VIEW_OUT=$(abspath $(HANDOFF_SLICE))
 
@@ -63,8 +70,7 @@ $(HANDOFF_SLICE)/aqm_slice.lef $(HANDOFF_SLICE)/aqm_slice_reserved_tracks.rpt &:
 
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/aqm_top.gds,$(TOP)/final.gds))
 $(eval $(call handoff_copy,$(HANDOFF_TOP)/aqm_top.v,$(TOP)/final.v))
-$(foreach mode,$(HANDOFF_MODES), \
-    $(eval $(call handoff_copy,$(HANDOFF_TOP)/aqm_top_$(mode).sdc,constraints/aqm_top_$(mode).sdc)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,top,aqm_top,$(TOP),$(HANDOFF_TOP),$(mode))))
 
 HANDOFF_TOP_LEF_ENV = VIEW_LAYOUT=$(abspath $(TOP))/final.odb VIEW_OUT=$(abspath $(HANDOFF_TOP)) \
     VIEW_BLOCK_LEFS=$(abspath $(HANDOFF_SLICE))/aqm_slice.lef
@@ -123,8 +129,8 @@ aqm_slice/aqm_slice.v|final-slice: flow/final_slice.tcl
 aqm_slice/aqm_slice_ss.spef|final-slice: flow/final_slice.tcl
 aqm_slice/aqm_slice_tt.spef|final-slice: flow/final_slice.tcl
 aqm_slice/aqm_slice_ff.spef|final-slice: flow/final_slice.tcl
-aqm_slice/aqm_slice_func.sdc|constraints/aqm_slice_func.sdc
-aqm_slice/aqm_slice_shift.sdc|constraints/aqm_slice_shift.sdc
+aqm_slice/aqm_slice_func.sdc|handoff: flow/handoff_sdc.tcl, constraints/aqm_slice_func.sdc resolved on $(SLICE)/final.odb
+aqm_slice/aqm_slice_shift.sdc|handoff: flow/handoff_sdc.tcl, constraints/aqm_slice_shift.sdc resolved on $(SLICE)/final.odb
 aqm_slice/aqm_slice_route_audit.rpt|handoff: scripts/route_audit.tcl on $(SLICE)/final.odb
 aqm_top/aqm_top.gds|final-top: GDS stream of $(TOP)/final.def with the slice's GDS
 aqm_top/aqm_top.lef|handoff: flow/handoff_lef.tcl on $(TOP)/final.odb and aqm_slice/aqm_slice.lef
@@ -136,8 +142,8 @@ aqm_top/aqm_top.v|final-top: flow/final_top.tcl
 aqm_top/aqm_top_ss.spef|views-top: flow/handoff_timing.tcl at ss on $(TOP)/final.odb
 aqm_top/aqm_top_tt.spef|views-top: flow/handoff_timing.tcl at tt on $(TOP)/final.odb
 aqm_top/aqm_top_ff.spef|views-top: flow/handoff_timing.tcl at ff on $(TOP)/final.odb
-aqm_top/aqm_top_func.sdc|constraints/aqm_top_func.sdc
-aqm_top/aqm_top_shift.sdc|constraints/aqm_top_shift.sdc
+aqm_top/aqm_top_func.sdc|handoff: flow/handoff_sdc.tcl, constraints/aqm_top_func.sdc resolved on $(TOP)/final.odb
+aqm_top/aqm_top_shift.sdc|handoff: flow/handoff_sdc.tcl, constraints/aqm_top_shift.sdc resolved on $(TOP)/final.odb
 aqm_top/aqm_top_route_audit.rpt|handoff: scripts/route_audit.tcl on $(TOP)/final.odb
 endef
 export HANDOFF_TABLE

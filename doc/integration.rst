@@ -432,7 +432,7 @@ Hand-off views
    * - SDC
      - ``aqm_top_func.sdc``, ``aqm_top_shift.sdc``
      - ``aqm_slice_func.sdc``, ``aqm_slice_shift.sdc``
-     - clocks, port budgets and exceptions of each mode, copied from the committed constraints
+     - clocks, port budgets and exceptions of each mode, written as plain SDC from the committed constraints on the routed layout
    * - Reserved tracks
      - ``aqm_top_reserved_tracks.rpt``
      - ``aqm_slice_reserved_tracks.rpt``
@@ -442,4 +442,4 @@ Hand-off views
      - ``aqm_slice_route_audit.rpt``
      - the manufacturability audit of the routed database
 
-The SDC files place their budgets with ``at_mean_arrival``, which they read from the sign-off installation. A timer that reads them needs that installation too.
+The committed constraints place the port budgets at the registers' mean clock arrival with a procedure of the sign-off installation. The hand-off SDC files are those constraints resolved on the routed layout and written as plain SDC, so each budget names its reference register clock pin (``-reference_pin``) and any timer can read them.
