@@ -126,7 +126,7 @@ proc net_loads {net} {
 }
 
 # Give every clock gate of both clocks one level of cluster drivers, each for up to gate_cluster registers
-# taken in order along the row, so that gated branches carry the same single stage and the trunk
+# taken in order from west to east, so that gated branches carry the same single stage and the trunk
 # ends at the gate
 set gate_drivers 0
 foreach inst [$block getInsts] {
@@ -140,7 +140,7 @@ foreach inst [$block getInsts] {
     set loads [lsort -command {apply {{a b} {
         lassign [[$a getInst] getLocation] ax ay
         lassign [[$b getInst] getLocation] bx by
-        expr {$ay != $by ? $ay - $by : $ax - $bx}
+        expr {$ax != $bx ? $ax - $bx : $ay - $by}
     }}} [net_loads $gated]]
     set groups [expr {int(ceil([llength $loads] / double($gate_cluster)))}]
     set size [expr {int(ceil([llength $loads] / double(max($groups, 1))))}]

@@ -57,10 +57,29 @@ dict for {net_name pins} $slow_loads {
 }
 puts "eco: [llength $buffered] nets buffered for slew"
 
+# Repair hold on the extracted wires at both corners, where the estimates of the routing stage left
+# a few paths short
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+    dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin $eco_hold_margin
+foreach inst [$block getInsts] {
+    if {![dict exists $before_hold [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $buffered} {
+                lappend buffered [$net getName]
+            }
+        }
+    }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before_hold]}] hold buffers"
+
 # Legalize the new buffers alone, then route their nets again
 set placed {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_slew* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_hold [$inst getName]] && ![string match eco_slew* [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend placed $inst
     }
@@ -72,8 +91,60 @@ foreach inst $placed {
 connect_supplies
 check_placement -verbose
 
+# Find the clock trunk nets with pieces off the clock layers, away from their pins, and route them again
+proc off_layer_pieces {net low_level high_level reach} {
+    set tech [ord::get_db_tech]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [$iterm getBBox]
+    }
+    set count 0
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            continue
+        }
+        set level [[$shape getTechLayer] getRoutingLevel]
+        if {$level >= $low_level && $level <= $high_level} {
+            continue
+        }
+        set near 0
+        foreach box $pins {
+            if {[$shape xMin] >= [$box xMin] - $reach && [$shape xMax] <= [$box xMax] + $reach &&
+                [$shape yMin] >= [$box yMin] - $reach && [$shape yMax] <= [$box yMax] + $reach} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            incr count
+        }
+    }
+    return $count
+}
+lassign [split $clock_layers -] low_layer high_layer
+set low_level [[[ord::get_db_tech] findLayer $low_layer] getRoutingLevel]
+set high_level [[[ord::get_db_tech] findLayer $high_layer] getRoutingLevel]
+set trunk [clock_trunk_nets {core_clk mgmt_clk}]
+hold_net_layers [lmap net $trunk {$net getName}] $clock_layers
+set strays {}
+foreach net $trunk {
+    if {[$net getWire] ne "NULL" && [off_layer_pieces $net $low_level $high_level [expr {round($dbu)}]]} {
+        lappend strays [$net getName]
+    }
+}
+puts "eco: [llength $strays] trunk nets with pieces off $clock_layers, routed again: $strays"
+
+# The tree's double-spacing rule leaves such a net no room on the clock layers where it left them, so it
+# goes without it
+foreach net_name $strays {
+    [$block findNet $net_name] setNonDefaultRule NULL
+}
+
 global_route -start_incremental
-foreach net_name $buffered {
+foreach net_name [concat $buffered $strays] {
     set net [$block findNet $net_name]
     if {[set wire [$net getWire]] ne "NULL"} {
         odb::dbWire_destroy $wire

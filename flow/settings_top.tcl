@@ -61,7 +61,7 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx
 set clock_max_skew 30
 set delay_buffer BUFx2_ASAP7_75t_L
 # Registers behind a clock gate are split into clusters of at most gate_cluster, each on its own driver
-set gate_cluster 48
+set gate_cluster 16
 set gate_buffer BUFx8_ASAP7_75t_L
 set delay_stage 25.0
 set delay_chain_limit 30
@@ -73,6 +73,7 @@ set hold_margin 20
 set eco_slew_limit 320.0
 set eco_slew_margin 10
 set eco_buffer BUFx8_ASAP7_75t_R
+set eco_hold_margin 5
 
 # Fill, decoupling cells first, in each threshold flavour so that implants abut their own kind
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
