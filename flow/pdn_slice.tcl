@@ -73,6 +73,47 @@ foreach net_name {VDD VSS} {
 }
 puts "power: $trimmed via definitions trimmed, $grazing grazing M4 to M5 vias removed"
 
+# Remove the macro vias whose M4 pad ends within the deck's 40 nm M4 end spacing, and a margin, of a
+# macro's side. The router reaches the macro's M4 pins from that side, and a wire end next to the pad
+# breaks M4.S.2.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+set reach [expr {round(0.1 * $dbu)}]
+set edge_vias 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL" || [[$via getBottomLayer] getName] ne "M4"} {
+                continue
+            }
+            lassign [$box getViaXY] x y
+            set pad_low $x
+            set pad_high $x
+            foreach via_box [$via getBoxes] {
+                if {[[$via_box getTechLayer] getName] eq "M4"} {
+                    set pad_low [expr {$x + [$via_box xMin]}]
+                    set pad_high [expr {$x + [$via_box xMax]}]
+                }
+            }
+            foreach macro $macro_boxes {
+                if {$x < [$macro xMin] || $x > [$macro xMax] || $y < [$macro yMin] || $y > [$macro yMax]} {
+                    continue
+                }
+                if {$pad_low - [$macro xMin] < $reach || [$macro xMax] - $pad_high < $reach} {
+                    odb::dbSBox_destroy $box
+                    incr edge_vias
+                }
+                break
+            }
+        }
+    }
+}
+puts "power: $edge_vias macro vias next to a macro's side removed"
+
 # M6 bundles, which are the block's supply pins
 source $flow_dir/bundles.tcl
 set bundles [draw_bundles $pin_layer $reserved_every [expr {round($bundle_pitch * $dbu)}] [expr {round($pin_piece * $dbu)}]]
