@@ -291,21 +291,25 @@ check-reset:
 check-slvt:
 	python3 scripts/slvt_share.py $(SLVT_INPUTS)
 
-# Starting utilization of the slice and die-edge channels of the top
+# Starting utilization of the slice and die-edge channels of the top, both run even when the first fails
 check-floorplan: $(SLICE)/1_floorplan.odb $(TOP)/1_floorplan.odb
 	mkdir -p $(CHECKS)/floorplan
+	status=0; \
 	cd $(CHECKS)/floorplan && env LEVEL=slice FLOW_DIR=$(CURDIR)/flow CHECK_LAYOUT=$(SLICE_REAL)/1_floorplan.odb \
-	    $(PNR_RUN) -log slice.log $(CURDIR)/scripts/floorplan_margins.tcl
-	cd $(CHECKS)/floorplan && env LEVEL=top FLOW_DIR=$(CURDIR)/flow CHECK_LAYOUT=$(abspath $(TOP))/1_floorplan.odb \
-	    $(PNR_RUN) -log top.log $(CURDIR)/scripts/floorplan_margins.tcl
+	    $(PNR_RUN) -log slice.log $(CURDIR)/scripts/floorplan_margins.tcl || status=1; \
+	env LEVEL=top FLOW_DIR=$(CURDIR)/flow CHECK_LAYOUT=$(abspath $(TOP))/1_floorplan.odb \
+	    $(PNR_RUN) -log top.log $(CURDIR)/scripts/floorplan_margins.tcl || status=1; \
+	exit $$status
 
 # Manufacturability audit of both routed databases
 check-audit:
 	mkdir -p $(CHECKS)/audit
+	status=0; \
 	cd $(CHECKS)/audit && env LEVEL=slice FLOW_DIR=$(CURDIR)/flow CHECK_LAYOUT=$(SLICE_ROUTED_DB) \
-	    $(PNR_RUN) -log slice.log $(CURDIR)/scripts/route_audit.tcl
-	cd $(CHECKS)/audit && env LEVEL=top FLOW_DIR=$(CURDIR)/flow CHECK_LAYOUT=$(TOP_ROUTED_DB) \
-	    $(PNR_RUN) -log top.log $(CURDIR)/scripts/route_audit.tcl
+	    $(PNR_RUN) -log slice.log $(CURDIR)/scripts/route_audit.tcl || status=1; \
+	env LEVEL=top FLOW_DIR=$(CURDIR)/flow CHECK_LAYOUT=$(TOP_ROUTED_DB) \
+	    $(PNR_RUN) -log top.log $(CURDIR)/scripts/route_audit.tcl || status=1; \
+	exit $$status
 
 # Flat timing, insertion delay and skew across both levels (final netlists and SPEF; see the script for the names)
 check-flat:
