@@ -242,3 +242,63 @@ Area is the placed design area, macros and hardened slices included, except in `
      - not run
      - 84681
      - ``top_ir_01.rst``
+   * - slice_drc_01
+     - slice
+     - power grid changed, both levels routed, DRC in the whole runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - M4.W.3 none (was 5351); M4.S.2 102 at the top in make_signoff_01, then fixed
+     - 9025
+     - ``slice_drc_01.rst``
+   * - gating_01
+     - both
+     - clock gating trials routed, flat timing and audit
+     - +7.1 (flat)
+     - 0
+     - +8.9 (flat, FF)
+     - 0 route edges
+     - not run
+     - 84681
+     - ``gating_01.rst``
+   * - make_signoff_01
+     - both
+     - clean make signoff, slice PASS, top FAIL (drc, clocks)
+     - +56.6
+     - 0
+     - +5.9
+     - 0 route edges
+     - 102 markers of M4.S.2, inside the slices
+     - 84681
+     - ``make_signoff_01.rst``
+   * - slice_signoff_03
+     - slice
+     - sign-off in make_signoff_02, SIGNOFF PASS
+     - +61.8
+     - 0
+     - +8.9
+     - 0 route edges
+     - 0 (36 of 104 windows)
+     - 9025
+     - ``make_signoff_02.rst``
+   * - top_signoff_03
+     - top
+     - sign-off in make_signoff_02, SIGNOFF PASS
+     - +27.6
+     - 0
+     - +12.1
+     - 0 route edges, 0 in the spine
+     - 0 (181 of 901 windows)
+     - 84681
+     - ``make_signoff_02.rst``
+   * - make_signoff_02
+     - both
+     - clean make signoff, SIGNOFF PASS at both levels, floorplan utilization miss
+     - +7.1 (flat)
+     - 0
+     - +8.9 (flat, FF)
+     - 0 route edges
+     - 0 judged markers
+     - 84681
+     - ``make_signoff_02.rst``

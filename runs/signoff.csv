@@ -22,17 +22,17 @@ aqm_top,bench_deq_per_kcycle,900
 aqm_top,bench_enq_per_kcycle,900
 aqm_top,bench_traffic_end_ns,15547
 aqm_top,bench_traffic_start_ns,1277
-aqm_top,cell_area_um2,2888.47
+aqm_top,cell_area_um2,3005.36
 aqm_top,core_area_um2,84287.3
 aqm_top,die_area_um2,84680.9
 aqm_top,excepted_endpoints,712
 aqm_top,exceptions,20
-aqm_top,hold_slack_ns,0.008469
+aqm_top,hold_slack_ns,0.01213
 aqm_top,max_delays_ns,1
 aqm_top,multicycles,19
 aqm_top,period_ns,1
-aqm_top,power_mw,267.64
-aqm_top,setup_slack_ns,0.131457
-aqm_top,synth_cells,12895
-aqm_top,timed_endpoints,18966
-aqm_top,wire_length_um,207941
+aqm_top,power_mw,248.873
+aqm_top,setup_slack_ns,0.027559
+aqm_top,synth_cells,9102
+aqm_top,timed_endpoints,19128
+aqm_top,wire_length_um,181065
