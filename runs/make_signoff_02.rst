@@ -123,4 +123,5 @@ Not run or not met
   (widest die-edge channel 2.08 um, spine and channels unchanged).
 - Sign-off's DRC samples windows (36 of 104 in the slice, 181 of 901 at the top). No run has checked
   every window.
-- ``signoff run --release`` was not run, since a release run needs the record that this run wrote.
+- This run wrote its figures with ``--record``, so it could not apply the release bars, which compare
+  with the record. They were applied afterwards on this run's build (``release_01``).

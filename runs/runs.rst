@@ -302,3 +302,13 @@ Area is the placed design area, macros and hardened slices included, except in `
      - 0 judged markers
      - 84681
      - ``make_signoff_02.rst``
+   * - release_01
+     - both
+     - sign-off with the release bars on the build of make_signoff_02
+     - +61.8 / +27.6
+     - 0
+     - +8.9 / +12.1
+     - 0 route edges
+     - 0 judged markers
+     - 84681
+     - ``release_01.rst``
