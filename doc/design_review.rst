@@ -80,7 +80,7 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-o
      - serious
      - M6 and M7 straps are bundles of minimum-width wires, and wide straps go on M5, M8 and M9. Each bump feeds the straps under its pad, macro clocks are gated by port enable, and the split is 0.6% in a slice and 2.4% at the top.
      - sign-off ir at both levels
-     - passes: slice VDD 0.20%, VSS 0.21%; top VDD 0.63%, VSS 0.79% with the slices at their own 30.38 mW, after the slice's pins were given as pieces and the top's M7 bundles and M8 straps halved their pitch (run make_signoff_02; top_ir_01 and top_signoff_02 for the earlier 18.7% and 22.0%)
+     - passes: slice VDD 0.20%, VSS 0.23%; top VDD 0.63%, VSS 0.79% with the slices at their own 30.38 mW, after the slice's pins were given as pieces and the top's M7 bundles and M8 straps halved their pitch (run make_signoff_02; top_ir_01 and top_signoff_02 for the earlier 18.7% and 22.0%)
    * - DR-12
      - A 50 ps slice skew budget left out gated branches. A trunk built by hand, with the tree builder run only below its taps, leaves them unbalanced by more than the slice's share, and the total passes 100 ps.
      - serious

@@ -68,9 +68,12 @@ Static IR drop by rail, each level's worst point, against the requirement's 3% i
      - 0.634% (4.43 mV at ``u_slice2``)
      - 0.83%
    * - VSS
-     - 0.207%
+     - 0.233% (1.63 mV at ``u_dep0.u_macro``)
      - 0.792% (5.54 mV at ``u_slice1``)
-     - 1.00%
+     - 1.03%
+
+The slice's VSS drop was first given here as 0.207%, which was a transcription error. Sign-off's report of
+this run reads 0.233% (1.63 mV), and ``release_02`` repeats it.
 
 Scan enable at the shift rate
 -----------------------------

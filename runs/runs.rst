@@ -312,3 +312,33 @@ Area is the placed design area, macros and hardened slices included, except in `
      - 0 judged markers
      - 84681
      - ``release_01.rst``
+   * - slice_signoff_04
+     - slice
+     - sign-off in release_02, release bars, SIGNOFF PASS
+     - +61.8
+     - 0
+     - +8.9
+     - 0 route edges
+     - 0 (36 of 104 windows)
+     - 9025
+     - ``release_02.rst``
+   * - top_signoff_04
+     - top
+     - sign-off in release_02, release bars, SIGNOFF PASS
+     - +27.6
+     - 0
+     - +12.1
+     - 0 route edges, 0 in the spine
+     - 0 (181 of 901 windows)
+     - 84681
+     - ``release_02.rst``
+   * - release_02
+     - both
+     - clean make signoff with the release bars on a01eac4, SIGNOFF PASS at both levels, floorplan utilization miss
+     - +7.1 (flat)
+     - 0
+     - +8.9 (flat, FF)
+     - 0 route edges
+     - 0 judged markers
+     - 84681
+     - ``release_02.rst``
