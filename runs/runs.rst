@@ -16,8 +16,8 @@ Sign-off rows (``*_signoff_*``) give sign-off's own figures, also with propagate
 and extracted parasitics: the worst slack over both modes at SS and FF, and the markers of its DRC deck.
 
 Area is the placed design area, macros and hardened slices included, except in ``slice_signoff_02``,
-``top_signoff_02`` and ``top_ir_01``, where it is the die area. The runs that time nothing
-(``power_grid_01``, ``equiv_slice_01`` and ``top_ir_01``) show n/a for timing.
+``top_signoff_02``, ``top_ir_01`` and ``drc_draws_01``, where it is the die area. The runs that time
+nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01`` and ``drc_draws_01``) show n/a for timing.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +342,13 @@ Area is the placed design area, macros and hardened slices included, except in `
      - 0 judged markers
      - 84681
      - ``release_02.rst``
+   * - drc_draws_01
+     - both
+     - DRC alone, 10 more draws of slice windows and 2 of top windows on the release_02 GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers in every draw
+     - 9025 / 84681
+     - ``drc_draws_01.rst``
