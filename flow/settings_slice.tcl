@@ -6,8 +6,8 @@ set block_libs {}
 # Floorplan
 set site asap7sc7p5t
 set core_utilization 0.54
-# Core width frozen at RTL freeze, where the first synthesis (1,844 um2 of cells) filled it to 54%
-set frozen_core_sites 2265
+# Core width sized at the RTL freeze of the clock gating (DR-25), where the netlist (1,720 um2 of cells) fills it to 54%
+set frozen_core_sites 2204
 set die_margin_x 0.972
 set die_margin_y 1.08
 # Rows left under the macro stacks. The port logic sits at the outer ends of the regions between the stacks,
