@@ -9,6 +9,31 @@ estimate_parasitics -placement
 
 # Buffer the ports, then repair slew, capacitance and fanout, scan_en's tree among them, then setup
 buffer_ports
+
+# Fix the port buffers. Setup repair takes buffers out to shorten paths, and with the port buffer gone
+# a port meets logic directly, as mgmt_in_data[30] did at the top.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "port buffers fixed: $port_buffers"
+
 repair_design
 repair_timing -setup -setup_margin 0
 connect_supplies
