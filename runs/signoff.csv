@@ -22,17 +22,17 @@ aqm_top,bench_deq_per_kcycle,900
 aqm_top,bench_enq_per_kcycle,900
 aqm_top,bench_traffic_end_ns,15547
 aqm_top,bench_traffic_start_ns,1277
-aqm_top,cell_area_um2,3071.92
+aqm_top,cell_area_um2,3019.93
 aqm_top,core_area_um2,82161.9
 aqm_top,die_area_um2,82544.5
 aqm_top,excepted_endpoints,712
 aqm_top,exceptions,20
-aqm_top,hold_slack_ns,0.009845
+aqm_top,hold_slack_ns,0.011617
 aqm_top,max_delays_ns,1
 aqm_top,multicycles,19
 aqm_top,period_ns,1
-aqm_top,power_mw,249.224
-aqm_top,setup_slack_ns,0.066581
+aqm_top,power_mw,248.969
+aqm_top,setup_slack_ns,0.041357
 aqm_top,synth_cells,9102
 aqm_top,timed_endpoints,19128
-aqm_top,wire_length_um,177702
+aqm_top,wire_length_um,180844
