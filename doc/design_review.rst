@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by reading only. Each finding is a concrete case that the plan as first written got wrong, worked through step by step. The table gives its severity, the change made to the plan or the reason that none was needed, and the bench run or flow run that covers it. Every serious finding has a test or a run. Rows DR-20 to DR-24 were found in a later reading of the plan, and their fixes are in *Interface and registers*. Rows DR-25 and DR-26 were found in a review of the first routed pass.
 
-Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-off's bench check at both levels in run ``make_signoff_02`` (commit ``b96dbb1``), and each serious finding with an RTL fix has a planted fault in ``tests/faults`` that the bench catches (sign-off's ``faults`` check). Each bench check was also seen to fail when the reference model was given the fault that the finding describes (L of 7 or 9, a changed LFSR tap, the unrounded average, no empty-queue rule, no epoch, the 31-slot rule at 30 or 32). The layout runs name their records in ``runs/``.
+Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-off's bench check at both levels in run ``release_04`` (commit ``8f269bd``), and each serious finding with an RTL fix has a planted fault in ``tests/faults`` that the bench catches (sign-off's ``faults`` check). Each bench check was also seen to fail when the reference model was given the fault that the finding describes (L of 7 or 9, a changed LFSR tap, the unrounded average, no empty-queue rule, no epoch, the 31-slot rule at 30 or 32). The layout runs name their records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -80,19 +80,19 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-o
      - serious
      - M6 and M7 straps are bundles of minimum-width wires, and wide straps go on M5, M8 and M9. Each bump feeds the straps under its pad, macro clocks are gated by port enable, and the split is 0.6% in a slice and 2.4% at the top.
      - sign-off ir at both levels
-     - passes: slice VDD 0.20%, VSS 0.23%; top VDD 0.63%, VSS 0.79% with the slices at their own 30.38 mW, after the slice's pins were given as pieces and the top's M7 bundles and M8 straps halved their pitch (run make_signoff_02; top_ir_01 and top_signoff_02 for the earlier 18.7% and 22.0%)
+     - passes: slice VDD 0.20%, VSS 0.24%; top VDD 0.67%, VSS 0.80% with the slices at their own 30.40 mW, after the slice's pins were given as pieces and the top's M7 bundles and M8 straps halved their pitch (run release_04; top_ir_01 and top_signoff_02 for the earlier 18.7% and 22.0%)
    * - DR-12
      - A 50 ps slice skew budget left out gated branches. A trunk built by hand, with the tree builder run only below its taps, leaves them unbalanced by more than the slice's share, and the total passes 100 ps.
      - serious
      - The tree builder builds the slice tree with the gates inside it, with the nets from pin to cluster drivers held to M5 and M6. The skew budget is 15 + 45 + 20 = 80 ps.
      - the insertion and skew script across both levels
-     - passes: skew 65.9 ps across both levels with the gated branches (make_signoff_02; 39.5 ps before DR-25 in top_route_04)
+     - passes: skew 69.5 ps across both levels with the gated branches (release_04; 39.5 ps before DR-25 in top_route_04)
    * - DR-13
      - Macro inputs need about 45 ps of added delay at FF, which is four or five buffers each rather than two, or 2,000 to 2,800 cells a slice.
      - minor
      - Counted in the cell and channel budgets.
      - sign-off timing of the slice, hold at FF
-     - passes: hold +8.9 ps at FF in the slice (make_signoff_02)
+     - passes: hold +8.6 ps at FF in the slice (release_04)
    * - DR-14
      - The locked cell count was read as the estimate. The locked figure is 48,000 for the slice and the size check allows 1.5 times it, so this was not a fault.
      - minor
@@ -110,13 +110,13 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-o
      - serious
      - LVT is named first, so the clock buffers are LVT, about 230 ps at the top and about 557 ps in all with the derate.
      - the insertion and skew script across both levels
-     - passes: insertion 465.8 ps across both levels (make_signoff_02)
+     - passes: insertion 475.5 ps across both levels (release_04)
    * - DR-17
      - At the cut between the first two columns the 12 um spine had to carry about 440 nets (request bus, six 33-bit responses, pool words with class numbers, time and scan) against about 330 usable tracks on M4 and M6, before the H-tree and the top's own cells.
      - serious
      - Responses return a byte at a time, the occupancy words carry no class number because it equals the time's low bits, and long runs take a register at the spine's center. The cut comes to about 270 nets.
      - the top's global route, with no overflow in the spine
-     - passes: no global-route overflow in the spine (make_signoff_02)
+     - passes: no global-route overflow in the spine (release_04)
    * - DR-18
      - Outer slice budgets of 470 ps in and 420 ps out left the top 20 ps, less than the port buffer (35 to 45 ps) that sign-off requires.
      - minor
@@ -164,7 +164,7 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-o
      - serious
      - Every bank of eight flops or more that loads under one enable is gated through ``aqm_clock_gate`` at both levels and in both domains, with its reset ORed into the enable: 71 new gates in the slice and 81 at the top (commit ``8a3eeb9``). The tree builder balances the gated branches.
      - all bench runs, test=core_reset and the four-state reset simulation for the reset through the gates, coverage and mutants, the flat timing script for insertion and skew
-     - passes: bench, coverage, mutants and faults at both levels, insertion 465.8 ps and skew 65.9 ps in flat timing, register clock slew 44.2 ps at TT (make_signoff_02, gating_01)
+     - passes: bench, coverage, mutants and faults at both levels, insertion 475.5 ps and skew 69.5 ps in flat timing (release_04), register clock slew 44.2 ps at TT (gating_01)
    * - DR-26
      - The epoch is one bit. A descriptor that the traffic manager holds across two quick core resets carries the current epoch again, and its dequeue is applied to the cleared records: bytes and sojourn go to a queue that never admitted them, and the class occupancy can underflow.
      - serious

@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-``aqm_top`` is a hard block of 525.12 x 161.26 um that serves the eight egress pipes of the switch. Pipe i connects to the slice ``u_slice<i>`` through the ``p<i>_`` ports on the block edge that faces it. The clocks, resets, management ports and scan ports are on the west edge at the spine. This page gives what the block needs from the chip and its neighbours, and what you receive at hand-off. The behaviour at every port is specified in *Interface and registers*.
+``aqm_top`` is a hard block of 511.872 x 161.26 um that serves the eight egress pipes of the switch. Pipe i connects to the slice ``u_slice<i>`` through the ``p<i>_`` ports on the block edge that faces it. The clocks, resets, management ports and scan ports are on the west edge at the spine. This page gives what the block needs from the chip and its neighbours, and what you receive at hand-off. The behaviour at every port is specified in *Interface and registers*.
 
-The figures on this page were taken from the routed layout of run ``top_signoff_03`` (in ``make_signoff_02``, commit ``b96dbb1``) and from the views that the same clean build wrote on it.
+The figures on this page were taken from the routed layout of run ``top_signoff_08`` (commit ``7c522c7``), which a clean build repeats, and from the views that ``make handoff`` wrote on the same build.
 
 Pins
 ----
@@ -30,7 +30,7 @@ Every signal pin is on the south, north or west edge. The east edge has none, an
      - 392
      - 108
    * - West
-     - M4 (87), M6 (58)
+     - M4 (91), M6 (54)
      - ``core_clk``, ``mgmt_clk``, ``core_rst_n``, ``mgmt_rst_n``, ``mgmt_in_*``, ``mgmt_out_*``, ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
      - 75
      - 70
@@ -50,19 +50,19 @@ Each pipe has 98 input pins (``enq_valid``, ``enq_data[47:0]``, ``deq_valid``, `
      - Enqueue and verdict pins, x (um)
      - Dequeue pins, x (um)
    * - 0 and 4
-     - 2.892 to 62.988
-     - 65.100 to 125.196
+     - 2.892 to 61.356
+     - 63.468 to 121.836
    * - 1 and 5
-     - 135.180 to 195.276
-     - 197.388 to 257.484
+     - 131.916 to 190.380
+     - 192.492 to 250.860
    * - 2 and 6
-     - 267.468 to 327.564
-     - 329.676 to 389.772
+     - 260.940 to 319.404
+     - 321.516 to 379.884
    * - 3 and 7
-     - 399.756 to 459.852
-     - 461.964 to 522.060
+     - 389.772 to 448.236
+     - 450.348 to 508.716
 
-The west pins lie between y = 74.70 and 86.56 um, within the height of the spine. ``core_clk`` is on M6 at y = 80.46 um, and ``mgmt_clk`` is on M4.
+The west pins lie between y = 74.70 and 86.56 um, within the height of the spine. ``core_clk`` is on M4 at y = 80.36 um, and ``mgmt_clk`` on M4 at y = 83.39 um.
 
 Port timing
 -----------
@@ -152,28 +152,28 @@ The hand-off Liberty of the top carries the insertion of both trees as ``min_clo
      - ``mgmt_clk`` max
      - ``mgmt_clk`` mean
    * - SS, 0.63 V, 100 C
-     - 360.0
-     - 432.9
-     - 401.4
+     - 365.5
+     - 441.8
+     - 408.4
+     - 162.2
+     - 188.0
      - 175.8
-     - 198.1
-     - 186.8
    * - TT, 0.70 V, 25 C
-     - 263.0
-     - 330.6
-     - 302.2
-     - 128.5
-     - 145.3
-     - 136.3
+     - 267.1
+     - 338.0
+     - 306.9
+     - 118.9
+     - 138.5
+     - 128.3
    * - FF, 0.77 V, 0 C
-     - 207.9
-     - 274.2
-     - 246.4
-     - 101.5
-     - 117.8
-     - 107.9
+     - 211.3
+     - 280.7
+     - 249.8
+     - 92.3
+     - 111.8
+     - 101.8
 
-The port budgets count from the mean arrival, and the traffic-manager blocks and the management host balance their trees to it. Their registers on these ports must see each edge one mean arrival after it reaches the block's clock pin, which is 401.4 ps for ``core_clk`` at SS. Drive the block's pin that much ahead of the neighbours' registers in the chip tree, or carry the difference into the chip timing, because the budgets above assume balanced edges.
+The port budgets count from the mean arrival, and the traffic-manager blocks and the management host balance their trees to it. Their registers on these ports must see each edge one mean arrival after it reaches the block's clock pin, which is 408.4 ps for ``core_clk`` at SS. Drive the block's pin that much ahead of the neighbours' registers in the chip tree, or carry the difference into the chip timing, because the budgets above assume balanced edges.
 
 Resets
 ------
@@ -284,7 +284,7 @@ The block has 36 scan chains. ``scan_en`` high shifts every chain by one bit a c
      - ``mgmt_clk``
      - 823
 
-The longest chain takes 1,032 shift cycles, 10.32 us at the shift rate. The scan flops are ASAP7's SDFH cells, whose output is QN, so the chains invert and you must allow for that in every shift pattern.
+The longest chain takes 1,032 shift cycles, 10.32 us at the shift rate. The scan flops are ASAP7's SDFH cells, whose output is QN, so every flop inverts the bit it passes on. A chain of 747 or 823 flops therefore gives out the complement of what went in, and a chain of 1,032 flops gives it out as it went in. You must allow for that in every shift pattern.
 
 Power
 -----
@@ -300,12 +300,12 @@ The supply pins are the top's M9 straps, 1.6 um wide and running the full height
      - Strap centres, x (um)
      - Span, y (um)
    * - ``VDD``
-     - 26
-     - 12.216, then every 20 um to 512.216
+     - 25
+     - 12.216, then every 20 um to 492.216
      - 0.261 to 160.929
    * - ``VSS``
-     - 27
-     - 2.216, then every 20 um to 522.216
+     - 26
+     - 2.216, then every 20 um to 502.216
      - 0.261 to 160.929
 
 The static drop analysis assumes one bump of each rail every 40 um, with a 16 um pad over every second M9 strap of its rail. Each bump feeds its strap at nine points 2 um apart under the pad, and not along the whole strap. The chip must place its bumps as the table gives.
@@ -332,7 +332,7 @@ The static drop analysis assumes one bump of each rail every 40 um, with a 16 um
 
 The VSS row at 80.63 um lies on the middle of the block's height, in the spine, and the VDD rows sit half a bump pitch off, so the pads stay apart. The 819 feed points stand in the ``[power]`` table of the top's sign-off configuration, generated by ``scripts/bump_sources.py`` from this bump plan, and ``make check-bumps`` fails when they differ from it. If the chip places its bumps otherwise, change the plan in that script, rewrite the points with ``--write``, and run the drop analysis again, because the drop figures hold only for the plan they were computed with.
 
-The static drop is held to 3% per rail in all. A slice takes 0.6% of it inside its grid, and the top takes 2.4% from the bumps to the slice pins. The drop in the chip's package and bumps is outside that budget. The measured drop of both levels is given in the README's table of targets and in the record of run ``make_signoff_02``, which holds run ``top_signoff_03``. Run ``release_02`` repeated it: VDD 0.20% in a slice and 0.63% at the top, and VSS 0.23% and 0.79%, so 0.83% and 1.03% in all.
+The static drop is held to 3% per rail in all. A slice takes 0.6% of it inside its grid, and the top takes 2.4% from the bumps to the slice pins. The drop in the chip's package and bumps is outside that budget. The measured drop of both levels is given in the README's table of targets and in the record of run ``release_04``: VDD 0.20% in a slice and 0.67% at the top, and VSS 0.24% and 0.80%, so 0.88% and 1.05% in all.
 
 Routing over the block
 ----------------------
@@ -349,7 +349,7 @@ The block uses M1 to M7 for signals and M8 and M9 for power. Chip routing may us
      - Direction
    * - M7
      - one track in four over the whole block, from x = 0.208 um on a 0.064 um pitch
-     - 2,051
+     - 1,999
      - vertical
    * - M6
      - one track in four over each of the eight slices
@@ -368,7 +368,7 @@ The hand-off LEF of each level leaves these tracks open in its obstructions. The
      - Tracks open
      - Result
    * - ``aqm_top``
-     - 2,051 of 2,051 M7 tracks, and 283 of 283 M6 tracks over each of ``u_slice0`` to ``u_slice7``
+     - 1,999 of 1,999 M7 tracks, and 283 of 283 M6 tracks over each of ``u_slice0`` to ``u_slice7``
      - PASS
    * - ``aqm_slice``
      - 283 of 283 M6 tracks
@@ -388,13 +388,13 @@ The hand-off audits both routed databases against the project's manufacturabilit
      - Reserved tracks
      - Padding
    * - ``aqm_top``
-     - 186 trunk nets of ``core_clk`` and ``mgmt_clk``, 2,692.2 um, every piece on M6 or M7 or at a pin
-     - no signal shape on the 2,051 reserved M7 tracks
-     - a free site on both sides of all 6,364 pin-dense instances
+     - 169 trunk nets of ``core_clk`` and ``mgmt_clk``, 2,608.5 um, every piece on M6 or M7 or at a pin
+     - no signal shape on the 1,999 reserved M7 tracks
+     - a free site on both sides of all 6,363 pin-dense instances
    * - ``aqm_slice``
-     - 47 trunk nets of ``core_clk``, 1,243.8 um, every piece on M5 or M6 or at a pin
+     - 45 trunk nets of ``core_clk``, 1,501.9 um, every piece on M5 or M6 or at a pin
      - no signal shape on the 283 reserved M6 tracks
-     - a free site on both sides of all 6,166 pin-dense instances
+     - a free site on both sides of all 6,167 pin-dense instances
 
 Hand-off views
 --------------

@@ -289,31 +289,36 @@ Floorplan
 Slice
 ~~~~~
 
-The slice size was first derived from the estimate of 24,000 cells and then recomputed from the first synthesis (see Sizes at first synthesis).
+The slice size was first derived from the estimate of 24,000 cells, then recomputed from the first synthesis, and last from the netlist of the clock-gating freeze (see Sizes at first synthesis and RTL freeze).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Item
      - First estimate
      - First synthesis
+     - Clock-gating freeze
    * - Cells
      - 3,120 um2 (24,000 at about 0.13 um2)
      - 1,846 um2
+     - 1,720 um2
    * - Macros, 10 x 8.36 x 33.6 um
      - 2,809 um2
      - 2,809 um2
-   * - Sum at 54% utilization
+     - 2,809 um2
+   * - Core at 54% utilization
      - 10,980 um2
      - 8,620 um2
+     - 8,387 um2
    * - Outline
      - 135 x 82 um
      - 124.3 x 72.6 um (9,024 um2)
+     - 121.0 x 72.6 um (8,785 um2)
 
 The height follows from two macros stacked (67.2 um) against the spine edge, 3.24 um of rows under the stacks for the macro halo and the outer pins' escape, and about 1 um of margin on each side. The width is the area divided by that height. The descriptor and verdict port logic sits at the outer ends of the regions between the stacks, which reach from the spine edge to the outer edge. A first drawing kept a 14 um band of rows along the outer edge for it, which made the slice 108.1 x 83.4 um and the block 2.5:1 (run ``slice_aspect_01``).
 
-The arrangement below is that of the south-row slice, with its outer edge to the south. From west to east the slice holds the regions below, whose widths are taken from the floorplan as placed and add up to the 124.254 um die.
+The arrangement below is that of the south-row slice, with its outer edge to the south. From west to east the slice holds the regions below, whose widths are taken from the floorplan as placed and add up to the 120.960 um die.
 
 .. list-table::
    :header-rows: 1
@@ -329,13 +334,13 @@ The arrangement below is that of the south-row slice, with its outer edge to the
      - 32.714
      - ``u_arr0`` to ``u_arr3`` in two stacks of two, pin edges facing a 15.994 um channel with the read registers, merge and adders of the enqueue accumulate stage
    * - Verdict region
-     - 19.396
+     - 18.100
      - E1 to E4 control, LFSR and verdict logic
    * - Drop-probability stack
      - 8.360
      - ``u_dp0`` and ``u_dp1`` stacked, pins facing west toward the verdict logic
    * - Sweep region
-     - 29.116
+     - 27.118
      - PI datapath, class registers, occupancy counts and register access, near the spine edge
    * - Departure quad
      - 32.714
@@ -344,7 +349,7 @@ The arrangement below is that of the south-row slice, with its outer edge to the
      - 0.982
      - 0.972 um outside the core and 0.010 um of core rows east of the quad
    * - Die
-     - 124.254
+     - 120.960
      -
 
 The macros are placed on the 54 nm site grid, which makes each quad channel 15.994 um and leaves 0.010 um of core east of the departure quad.
@@ -353,7 +358,7 @@ The macros are placed on the 54 nm site grid, which makes each quad channel 15.9
    :width: 640
    :alt: aqm_slice after routing
 
-The picture shows the routed slice of run ``slice_signoff_03`` in the south-row orientation, with the supply wiring hidden: the arrival quad at the west, the two drop-probability macros in the middle and the departure quad at the east, each quad's channel between its two stacks.
+The picture shows the routed slice of run ``make_signoff_03`` in the south-row orientation, with the supply wiring hidden: the arrival quad at the west, the two drop-probability macros in the middle and the departure quad at the east, each quad's channel between its two stacks.
 
 Macros use R0 and MY only, because their signal pins are on M4 along one vertical edge. In each quad the west stack is MY and the east stack R0, so both pin edges face the channel. The hold buffers and the padded scan flops and adders of the accumulate stage also go into the channels, and the 16 um width leaves room for them.
 
@@ -370,12 +375,12 @@ Top
      - um
    * - Two margins of 2 um
      - 4
-   * - Four slices of 124.3 um
-     - 497.0
+   * - Four slices of 121.0 um
+     - 483.8
    * - Three channels of 8 um
      - 24
    * - Width
-     - 525.0
+     - 511.9
    * - **Down (south to north)**
      -
    * - Two margins of 2 um
@@ -387,7 +392,7 @@ Top
    * - Height
      - 161.3
 
-The block is about 525 x 161 um, 3.3:1. The south row (pipes 0 to 3, west to east) is placed R0 and the north row (pipes 4 to 7) MX, so every slice has its outer edge on the block edge that faces its pipe, and its spine edge on the spine. Each pipe's block pins sit directly over its slice's pins. ``core_clk``, ``mgmt_clk``, both resets, the management ports and the scan ports are on the west edge around the spine. The 8 um channels hold the top's power connections between slices, and every channel, the spine included, stays within the 12 um limit.
+The block is 511.9 x 161.3 um, 3.2:1, once its width is rounded up to the 192 nm grid on which the slices sit. The south row (pipes 0 to 3, west to east) is placed R0 and the north row (pipes 4 to 7) MX, so every slice has its outer edge on the block edge that faces its pipe, and its spine edge on the spine. Each pipe's block pins sit directly over its slice's pins. ``core_clk``, ``mgmt_clk``, both resets, the management ports and the scan ports are on the west edge around the spine. The 8 um channels hold the top's power connections between slices, and every channel, the spine included, stays within the 12 um limit.
 
 Clock plan
 ----------
@@ -472,7 +477,7 @@ The audit must show no trunk segment off its layers, no signal wire on a reserve
 Scan and test
 -------------
 
-The design uses muxed-D scan with ASAP7's SDFH flops. Their output is QN, so the chains invert, and you must allow for that in any shift pattern. No scan flop has an asynchronous reset, so every reset is synchronous behind a synchronizer. Clock gates are ICG cells behind ``aqm_clock_gate`` with their test enable on ``scan_en``. The synchronous reset is ORed into every gate's functional enable, so gated registers such as the LFSR and the class registers see the reset edge.
+The design uses muxed-D scan with ASAP7's SDFH flops. Their output is QN, so each flop inverts, and a chain of odd length (747 and 823 flops) inverts as a whole while one of 1,032 does not. You must allow for that in any shift pattern. No scan flop has an asynchronous reset, so every reset is synchronous behind a synchronizer. Clock gates are ICG cells behind ``aqm_clock_gate`` with their test enable on ``scan_en``. The synchronous reset is ORed into every gate's functional enable, so gated registers such as the LFSR and the class registers see the reset edge.
 
 Every register bank of eight flops or more that loads under one common enable takes its clock through such a gate, in both clock domains, and so does each macro clock pin. Registers that load every cycle, such as the pipeline stages and the spine stages, are not gated. The gates and gated flops at each level are counted from the RTL and its synthesis at commit ``8a3eeb9``.
 
@@ -623,17 +628,17 @@ The first synthesis of each level at SS, with LVT named first and the registers 
      - 8 slices
      - 1,997 um2
 
-After the clock gating of the register banks (commit ``8a3eeb9``), which removed the enable muxes, synthesis gives 7,650 logic cells, 91 clock gates and 1,720 um2 in the slice, and 5,102 logic cells, 81 clock gates and 1,700 um2 in the top. The outlines stay as frozen. The counts below the table are those of the first pass.
+After the clock gating of the register banks (commit ``8a3eeb9``), which removed the enable muxes, synthesis gives 7,650 logic cells, 91 clock gates and 1,720 um2 in the slice, and 5,102 logic cells, 81 clock gates and 1,700 um2 in the top. The slice outline is sized again from that netlist (see RTL freeze). The counts below the table are those of the first pass.
 
 A slice is about 12,200 cells after synthesis and 13,600 once placed with its scan flops, taps and repair buffers, about half of the 24,000 in the first estimate. The top's spine logic is about 12,900 cells, close to its 12,000. The block as placed held about 126,500 cells, and as routed, with clock trees and hold buffers, it holds 132,503 (14,206 in each slice and 18,855 in the top), against the 204,000 of the estimate.
 
 ``QUEUES`` moves the cell count very little, because it changes only a few address and compare bits, while above 512 it doubles the macros to 160 and breaks the plan of 80. It therefore stays at 512, and the planned sizes are corrected instead: the slice estimate is about 14,000 placed cells and the block about 125,000 to 135,000 before hold buffers. No logic is added to reach the earlier figure.
 
-The floorplan follows from these counts. At 54% starting utilization, 1,846 um2 of cells and 2,809 um2 of macros need a slice core of about 8,600 um2, drawn as 124.3 x 72.6 um (72.6 um holds two stacked macros of 33.6 um, a few rows under them and the margins). The top is then four slices, three 8 um channels and 2 um margins across (about 525 um), and two slice rows, the 12 um spine and 2 um margins down (about 161 um), so the block is about 3.3:1 against the first estimate's 568 x 180 um.
+The floorplan follows from these counts. At 54% starting utilization, 1,846 um2 of cells and 2,809 um2 of macros need a slice core of about 8,600 um2, drawn as 124.3 x 72.6 um (72.6 um holds two stacked macros of 33.6 um, a few rows under them and the margins). The top is then four slices, three 8 um channels and 2 um margins across (about 525 um), and two slice rows, the 12 um spine and 2 um margins down (about 161 um), so the block is about 3.3:1 against the first estimate's 568 x 180 um. The clock-gating freeze then narrowed the slice to 121.0 um and the block to 511.9 um.
 
 RTL freeze
 ----------
 
 The RTL of both levels was first frozen at commit ``52eabc0``, after a full pass in which the routed timing, the sign-off reports and the tests called for no RTL change. Review finding DR-25 then asked for the register banks to be clock gated, and the RTL is frozen again as it stands at commit ``8a3eeb9``, which names that finding. An RTL change needs a reason from a report, a review or a failing test, given in its commit, and the bench's coverage runs in CI at every landing.
 
-At the freeze the slice is 124.254 x 72.630 um (9,024 um2). Its core is sized from the first synthesis at the 54% starting utilization (1,844 um2 of cells and 2,809 um2 of macros over 8,620 um2 of core), with the height set by two stacked macros. The top is 525.1 x 161.3 um (84,700 um2): four slices, three 8 um channels and 2 um margins across, and two slice rows, the 12 um spine and 2 um margins down, so every channel and the spine stay within 12 um.
+At the first freeze the slice was 124.254 x 72.630 um (9,024 um2), its core sized from the first synthesis at the 54% starting utilization (1,844 um2 of cells and 2,809 um2 of macros over 8,620 um2 of core). The clock gating removed 124 um2 of enable muxes, which left that core at 52.54%, so the slice core is sized again from the netlist of commit ``8a3eeb9``. Its 1,720 um2 of cells and 2,809 um2 of macros fill a core of 2,204 sites (119.016 x 70.470 um) to 54.00%, and the slice is 120.960 x 72.630 um (8,785 um2), with the height still set by two stacked macros. The top is sized from its slices at 511.872 x 161.260 um (82,544 um2): four slices, three 8 um channels and 2 um margins across, rounded up to the 192 nm grid, and two slice rows, the 12 um spine and 2 um margins down, so every channel and the spine stay within 12 um. Both outlines lie within the die-area goals set at the first freeze (at most 9,025 um2 and 84,681 um2). Run ``make_signoff_03`` records the change.

@@ -15,9 +15,10 @@ extraction, so its timing figures are not extracted ones.
 Sign-off rows (``*_signoff_*``) give sign-off's own figures, also with propagated clocks
 and extracted parasitics: the worst slack over both modes at SS and FF, and the markers of its DRC deck.
 
-Area is the placed design area, macros and hardened slices included, except in ``slice_signoff_02``,
-``top_signoff_02``, ``top_ir_01`` and ``drc_draws_01``, where it is the die area. The runs that time
-nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01`` and ``drc_draws_01``) show n/a for timing.
+Area is the placed design area, macros and hardened slices included, except in the sign-off rows from
+``slice_signoff_02`` and ``top_signoff_02`` on, the ``make_signoff``, ``release``, ``gating_01`` and
+``drc_draws`` rows, and ``top_ir_01``, where it is the die area. The runs that time
+nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` and ``drc_draws_02``) show n/a for timing.
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +353,133 @@ nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01`` and ``drc_draws_01
      - 0 judged markers in every draw
      - 9025 / 84681
      - ``drc_draws_01.rst``
+   * - slice_signoff_05
+     - slice
+     - sign-off of the slice sized at 54% (d6c5bc4), SIGNOFF PASS
+     - +49.2
+     - 0
+     - +8.6
+     - 0 route edges
+     - 0 (36 of 104 windows)
+     - 8785
+     - ``make_signoff_03.rst``
+   * - top_signoff_05
+     - top
+     - sign-off on d6c5bc4, FAIL electrical (port_buffers, mgmt_in_data[30]), stopped
+     - not kept
+     - not kept
+     - not kept
+     - 0 route edges
+     - not run
+     - 82544
+     - ``make_signoff_03.rst``
+   * - slice_signoff_06
+     - slice
+     - sign-off in make_signoff_03, SIGNOFF PASS
+     - +46.2
+     - 0
+     - +8.6
+     - 0 route edges
+     - 0 (36 of 104 windows)
+     - 8785
+     - ``make_signoff_03.rst``
+   * - top_signoff_06
+     - top
+     - sign-off in make_signoff_03, SIGNOFF PASS, on a stale top placement (see release_03)
+     - +66.6
+     - 0
+     - +9.8
+     - 0 route edges, 0 in the spine
+     - 0 (177 of 884 windows)
+     - 82544
+     - ``make_signoff_03.rst``
+   * - make_signoff_03
+     - both
+     - make signoff on a3f433c with the slice at 54%, SIGNOFF PASS at both levels, every project script passing; the top was stale (see release_03)
+     - +39.6 (flat)
+     - 0
+     - +9.2 (flat, FF)
+     - 0 route edges
+     - 0 judged markers
+     - 82544
+     - ``make_signoff_03.rst``
+   * - slice_signoff_07
+     - slice
+     - sign-off in release_03, release bars, SIGNOFF PASS
+     - +46.2
+     - 0
+     - +8.6
+     - 0 route edges
+     - 0 (36 of 104 windows)
+     - 8785
+     - ``release_03.rst``
+   * - top_signoff_07
+     - top
+     - sign-off in release_03, stopped before a verdict
+     - not kept
+     - not kept
+     - not kept
+     - 0 route edges
+     - not run
+     - 82544
+     - ``release_03.rst``
+   * - release_03
+     - both
+     - clean make signoff with the release bars on 766bcbc, stopped: the clean top differed from make_signoff_03's
+     - +29.5 (flow, top)
+     - 0
+     - n/a
+     - 0 route edges
+     - not run
+     - 82544
+     - ``release_03.rst``
+   * - top_signoff_08
+     - top
+     - sign-off with --record on the top rebuilt with the stamps of 7c522c7, SIGNOFF PASS
+     - +41.4
+     - 0
+     - +11.6
+     - 0 route edges, 0 in the spine
+     - 0 (177 of 884 windows)
+     - 82544
+     - ``release_04.rst``
+   * - slice_signoff_08
+     - slice
+     - sign-off in release_04, release bars, SIGNOFF PASS
+     - +46.2
+     - 0
+     - +8.6
+     - 0 route edges
+     - 0 (36 of 104 windows)
+     - 8785
+     - ``release_04.rst``
+   * - top_signoff_09
+     - top
+     - sign-off in release_04, release bars, SIGNOFF PASS
+     - +41.4
+     - 0
+     - +11.6
+     - 0 route edges, 0 in the spine
+     - 0 (177 of 884 windows)
+     - 82544
+     - ``release_04.rst``
+   * - release_04
+     - both
+     - clean make signoff with the release bars on 8f269bd, SIGNOFF PASS at both levels, every project script passing
+     - +29.5 (flat)
+     - 0
+     - +9.2 (flat, FF)
+     - 0 route edges
+     - 0 judged markers
+     - 82544
+     - ``release_04.rst``
+   * - drc_draws_02
+     - both
+     - DRC alone, 4 more draws of slice windows and 1 of top windows on the release 1.1 layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers in every draw
+     - 8785 / 82544
+     - ``drc_draws_02.rst``
