@@ -630,7 +630,7 @@ The first synthesis of each level at SS, with LVT named first and the registers 
 
 After the clock gating of the register banks (commit ``8a3eeb9``), which removed the enable muxes, synthesis gives 7,650 logic cells, 91 clock gates and 1,720 um2 in the slice, and 5,102 logic cells, 81 clock gates and 1,700 um2 in the top. The slice outline is sized again from that netlist (see RTL freeze). The counts below the table are those of the first pass.
 
-A slice is about 12,200 cells after synthesis and 13,600 once placed with its scan flops, taps and repair buffers, about half of the 24,000 in the first estimate. The top's spine logic is about 12,900 cells, close to its 12,000. The block as placed held about 126,500 cells, and as routed, with clock trees and hold buffers, it holds 132,503 (14,206 in each slice and 18,855 in the top), against the 204,000 of the estimate.
+A slice is about 12,200 cells after synthesis and 13,600 once placed with its scan flops, taps and repair buffers, about half of the 24,000 in the first estimate. The top's spine logic is about 12,900 cells, close to its 12,000. The block as placed held about 126,500 cells in the first pass. As routed in run ``release_04``, with clock trees and hold buffers, it holds 129,179 (13,547 in each slice and 20,803 in the top), against the 204,000 of the estimate.
 
 ``QUEUES`` moves the cell count very little, because it changes only a few address and compare bits, while above 512 it doubles the macros to 160 and breaks the plan of 80. It therefore stays at 512, and the planned sizes are corrected instead: the slice estimate is about 14,000 placed cells and the block about 125,000 to 135,000 before hold buffers. No logic is added to reach the earlier figure.
 
