@@ -81,5 +81,9 @@ command=(python3 scripts/reserved_tracks.py --tech "${TECH_LEF:-}" --lef "$cases
     --def "$cases/reserved_tracks_case.def" --settings flow/settings_slice.tcl)
 expect_failure reserved_tracks_closed "17 of 19 reserved M6 tracks open" "closed at 1.232, 3.280 um" "tracks: FAIL"
 
+# DRC windows: one run's folder with two clips of the same window
+command=(bash -c "python3 '$cases/drc_window_clips.py' '$work/drc_two_clips' && python3 scripts/drc_windows.py '$work/drc_two_clips'")
+expect_failure drc_window_repeated "repeats window (0, 0) within one run" "drc windows: FAIL"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
