@@ -248,6 +248,24 @@ signoff: views
 	$(MAKE) --no-print-directory checks-final || status=1; \
 	exit $$status
 
+# Further DRC window draws of one level's final GDS, after make signoff, each in a folder of its own, and
+# the windows that the sign-off run and these draws have checked between them
+DRAW_LEVEL ?= slice
+DRAW_SEEDS ?= 1 2 3
+DRAW_CORES ?= 4
+drc-draws:
+	mkdir -p $(BUILD)/draws
+	status=0; \
+	for seed in $(DRAW_SEEDS); do \
+	    echo "drc draw: aqm_$(DRAW_LEVEL), seed $$seed"; \
+	    signoff run signoff/aqm_$(DRAW_LEVEL).toml --only drc --seed $$seed -j $(DRAW_CORES) \
+	        --out $(BUILD)/draws/$(DRAW_LEVEL)_s$$seed > $(BUILD)/draws/$(DRAW_LEVEL)_s$$seed.log 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL) +drc|SIGNOFF" $(BUILD)/draws/$(DRAW_LEVEL)_s$$seed.log; \
+	done; \
+	python3 scripts/drc_windows.py $(BUILD)/signoff/aqm_$(DRAW_LEVEL)/drc \
+	    $(foreach seed,$(DRAW_SEEDS),$(BUILD)/draws/$(DRAW_LEVEL)_s$(seed)/drc) || status=1; \
+	exit $$status
+
 checks-final: $(SLICE)/final.odb $(TOP)/final.odb
 	$(MAKE) --no-print-directory -k check-scan check-reset check-floorplan check-audit check-flat check-slvt check-bumps \
 	    SLVT_INPUTS="$(TOP)/final.v $(SLICE)/final.v" \
@@ -345,4 +363,4 @@ image:
 	    IMAGE_LEFS="$(if $(filter $(TOP)/%,$(DEF)),$(SLICE)/aqm_slice.lef)" QT_QPA_PLATFORM=offscreen \
 	    $(VIEW_RUN) -gui flow/image.tcl > $(BUILD)/image.log 2>&1 || { tail -20 $(BUILD)/image.log; exit 1; }
 
-.PHONY: image
+.PHONY: image drc-draws
