@@ -248,8 +248,7 @@ signoff: views
 	$(MAKE) --no-print-directory checks-final || status=1; \
 	exit $$status
 
-# Further DRC window draws of one level's final GDS, after make signoff, each in a folder of its own, and
-# the windows that the sign-off run and these draws have checked between them
+# Further DRC window draws of one level's final GDS, after make signoff, each in a folder of its own
 DRAW_LEVEL ?= slice
 DRAW_SEEDS ?= 1 2 3
 DRAW_CORES ?= 4
@@ -262,9 +261,14 @@ drc-draws:
 	        --out $(BUILD)/draws/$(DRAW_LEVEL)_s$$seed > $(BUILD)/draws/$(DRAW_LEVEL)_s$$seed.log 2>&1 || status=1; \
 	    grep -E "^(PASS|FAIL) +drc|SIGNOFF" $(BUILD)/draws/$(DRAW_LEVEL)_s$$seed.log; \
 	done; \
-	python3 scripts/drc_windows.py $(BUILD)/signoff/aqm_$(DRAW_LEVEL)/drc \
-	    $(foreach seed,$(DRAW_SEEDS),$(BUILD)/draws/$(DRAW_LEVEL)_s$(seed)/drc) || status=1; \
 	exit $$status
+
+# Windows that the sign-off runs and every draw in build/draws have checked, at each level, and the share of
+# the slice's layout checked at one level or the other
+drc-coverage:
+	python3 scripts/drc_windows.py --list --within aqm_slice=$(TOP)/final.def \
+	    $(BUILD)/signoff/aqm_slice/drc $(wildcard $(BUILD)/draws/slice_s*/drc) \
+	    $(BUILD)/signoff/aqm_top/drc $(wildcard $(BUILD)/draws/top_s*/drc)
 
 checks-final: $(SLICE)/final.odb $(TOP)/final.odb
 	$(MAKE) --no-print-directory -k check-scan check-reset check-floorplan check-audit check-flat check-slvt check-bumps \
@@ -363,4 +367,4 @@ image:
 	    IMAGE_LEFS="$(if $(filter $(TOP)/%,$(DEF)),$(SLICE)/aqm_slice.lef)" QT_QPA_PLATFORM=offscreen \
 	    $(VIEW_RUN) -gui flow/image.tcl > $(BUILD)/image.log 2>&1 || { tail -20 $(BUILD)/image.log; exit 1; }
 
-.PHONY: image drc-draws
+.PHONY: image drc-draws drc-coverage

@@ -20,4 +20,8 @@ for number in range(2):
         x = 1000 + step * 400 + number * 100
         top.shapes(metal).insert(db.Box(x, 2000, x + 36, 2500))
     layout.write(str(folder / f"window{number}.gds"))
+
+    # Stand in for the deck's report and log of each clip
+    (folder / f"window{number}.lyrdb").write_text("<report-database/>\n")
+    (folder / f"window{number}.log").write_text("DECK FINISHED\n")
 print(f"drc window case: two clips of one window in {folder}")

@@ -85,5 +85,10 @@ expect_failure reserved_tracks_closed "17 of 19 reserved M6 tracks open" "closed
 command=(bash -c "python3 '$cases/drc_window_clips.py' '$work/drc_two_clips' && python3 scripts/drc_windows.py '$work/drc_two_clips'")
 expect_failure drc_window_repeated "repeats window (0, 0) within one run" "drc windows: FAIL"
 
+# DRC windows: a clip whose deck run never finished
+command=(bash -c "python3 '$cases/drc_window_clips.py' '$work/drc_unfinished' && rm '$work/drc_unfinished/window1.log' \
+    && python3 scripts/drc_windows.py '$work/drc_unfinished'")
+expect_failure drc_window_unfinished "window1.gds has no finished deck run beside it" "drc windows: FAIL"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
