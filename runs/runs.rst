@@ -18,7 +18,7 @@ and extracted parasitics: the worst slack over both modes at SS and FF, and the 
 Area is the placed design area, macros and hardened slices included, except in the sign-off rows from
 ``slice_signoff_02`` and ``top_signoff_02`` on, the ``make_signoff``, ``release``, ``gating_01`` and
 ``drc_draws`` rows, and ``top_ir_01``, where it is the die area. The runs that time
-nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` and ``drc_draws_02``) show n/a for timing.
+nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01``, ``drc_draws_02`` and ``drc_draws_03``) show n/a for timing.
 
 .. list-table::
    :header-rows: 1
@@ -483,3 +483,43 @@ nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` 
      - 0 judged markers in every draw
      - 8785 / 82544
      - ``drc_draws_02.rst``
+   * - slice_signoff_09
+     - slice
+     - sign-off in release_05, release bars, SIGNOFF PASS
+     - +46.2
+     - 0
+     - +8.6
+     - 0 route edges
+     - 0 (36 of 104 windows)
+     - 8785
+     - ``release_05.rst``
+   * - top_signoff_10
+     - top
+     - sign-off in release_05, release bars, SIGNOFF PASS
+     - +41.4
+     - 0
+     - +11.6
+     - 0 route edges, 0 in the spine
+     - 0 (177 of 884 windows)
+     - 82544
+     - ``release_05.rst``
+   * - release_05
+     - both
+     - clean make signoff with the release bars on 4d1e51b on a new machine, SIGNOFF PASS at both levels, every project script passing, figures as release_04
+     - +29.5 (flat)
+     - 0
+     - +9.2 (flat, FF)
+     - 0 route edges
+     - 0 judged markers
+     - 82544
+     - ``release_05.rst``
+   * - drc_draws_03
+     - both
+     - DRC alone, 16 more draws of slice windows and 17 of top windows on the layouts of release_05, coverage counted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers in every draw; every part of the slice, 763 of 884 top windows
+     - 8785 / 82544
+     - ``drc_draws_03.rst``
