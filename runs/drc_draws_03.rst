@@ -7,7 +7,10 @@ seen, because sign-off reports how many windows a draw checks and not which. Eac
 clip of every window that it checks (``drc/windowN.gds``, beside the deck's report and log), and
 ``scripts/drc_windows.py`` now places each clip on the die's window grid from the vias it holds. It
 counts a clip only where the deck's report and finished log stand beside it, and fails on a clip that
-fits no single window or repeats one within a draw. It judges no marker.
+fits no single window or repeats one within a draw. It judges no marker. The grid, the die split evenly into 13 x 8 windows at the slice and 52 x 17 at the
+top, and the clips' margin of 0.6 um were read off the clips themselves, since sign-off's help gives
+neither. Every clip of every draw fitted one window, and no draw repeated a window, which a wrong grid
+would have broken.
 
 The draws ran on the GDS of ``release_05`` (commit ``4d1e51b``), with the same command that ``make
 drc-draws`` runs (``signoff run signoff/aqm_LEVEL.toml --only drc --seed N -j J --out ...``): the slice
