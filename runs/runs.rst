@@ -18,7 +18,7 @@ and extracted parasitics: the worst slack over both modes at SS and FF, and the 
 Area is the placed design area, macros and hardened slices included, except in the sign-off rows from
 ``slice_signoff_02`` and ``top_signoff_02`` on, the ``make_signoff``, ``release``, ``gating_01`` and
 ``drc_draws`` rows, and ``top_ir_01``, where it is the die area. The runs that time
-nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01``, ``drc_draws_02`` and ``drc_draws_03``) show n/a for timing.
+nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` to ``drc_draws_04``) show n/a for timing.
 
 .. list-table::
    :header-rows: 1
@@ -523,3 +523,13 @@ nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01``,
      - 0 judged markers in every draw; every part of the slice, 763 of 884 top windows
      - 8785 / 82544
      - ``drc_draws_03.rst``
+   * - drc_draws_04
+     - top
+     - DRC alone, 16 more draws of top windows on the layouts of release_05, with seeds chosen to reach the 121 windows not yet drawn, coverage counted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers in every draw; 884 of 884 top windows
+     - 82544
+     - ``drc_draws_04.rst``
