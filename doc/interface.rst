@@ -197,7 +197,14 @@ For a queue q below ``QUEUES`` (512):
 1. The drop-probability word gives p, the queue's drop probability (16 bits, 0x0000 to 0xFFFF).
 2. p_eff = min(p + T, 0xFFFF), where T is the last pool term that the slice received for the queue's class (see Pool).
 3. The LFSR advances 16 steps and gives the draw r, its low 16 bits after those steps.
-4. If r < p_eff the packet meets congestion. It is marked (code 1) if its ECN field is not 0 and p_eff <= MARK_LIMIT of its class, and dropped (code 2) otherwise. Without congestion it is admitted (code 0).
+4. If r < p_eff the packet meets congestion, and its ECN field decides the code. Without congestion it is admitted (code 0).
+
+   - ECT(1) (1) and CE (3), whose bit 0 is set, carry the L4S identifier. Such a packet is marked (code 1) while p_eff is below 0xFFFF, whatever the MARK_LIMIT of its class, and dropped (code 2) at p_eff = 0xFFFF.
+   - ECT(0) (2) is marked if p_eff <= MARK_LIMIT of its class, and dropped otherwise.
+   - A packet that is not ECN-capable (0) is dropped.
+
+   The L4S rule follows the section on classification and re-marking of the IETF's "The Explicit Congestion Notification (ECN) Protocol for Low Latency, Low Loss, and Scalable Throughput (L4S)". Release 1.1 and the base layout of release 1.2 apply the ECT(0) rule to ECT(1) and CE as well.
+
 5. An admitted or marked packet adds its length to the arrival record's admitted bytes (modulo 2^28) and 1 to its admitted packets (modulo 2^20), and adds its length to the occupancy of its class. A dropped packet adds 1 to the arrival record's dropped packets, which saturates at 0xFFFF.
 
 A queue number at or above ``QUEUES`` gets code 2, changes no record or occupancy, and adds 1 to ``ENQ_RANGE_ERRORS``. The LFSR still advances 16 steps for it.
