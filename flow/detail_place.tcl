@@ -1,7 +1,11 @@
 # Detailed placement with timing repair
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/spares.tcl
 load_stage 5_scan_stitch.odb
+
+# Add the spare groups at their anchors, ahead of legalization
+place_spares
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 pad_dense_cells
@@ -41,6 +45,7 @@ connect_supplies
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+lock_spares
 
 estimate_parasitics -placement
 report_stage_timing detail_place_timing.rpt

@@ -1,6 +1,7 @@
 # Slice final database, netlist and parasitics
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/spares.tcl
 set ::clock_tree_built 1
 load_stage_corners 9_detail_route.odb
 set_propagated_clock [all_clocks]
@@ -16,6 +17,9 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
     }
 }
 puts "final: $removed routing blockages removed"
+
+# Check that every spare came through the repairs
+count_spares
 
 # Write the layout before extraction, which drops the router's patches
 save_stage final 1

@@ -1,6 +1,7 @@
 # Top fill and final views
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/spares.tcl
 set ::clock_tree_built 1
 load_stage_corners 9_eco.odb
 set_propagated_clock [all_clocks]
@@ -9,6 +10,9 @@ set_propagated_clock [all_clocks]
 filler_placement $fill_cells
 connect_supplies
 check_placement -verbose
+
+# Check that every spare came through the repairs
+count_spares
 
 save_stage final 1
 write_verilog final.v

@@ -55,6 +55,40 @@ set pin_sides {
     {core_clk} top 0.49 0.51
 }
 
+# Spare cells, placed with the detailed placement. Five groups surround the registers whose next state the
+# enqueue verdict decides, and one sits at the registers of each other unit. Offsets are in um.
+set spare_mix {
+    INVx1_ASAP7_75t_R 2
+    BUFx2_ASAP7_75t_R 1
+    NAND2x1_ASAP7_75t_R 2
+    NOR2x1_ASAP7_75t_R 2
+    AND2x2_ASAP7_75t_R 4
+    OR2x2_ASAP7_75t_R 1
+    AND4x1_ASAP7_75t_R 2
+    AOI21x1_ASAP7_75t_R 1
+    OAI21x1_ASAP7_75t_R 1
+    AO22x1_ASAP7_75t_R 1
+    XOR2x1_ASAP7_75t_R 1
+    XNOR2x1_ASAP7_75t_R 1
+    SDFHx1_ASAP7_75t_L 1
+    TIEHIx1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_clock core_clk
+set spare_clearance 1.0
+set spare_verdict {u_enq.verdict* u_enq.e4_*_add* u_enq.e3_ecn* u_enq.e3_in_range*}
+set spare_groups [list \
+    spare_enq0 $spare_verdict {0 0} \
+    spare_enq1 $spare_verdict {-5 0} \
+    spare_enq2 $spare_verdict {0 5} \
+    spare_enq3 $spare_verdict {-5 5} \
+    spare_enq4 $spare_verdict {0 -4} \
+    spare_area0 {u_deq.*} {0 0} \
+    spare_area1 {u_occupancy.*} {0 0} \
+    spare_area2 {u_pi.*} {0 0} \
+    spare_area3 {u_regs.*} {0 0} \
+    spare_area4 {u_arr0.* u_arr1.*} {0 0}]
+
 # Clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}

@@ -89,3 +89,29 @@ set pin_sides {
     {p4_* p5_* p6_* p7_*} top 0.0 1.0
     {core_clk mgmt_clk core_rst_n mgmt_rst_n mgmt_* scan_*} left 0.40 0.60
 }
+
+# Spare cells, placed with the detailed placement: one group at each eighth of the spine, so that every
+# column of slices has two within reach
+set spare_mix {
+    INVx1_ASAP7_75t_R 2
+    BUFx2_ASAP7_75t_R 1
+    NAND2x1_ASAP7_75t_R 2
+    NOR2x1_ASAP7_75t_R 2
+    AND2x2_ASAP7_75t_R 4
+    OR2x2_ASAP7_75t_R 1
+    AND4x1_ASAP7_75t_R 2
+    AOI21x1_ASAP7_75t_R 1
+    OAI21x1_ASAP7_75t_R 1
+    AO22x1_ASAP7_75t_R 1
+    XOR2x1_ASAP7_75t_R 1
+    XNOR2x1_ASAP7_75t_R 1
+    SDFHx1_ASAP7_75t_L 1
+    TIEHIx1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_clock core_clk
+set spare_clearance 1.0
+set spare_groups {}
+for {set position 0} {$position < 8} {incr position} {
+    lappend spare_groups spare_spine$position [list spine $position 8] {0 0}
+}
