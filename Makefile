@@ -359,6 +359,57 @@ clean:
 .PHONY: synth-slice place-slice abstract-slice check-slice ci-flow equiv-slice synth-top place-top ci-function-slice ci-function-top ci-early \
         cts-slice route-slice final-slice views-slice cts-top route-top final-top views signoff checks-final test-checks ci clean
 
+# Analyses on the sign-off outputs, after make signoff: hold at FF with every wire's R and C scaled by
+# HOLD_RC_FACTOR, and the slice's macro paths with and without the typical-view derate
+HOLD_RC_FACTOR ?= 0.9
+HOLD_RC_SIGNOFF ?= $(BUILD)/signoff
+HOLD_RC_SLICE ?= aqm_slice
+HOLD_RC_TOP ?= aqm_top
+HOLD_RC_VIEW ?= $(SLICE_REAL)/aqm_slice_ff.lib
+HOLD_RC := $(CHECKS_REAL)/hold_rc
+analysis-hold-rc:
+	mkdir -p $(HOLD_RC)
+	python3 scripts/scale_spef.py $(HOLD_RC_SIGNOFF)/$(HOLD_RC_SLICE)/parasitics/FF.spef $(HOLD_RC)/slice_scaled.spef --factor $(HOLD_RC_FACTOR)
+	python3 scripts/scale_spef.py $(HOLD_RC_SIGNOFF)/$(HOLD_RC_TOP)/parasitics/FF.spef $(HOLD_RC)/top_scaled.spef --factor $(HOLD_RC_FACTOR)
+	status=0; \
+	for run in "extracted $(abspath $(HOLD_RC_SIGNOFF))/$(HOLD_RC_SLICE)/parasitics/FF.spef $(abspath $(HOLD_RC_SIGNOFF))/$(HOLD_RC_TOP)/parasitics/FF.spef" \
+	           "scaled $(HOLD_RC)/slice_scaled.spef $(HOLD_RC)/top_scaled.spef"; do \
+	    set -- $$run; \
+	    for level in slice top flat; do \
+	        (cd $(HOLD_RC) && env HOLD_LEVEL=$$level HOLD_TAG=$${level}_$$1 HOLD_SLICE_SPEF=$$2 HOLD_TOP_SPEF=$$3 \
+	            HOLD_SLICE_NETLIST=$(abspath $(HOLD_RC_SIGNOFF))/$(HOLD_RC_SLICE)/layout/final.v \
+	            HOLD_TOP_NETLIST=$(abspath $(HOLD_RC_SIGNOFF))/$(HOLD_RC_TOP)/layout/final.v \
+	            HOLD_SLICE_VIEW=$(HOLD_RC_VIEW) \
+	            $(PNR_RUN) -log $${level}_$$1.log $(CURDIR)/scripts/hold_scaled_rc.tcl | grep '^hold:') || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+DERATE := $(CHECKS_REAL)/macro_derate
+analysis-macro-derate:
+	mkdir -p $(DERATE)
+	status=0; \
+	for corner in SS FF; do \
+	    (cd $(DERATE) && env DERATE_CORNER=$$corner DERATE_NETLIST=$(abspath $(HOLD_RC_SIGNOFF))/$(HOLD_RC_SLICE)/layout/final.v \
+	        DERATE_SPEF=$(abspath $(HOLD_RC_SIGNOFF))/$(HOLD_RC_SLICE)/parasitics/$$corner.spef DERATE_SDC=$(CURDIR)/$(SLICE_SDC) \
+	        $(PNR_RUN) -log $$corner.log $(CURDIR)/scripts/macro_derate.tcl | grep '^derate:') || status=1; \
+	done; \
+	exit $$status
+
+# Cell classes from synthesis to routing, at each level
+cell-classes: $(SLICE)/final.def $(TOP)/final.def
+	python3 scripts/cell_classes.py $(SLICE)/aqm_slice.v $(SLICE)/final.def
+	python3 scripts/cell_classes.py $(TOP)/aqm_top.v $(TOP)/final.def
+
+# Picture of a merged GDS, slices included
+GDS_IMAGE ?= $(TOP)/final.gds
+GDS_PNG ?= doc/images/top_routed.png
+GDS_WIDTH ?= 640
+gds-image: $(GDS_IMAGE)
+	python3 scripts/gds_image.py $(GDS_IMAGE) $(GDS_PNG) $(GDS_WIDTH) --layers $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+.PHONY: analysis-hold-rc analysis-macro-derate cell-classes gds-image
+
 # Pictures: make image DEF=build/slice/2_pdn.def PNG=$PWD/build/slice/pdn.png [AREA='x1 y1 x2 y2']
 IMAGE_POWER ?= true
 IMAGE_RESOLUTION ?= 0.1

@@ -90,5 +90,14 @@ command=(bash -c "python3 '$cases/drc_window_clips.py' '$work/drc_unfinished' &&
     && python3 scripts/drc_windows.py '$work/drc_unfinished'")
 expect_failure drc_window_unfinished "window1.gds has no finished deck run beside it" "drc windows: FAIL"
 
+# SPEF scaling: a copy cut off inside its last net
+command=(python3 scripts/scale_spef.py "$cases/spef_truncated.spef" "$work/spef_truncated_scaled.spef" --factor 0.9)
+expect_failure spef_truncated "net \*3 has no \*END" "spef: FAIL"
+
+# Hold on scaled parasitics with no slice netlist
+command=(bash -c "cd '$work' && env HOLD_LEVEL=slice HOLD_SLICE_NETLIST='$work/none.v' HOLD_SLICE_SPEF='$cases/spef_truncated.spef' \
+    $PNR_RUN -log hold_missing.log '$root/scripts/hold_scaled_rc.tcl'")
+expect_failure hold_missing "input missing" "hold: FAIL"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
