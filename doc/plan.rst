@@ -394,6 +394,49 @@ Top
 
 The block is 511.9 x 161.3 um, 3.2:1, once its width is rounded up to the 192 nm grid on which the slices sit. The south row (pipes 0 to 3, west to east) is placed R0 and the north row (pipes 4 to 7) MX, so every slice has its outer edge on the block edge that faces its pipe, and its spine edge on the spine. Each pipe's block pins sit directly over its slice's pins. ``core_clk``, ``mgmt_clk``, both resets, the management ports and the scan ports are on the west edge around the spine. The 8 um channels hold the top's power connections between slices, and every channel, the spine included, stays within the 12 um limit.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a functional change after tape-out can be made in the metal layers alone. The spares come in groups of 22 cells. Each group holds one tie-low cell, to which every input of the group is tied, and the mix below, whose outputs are left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cells (RVT unless named)
+     - In a group
+     - Serves
+   * - ``INVx1``, ``BUFx2``
+     - 2, 1
+     - polarity, and a driver for a new load
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 2, 2, 4, 1
+     - simple gating of a register's next state, one AND for each bit of a gated field
+   * - ``AND4x1``
+     - 2
+     - wide decodes (two groups make a 16-bit compare with a constant)
+   * - ``AOI21x1``, ``OAI21x1``, ``AO22x1``
+     - 1, 1, 1
+     - and-or terms, and a two-way select built from ``AO22x1`` and an inverter
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1, 1
+     - comparisons and parity
+   * - ``SDFHx1`` (LVT)
+     - 1
+     - a new state bit, scan-capable like every functional flop
+   * - ``TIEHIx1``
+     - 1
+     - a new constant 1
+   * - ``TIELOx1``
+     - 1
+     - the group's tie
+
+A group takes 2.32 um2. The logic spares and the tie net are dont_touch, so that no repair resizes, removes or buffers them. The spare flop takes its clock from the functional clock net, like any other register, and is therefore balanced by the tree builder, which stops on a dont_touch flop. Its data, scan-in and scan-enable inputs are tied low and it joins no scan chain. The groups are placed after global placement, at anchors found from the placement, and legalized with the rest. They are then locked, and the final stage of each level counts them against the plan and fails if one is missing.
+
+The slice has ten groups (220 cells, 23.2 um2, 1.6% of its 13,500 routed cells and 1.0% of its 2,250 um2 of placed cells). A change of the enqueue verdict rule reaches the code, the record deltas and the class occupancy, which are about twenty registers whose next state the verdict decides. Five groups therefore surround the centroid of those registers (the verdict, ``e4_length_add``, ``e4_count_add``, ``e4_drop_add``, ``e3_ecn`` and ``e3_in_range``), at 5 um spacing in the verdict region, which gives 20 AND gates, 10 AND4 and 10 NAND and NOR gates within about 10 um of them. One group each sits at the centroid of the dequeue pipeline, the class occupancy, the PI datapath, the register block and the west arrival channel. The top has eight groups (176 cells, 18.6 um2), one at each eighth of the spine's length on its center line, so every column of slices has two within reach.
+
+The slice's starting utilization counts the synthesized cells and the macros at the floorplan, where the spares are not yet placed: 54.00% (1,720 um2 and 2,809 um2 over 8,387 um2 of core). With the spares it is 54.28%, within the 0.5 points that the target check allows, so the outline and the die areas stay as they are.
+
 Clock plan
 ----------
 
@@ -631,6 +674,62 @@ The first synthesis of each level at SS, with LVT named first and the registers 
 After the clock gating of the register banks (commit ``8a3eeb9``), which removed the enable muxes, synthesis gives 7,650 logic cells, 91 clock gates and 1,720 um2 in the slice, and 5,102 logic cells, 81 clock gates and 1,700 um2 in the top. The slice outline is sized again from that netlist (see RTL freeze). The counts below the table are those of the first pass.
 
 A slice is about 12,200 cells after synthesis and 13,600 once placed with its scan flops, taps and repair buffers, about half of the 24,000 in the first estimate. The top's spine logic is about 12,900 cells, close to its 12,000. The block as placed held about 126,500 cells in the first pass. As routed in run ``release_04``, with clock trees and hold buffers, it holds 129,179 (13,547 in each slice and 20,803 in the top), against the 204,000 of the estimate.
+
+Sign-off counts 10,729 synthesized cells in the slice and 9,102 in the top, macros and slices aside, and 13,547 and 20,803 in the routed layouts, where taps, end caps, fillers and decaps are left out as well. The table gives where the cells between these figures come from. It was counted with ``scripts/cell_classes.py`` from the final DEF of each level in run ``release_05`` (the layout of release 1.1) against its synthesized netlist, and each class is known by the instance names that its flow step gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Flow step
+     - ``aqm_slice``
+     - ``aqm_top``
+   * - Synthesized cells kept
+     -
+     - 10,608
+     - 9,029
+   * - Hold buffers (``hold``)
+     - hold repair after the clock tree, after global routing and, at the top, on the routed database
+     - 1,392
+     - 6,697
+   * - Setup buffers (``rebuffer``)
+     - timing-driven global placement and setup repair
+     - 495
+     - 3,389
+   * - Port buffers (``input``, ``output``)
+     - ``buffer_ports`` at detailed placement
+     - 240
+     - 1,078
+   * - Clock tree buffers
+     - clock tree, with the top's trunk, tap and cluster drivers
+     - 227
+     - 406
+   * - Clock delay chains (``core_clk_top*_delay*``)
+     - top clock tree
+     - 0
+     - 15
+   * - Remapped gates (``remap``)
+     - setup repair
+     - 74
+     - 83
+   * - Slew and length buffers (``load_slew``, ``max_length``)
+     - design repair at detailed placement
+     - 0
+     - 98
+   * - Tie cells
+     - repairs at detailed placement
+     - 511
+     - 8
+   * - Routed cells, as sign-off counts them
+     -
+     - 13,547
+     - 20,803
+   * - Taps and end caps, not counted
+     - floorplan
+     - 2,064
+     - 672
+
+The repairs took out 121 synthesized cells in the slice and 73 in the top, inverters and small gates that the setup repair replaced or buffered around, so the kept cells fall short of the synthesized count by those numbers. At the top the hold buffers are the largest class: 2,867 come from the repair after the clock tree, 3,542 from the repair after global routing and 288 from the repair on the routed database. The top's clock tree holds 236 buffers of the tree builder, 149 drivers of the clock-gate clusters and 21 trunk and tap buffers, and the 15 delay buffers hold back the top's taps so that its registers see the clock when the slices' registers do. The slice's 511 tie cells each drive one write-mask pin of an arrival or departure macro, which the records write whole.
 
 ``QUEUES`` moves the cell count very little, because it changes only a few address and compare bits, while above 512 it doubles the macros to 160 and breaks the plan of 80. It therefore stays at 512, and the planned sizes are corrected instead: the slice estimate is about 14,000 placed cells and the block about 125,000 to 135,000 before hold buffers. No logic is added to reach the earlier figure.
 
