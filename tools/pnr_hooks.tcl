@@ -11,3 +11,9 @@ proc hold_net_layers {nets layers} {
 proc clock_tree_limits {max_skew} {
     return [list -max_skew $max_skew]
 }
+
+# Route nets ahead of the rest and keep them to their guides' layers. laypnr's detailed_route -first_nets
+# does both only in a route without timing (-no_timing); with timing it lets slack choose their layers.
+proc route_first_options {nets} {
+    return [list -first_nets $nets -no_timing]
+}
