@@ -169,9 +169,9 @@ equiv-slice: $(SLICE)/1_floorplan.odb $(SLICE)/5_scan_stitch.odb
 TOP_SDC := constraints/aqm_top_func.sdc
 TOP_MACROS := $(SLICE)/aqm_slice.lef $(SLICE)/aqm_slice_ss.lib
 
-# Every top stage reads the slice's LEF and timing view, so each stage's stamp holds them. A floorplan
+# Every top stage reads the slice's LEF and timing view and the tool hooks, so each stage's stamp holds them. A floorplan
 # that comes out the same must not keep a placement made with an older slice view.
-TOP_FLOW_COMMON := flow/common.tcl flow/settings_top.tcl $(TOP_SDC) $(TOP_MACROS)
+TOP_FLOW_COMMON := flow/common.tcl flow/settings_top.tcl $(TOP_SDC) $(TOP_MACROS) tools/pnr_hooks.tcl
 
 $(TOP)/synth.hash: FORCE
 	$(call stamp,$@,$(TOP_RTL) $(filter %aqm_slice.v,$(SLICE_RTL)) $(SYNTH_SCRIPT) $(TOP_SDC) tools/tools.mk,$(SYNTH_RUN) $(TOP_RTL) $(SYNTH_LIBS_SS) $(DONT_USE))

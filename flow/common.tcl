@@ -14,6 +14,12 @@ proc hold_net_layers {nets layers} {
     puts "warning: no hook keeps [llength $nets] nets on $layers"
 }
 
+# Options that let the detailed router take the given nets first and keep them to their guides' layers,
+# from the hooks. Without them the router takes every net in its own order.
+proc route_first_options {nets} {
+    return {}
+}
+
 # Options that bound the skew of a clock tree, from the hooks. Without them the tree builder's own
 # default holds.
 proc clock_tree_limits {max_skew} {
@@ -273,4 +279,67 @@ proc report_scan_enable {file} {
             $corner [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
     }
     close $report
+}
+
+# Count a trunk net's pieces off the clock layers beyond reach of its pins, the port's pins included
+proc off_layer_pieces {net low_level high_level reach} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getBBox]
+    }
+    set count 0
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            continue
+        }
+        set level [[$shape getTechLayer] getRoutingLevel]
+        if {$level >= $low_level && $level <= $high_level} {
+            continue
+        }
+        set near 0
+        foreach box $pins {
+            if {[$shape xMin] >= [$box xMin] - $reach && [$shape xMax] <= [$box xMax] + $reach &&
+                [$shape yMin] >= [$box yMin] - $reach && [$shape yMax] <= [$box yMax] + $reach} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Route again, first and on their guides' layers, the trunk nets that the router took off the clock
+# layers. The router makes a one-track jog of an M6 trunk through M5 and M4 where M6 is crowded, and a net
+# routed ahead of the others keeps its layers and its spacing rule.
+proc reroute_trunk_strays {trunk prefix} {
+    lassign [split $::clock_layers -] low_layer high_layer
+    set low_level [[[ord::get_db_tech] findLayer $low_layer] getRoutingLevel]
+    set high_level [[[ord::get_db_tech] findLayer $high_layer] getRoutingLevel]
+    set reach [[ord::get_db_tech] getDbUnitsPerMicron]
+    set strays {}
+    foreach net $trunk {
+        if {[$net getWire] ne "NULL" && [off_layer_pieces $net $low_level $high_level $reach]} {
+            lappend strays $net
+        }
+    }
+    puts "$prefix: [llength $strays] trunk nets off $::clock_layers, routed again first: [lmap net $strays {$net getName}]"
+    if {[llength $strays] == 0} {
+        return
+    }
+    global_route -start_incremental
+    foreach net $strays {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc ${prefix}_trunk_drc.rpt -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+        -top_routing_layer [lindex [split $::signal_layers -] 1] {*}[route_first_options [lmap net $strays {$net getName}]]
 }

@@ -373,6 +373,22 @@ set trunk [clock_trunk_nets {core_clk mgmt_clk}]
 hold_net_layers [lmap net $trunk {$net getName}] $clock_layers
 puts "clock: [llength $trunk] trunk nets held to $clock_layers"
 
+# Give the trunk built here the double-spacing rule of the tree builder, which sets it only on the nets
+# that it builds
+set rules [lsort -unique [lmap name [concat $tap_nets mgmt_clk] {[$block findNet $name] getNonDefaultRule}]]
+if {[llength $rules] != 1 || [lindex $rules 0] eq "NULL"} {
+    error "expected one non-default rule on the roots of the built trees, found $rules"
+}
+set rule [lindex $rules 0]
+set ruled 0
+foreach net $trunk {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        $net setNonDefaultRule $rule
+        incr ruled
+    }
+}
+puts "clock: rule [$rule getName] given to $ruled of [llength $trunk] trunk nets"
+
 # Read the constraints again so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -9,6 +9,57 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 pad_dense_cells
 
+# Check that a net has a non-default rule with the tree's spacing on every clock layer
+proc has_trunk_rule {net clock_levels} {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        return 0
+    }
+    set spaced 0
+    foreach layer_rule [$rule getLayerRules] {
+        set layer [$layer_rule getLayer]
+        if {[$layer getRoutingLevel] in $clock_levels &&
+            [$layer_rule getSpacing] >= $::clock_rule_spacing * [$layer getSpacing]} {
+            incr spaced
+        }
+    }
+    return [expr {$spaced == [llength $clock_levels]}]
+}
+
+# Stop on any trunk net that left the clock layers or lost the tree's rule. Routing such a net again
+# without its rule leaves the cause in place, so the fault must be mended where it arose.
+proc check_trunk {trunk stage} {
+    lassign [split $::clock_layers -] low_layer high_layer
+    set low_level [[[ord::get_db_tech] findLayer $low_layer] getRoutingLevel]
+    set high_level [[[ord::get_db_tech] findLayer $high_layer] getRoutingLevel]
+    set clock_levels {}
+    for {set level $low_level} {$level <= $high_level} {incr level} {
+        lappend clock_levels $level
+    }
+    set reach [[ord::get_db_tech] getDbUnitsPerMicron]
+    set off_layer {}
+    set no_rule {}
+    foreach net $trunk {
+        if {[$net getWire] ne "NULL" && [off_layer_pieces $net $low_level $high_level $reach]} {
+            lappend off_layer [$net getName]
+        }
+        if {![has_trunk_rule $net $clock_levels]} {
+            lappend no_rule [$net getName]
+        }
+    }
+    puts "eco: $stage, [llength $off_layer] of [llength $trunk] trunk nets with pieces off $::clock_layers, [llength $no_rule] without the tree's rule"
+    if {[llength $off_layer]} {
+        error "trunk nets with pieces off $::clock_layers: $off_layer"
+    }
+    if {[llength $no_rule]} {
+        error "trunk nets without the tree's rule: $no_rule"
+    }
+}
+
+set trunk [clock_trunk_nets {core_clk mgmt_clk}]
+hold_net_layers [lmap net $trunk {$net getName}] $clock_layers
+check_trunk $trunk "routed database"
+
 # Time on the extracted wires at both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef eco_routed.spef
@@ -76,7 +127,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before_hold]}] hold buffers"
 
-# Legalize the new buffers alone, then route their nets again
+# Legalize the new buffers alone
 set placed {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_hold [$inst getName]] && ![string match eco_slew* [$inst getName]]} {
@@ -91,60 +142,9 @@ foreach inst $placed {
 connect_supplies
 check_placement -verbose
 
-# Find the clock trunk nets with pieces off the clock layers, away from their pins, and route them again
-proc off_layer_pieces {net low_level high_level reach} {
-    set tech [ord::get_db_tech]
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [$iterm getBBox]
-    }
-    set count 0
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            continue
-        }
-        set level [[$shape getTechLayer] getRoutingLevel]
-        if {$level >= $low_level && $level <= $high_level} {
-            continue
-        }
-        set near 0
-        foreach box $pins {
-            if {[$shape xMin] >= [$box xMin] - $reach && [$shape xMax] <= [$box xMax] + $reach &&
-                [$shape yMin] >= [$box yMin] - $reach && [$shape yMax] <= [$box yMax] + $reach} {
-                set near 1
-                break
-            }
-        }
-        if {!$near} {
-            incr count
-        }
-    }
-    return $count
-}
-lassign [split $clock_layers -] low_layer high_layer
-set low_level [[[ord::get_db_tech] findLayer $low_layer] getRoutingLevel]
-set high_level [[[ord::get_db_tech] findLayer $high_layer] getRoutingLevel]
-set trunk [clock_trunk_nets {core_clk mgmt_clk}]
-hold_net_layers [lmap net $trunk {$net getName}] $clock_layers
-set strays {}
-foreach net $trunk {
-    if {[$net getWire] ne "NULL" && [off_layer_pieces $net $low_level $high_level [expr {round($dbu)}]]} {
-        lappend strays [$net getName]
-    }
-}
-puts "eco: [llength $strays] trunk nets with pieces off $clock_layers, routed again: $strays"
-
-# The tree's double-spacing rule leaves such a net no room on the clock layers where it left them, so it
-# goes without it
-foreach net_name $strays {
-    [$block findNet $net_name] setNonDefaultRule NULL
-}
-
+# Route the new buffers' nets again
 global_route -start_incremental
-foreach net_name [concat $buffered $strays] {
+foreach net_name $buffered {
     set net [$block findNet $net_name]
     if {[set wire [$net getWire]] ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -157,5 +157,7 @@ set channel [open eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
 puts "eco: $violations violations after detailed routing"
+reroute_trunk_strays [clock_trunk_nets {core_clk mgmt_clk}] eco
+check_trunk [clock_trunk_nets {core_clk mgmt_clk}] "after the repairs"
 
 save_stage 9_eco 1

@@ -72,11 +72,25 @@ for {set pipe 0} {$pipe < 8} {incr pipe} {
     }
 }
 
-# Clocks, resets, management and scan on the west edge at the spine
+# Clock pins on the trunk's layer: core_clk on the M6 track through the middle of the trunk's row,
+# mgmt_clk below it. The edge on either side of each is closed to other pins, so that the trunk keeps
+# its double spacing from the pin on.
 set spine_ly [expr {$south_y + $slice_height}]
 set spine_uy $north_y
-set west_pins [lmap port [get_ports {core_clk mgmt_clk core_rst_n mgmt_rst_n mgmt_* scan_*}] {get_full_name $port}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set trunk_y [expr {floor(($spine_ly + $spine_uy) / 2 / $row_height) * $row_height + $row_height / 2}]
+set core_clk_y [expr {round(($trunk_y - $m6_offset) / $m6_pitch) * $m6_pitch + $m6_offset}]
+set excluded {}
+foreach {port y} [list core_clk $core_clk_y mgmt_clk [expr {$core_clk_y - $clock_pin_step}]] {
+    place_pin -pin_name $port -layer $clock_pin_layer -location [list 0 $y] -force_to_die_boundary
+    lappend excluded -exclude [format "left:%.3f-%.3f" [expr {$y - $clock_pin_clearance}] [expr {$y + $clock_pin_clearance}]]
+    puts "floorplan: $port on $clock_pin_layer at [format %.3f $y] um"
+}
+
+# Resets, management and scan on the west edge at the spine
+set west_pins [lmap port [get_ports {core_rst_n mgmt_rst_n mgmt_* scan_*}] {get_full_name $port}]
+set west_pins [lsearch -all -inline -not -exact $west_pins mgmt_clk]
 set_io_pin_constraint -pin_names $west_pins -region "left:$spine_ly-$spine_uy"
-place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 1 -min_distance_in_tracks {*}$excluded
 
 save_stage 1_floorplan 1

@@ -145,6 +145,24 @@ foreach net_name {VDD VSS} {
 }
 puts "power: $removed cuts on neighbouring bundle wires removed, $dropped unjoined wire pieces removed"
 
+# Check that no strap on the clock pins' layer runs within their clearance, where the trunk leaves them
+set clearance [expr {round($clock_pin_clearance * $dbu)}]
+foreach port {core_clk mgmt_clk} {
+    set pin [[$block findBTerm $port] getBBox]
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $clock_pin_layer} {
+                    continue
+                }
+                if {[$box yMax] > [$pin yMin] - $clearance && [$box yMin] < [$pin yMax] + $clearance} {
+                    error "$net_name strap on $clock_pin_layer at [expr {[$box yMin] / double($dbu)}] um lies within $clock_pin_clearance um of $port"
+                }
+            }
+        }
+    }
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

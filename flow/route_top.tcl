@@ -44,6 +44,26 @@ proc congestion_counts {report} {
     return [list $all $spine]
 }
 
+# Leave room on M6 in the spine's middle, where the trunk runs with its double spacing. The spine's
+# signals otherwise fill those tracks and the router takes the trunk through M4 and M5 to change track.
+set block [ord::get_db_block]
+set spine_low 0
+set spine_high [[$block getDieArea] yMax]
+foreach slice [find_macros {^u_slice[0-9]+$}] {
+    set outline [$slice getBBox]
+    if {[$slice getOrient] eq "R0"} {
+        set spine_low [expr {max($spine_low, [$outline yMax])}]
+    } else {
+        set spine_high [expr {min($spine_high, [$outline yMin])}]
+    }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set band_middle [expr {($spine_low + $spine_high) / 2.0 / $dbu}]
+set band [list 0 [expr {$band_middle - $trunk_band_height / 2}] [expr {[[$block getDieArea] xMax] / double($dbu)}] \
+    [expr {$band_middle + $trunk_band_height / 2}]]
+set_global_routing_region_adjustment $band -layer $trunk_band_layer -adjustment $trunk_band_adjustment
+puts "route: $trunk_band_layer capacity lowered by $trunk_band_adjustment in [format %.2f $trunk_band_height] um at the spine's middle"
+
 # Route globally, and stop short of detailed routing where anything overflows
 file delete -force route_congestion.rpt
 global_route -congestion_report_file route_congestion.rpt -allow_congestion -verbose
@@ -87,6 +107,7 @@ set channel [open route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
 puts "route: $violations violations after detailed routing"
+reroute_trunk_strays [clock_trunk_nets {core_clk mgmt_clk}] route
 
 estimate_parasitics -global_routing
 report_stage_timing route_timing.rpt

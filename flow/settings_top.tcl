@@ -26,6 +26,17 @@ set signal_layers M2-M7
 set clock_layers M6-M7
 set reserved_layer M7
 set reserved_every 4
+# Clock pins on M6, mgmt_clk 20 tracks below core_clk, each with the edge kept free of other pins for
+# clock_pin_clearance on either side
+set clock_pin_layer M6
+set clock_pin_step 1.28
+set clock_pin_clearance 0.5
+# Trunk nets carry the tree's non-default rule, at least this multiple of each clock layer's spacing
+set clock_rule_spacing 2
+# Global routing leaves part of the spine's middle free on the trunk's layer
+set trunk_band_layer M6
+set trunk_band_height 6.0
+set trunk_band_adjustment 0.4
 
 # Power grid
 set strap_layer M5

@@ -240,6 +240,40 @@ if {[llength $trunk] == 0} {
     puts "audit: pass clock trunk (every piece on $clock_layers or at a pin)"
 }
 
+# Every trunk net carries the tree's non-default rule, whose spacing on each clock layer is at least
+# clock_rule_spacing times the layer's own. A level whose settings give no such factor has no rule to keep.
+if {![info exists clock_rule_spacing]} {
+    puts "audit: trunk rule not required at this level (no clock_rule_spacing in its settings)"
+} elseif {[llength $trunk]} {
+    set unruled {}
+    foreach net $trunk {
+        set rule [$net getNonDefaultRule]
+        set spaced 0
+        if {$rule ne "NULL"} {
+            foreach layer_rule [$rule getLayerRules] {
+                set layer [$layer_rule getLayer]
+                set routing_level [$layer getRoutingLevel]
+                if {$routing_level >= $low_level && $routing_level <= $high_level &&
+                    [$layer_rule getSpacing] >= $clock_rule_spacing * [$layer getSpacing]} {
+                    incr spaced
+                }
+            }
+        }
+        if {$spaced < $high_level - $low_level + 1} {
+            lappend unruled [$net getName]
+        }
+    }
+    foreach name [lrange $unruled 0 4] {
+        puts "audit:   without the tree's rule: $name"
+    }
+    if {[llength $unruled]} {
+        puts "audit: FAIL trunk rule ([llength $unruled] of [llength $trunk] trunk nets without a rule of $clock_rule_spacing times the spacing on $clock_layers)"
+        incr failures
+    } else {
+        puts "audit: pass trunk rule (every trunk net has a rule of $clock_rule_spacing times the spacing on $clock_layers)"
+    }
+}
+
 # Reserved tracks are every reserved_every-th preferred-direction track of the reserved layer, counted
 # from the first track of the layer's original grid, as the floorplan reserves them
 set layer [$tech findLayer $reserved_layer]

@@ -60,6 +60,11 @@ command=(bash -c "cd '$work' && env LEVEL=slice FLOW_DIR='$root/flow' CHECK_LAYO
     $PNR_RUN -log route_audit_bad.log '$root/scripts/route_audit.tcl'")
 expect_failure route_audit_bad "FAIL clock trunk" "FAIL reserved tracks" "FAIL padding" "audit: FAIL"
 
+# Audit: a top trunk net on its layers but without the tree's double-spacing rule
+command=(bash -c "cd '$work' && env LEVEL=top FLOW_DIR='$root/flow' CHECK_LAYOUT='$cases/route_audit_trunk_rule.def' \
+    $PNR_RUN -log route_audit_trunk_rule.log '$root/scripts/route_audit.tcl'")
+expect_failure route_audit_trunk_rule "without the tree's rule: clk_trunk" "FAIL trunk rule" "audit: FAIL"
+
 # Flat timing: a slice whose clock passes sixty buffers
 command=(bash -c "cd '$work' && env SLICE_NETLIST='$cases/flat_slice.v' TOP_NETLIST='$cases/flat_top.v' \
     SLICE_SPEF_SS='$cases/flat_slice.spef' SLICE_SPEF_FF='$cases/flat_slice.spef' \
