@@ -271,7 +271,7 @@ drc-coverage:
 	    $(BUILD)/signoff/aqm_top/drc $(wildcard $(BUILD)/draws/top_s*/drc)
 
 checks-final: $(SLICE)/final.odb $(TOP)/final.odb
-	$(MAKE) --no-print-directory -k check-scan check-reset check-floorplan check-audit check-flat check-slvt check-bumps \
+	$(MAKE) --no-print-directory -k check-scan check-reset check-floorplan check-audit check-flat check-boundary check-slvt check-bumps \
 	    SLVT_INPUTS="$(TOP)/final.v $(SLICE)/final.v" \
 	    SCAN_LAYOUTS="$(SLICE)/final.odb $(SLICE)/scan_chains.txt $(TOP)/final.odb $(TOP)/scan_chains.txt"
 
@@ -341,6 +341,12 @@ check-flat:
 	mkdir -p $(CHECKS)/flat
 	cd $(CHECKS)/flat && $(PNR_RUN) -log flat.log $(CURDIR)/scripts/flat_timing.tcl
 
+# Slack across the slice boundaries: the top by the slice's views against flat timing (final netlists,
+# SPEF and views), with the ten worst flat paths and their slice and top parts
+check-boundary:
+	mkdir -p $(CHECKS)/boundary
+	cd $(CHECKS)/boundary && $(PNR_RUN) -log boundary.log $(CURDIR)/scripts/boundary_slack.tcl
+
 # Bump feed points of the top's drop analysis against the bump plan
 check-bumps: $(SLICE)/1_floorplan.odb
 	python3 scripts/bump_sources.py --check --slice $(SLICE)/1_floorplan.def signoff/aqm_top.toml
@@ -351,7 +357,7 @@ test-script-cases: $(SLICE)/6_detail_place.odb
 
 checks: check-scan check-reset check-slvt check-floorplan check-bumps test-script-cases
 
-.PHONY: check-scan check-reset check-slvt check-floorplan check-audit check-flat check-bumps test-script-cases checks
+.PHONY: check-scan check-reset check-slvt check-floorplan check-audit check-flat check-boundary check-bumps test-script-cases checks
 
 clean:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/handoff

@@ -92,12 +92,41 @@ dict for {corner files} $spefs {
     }
 }
 
-# The SDC places port budgets at the mean clock arrival once the tree is built
+# The SDC places port budgets at the mean clock arrival once the tree is built. That mean is the top's own
+# registers', as in the top's sign-off, where the slices are macros, and in the hand-off notes. Seen flat, the
+# slices' registers would pull the budgets onto a register inside one copy, and that copy's port paths would
+# share its clock tree with them. So the slices' registers are hidden from the budget procedure while the SDC
+# is read. The installation's procedure takes them from all_registers, called from its own namespace here.
 set ::clock_tree_built 1
-if {[catch {read_sdc $sdc} message]} {
+namespace eval ::clock_arrival {}
+proc ::clock_arrival::all_registers {args} {
+    set found {}
+    foreach pin [::all_registers {*}$args] {
+        if {[lindex [split [get_full_name $pin] /] 0] ni $::copies} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+set failed [catch {read_sdc $sdc} message]
+set reference ""
+if {!$failed && [info commands ::at_mean_arrival] ne ""} {
+    set words [at_mean_arrival $clock]
+    if {[set at [lsearch -exact $words -reference_pin]] >= 0} {
+        set reference [get_full_name [lindex $words $at+1]]
+    }
+}
+rename ::clock_arrival::all_registers {}
+if {$failed} {
     finish 1 "cannot read $sdc: $message"
 }
 set_propagated_clock [all_clocks]
+if {[lindex [split $reference /] 0] in $copies} {
+    finish 1 "the port budgets count from $reference, inside a slice, although its registers were hidden"
+}
+if {$reference ne ""} {
+    puts "flat: port budgets of $clock count from $reference"
+}
 
 set failures 0
 

@@ -76,6 +76,33 @@ expect_failure flat_long_clock "FAIL insertion" "FAIL skew" "flat: FAIL"
 command=(bash -c "cd '$work' && env SLICE_NETLIST='$work/none.v' $PNR_RUN -log flat_missing.log '$root/scripts/flat_timing.tcl'")
 expect_failure flat_missing "input missing" "flat: FAIL"
 
+# Boundary slack: the small case's slice, flat and by its view, with the view written as flow/abstract.tcl
+# writes one (propagated clocks, its parasitics); it must pass
+boundary_case="cd '$work' && env SLICE_NETLIST='$cases/boundary_slice.v' TOP_NETLIST='$cases/boundary_top.v' \
+    SLICE_SPEF_SS='$cases/boundary_slice.spef' SLICE_SPEF_FF='$cases/boundary_slice.spef' \
+    TOP_SPEF_SS='$cases/boundary_top.spef' TOP_SPEF_FF='$cases/boundary_top.spef' FLAT_SDC='$cases/boundary_case.sdc'"
+echo "script case: boundary_view"
+if bash -c "$boundary_case SLICE_VIEWS='$cases/boundary_view' BOUNDARY_REPORT='$work/boundary_view.rpt' \
+        $PNR_RUN -log boundary_view.log '$root/scripts/boundary_slack.tcl'" > "$work/boundary_view_case.log" 2>&1 \
+    && grep -q "boundary: PASS" "$work/boundary_view_case.log"; then
+    echo "script case: boundary_view passed as it must: $(grep -m1 'pass setup' "$work/boundary_view_case.log")"
+    passed=$((passed + 1))
+else
+    echo "script case: boundary_view failed a view written as the flow writes it"
+    failed=$((failed + 1))
+fi
+
+# Boundary slack: the same slice by a view written with its clock left ideal, whose arcs leave out the slice's
+# clock tree: kinder than flat at setup out of the slice and at hold into it
+command=(bash -c "$boundary_case SLICE_VIEWS='$cases/boundary_kind_view' BOUNDARY_REPORT='$work/boundary_kind.rpt' \
+    $PNR_RUN -log boundary_kind.log '$root/scripts/boundary_slack.tcl'")
+expect_failure boundary_kind_view "FAIL setup ss" "largest +75.62 ps at out u_slice0/q > u_capture/D" "FAIL hold ff" \
+    "largest +45.06 ps at in u_slice0/d" "boundary: FAIL"
+
+# Boundary slack with no views
+command=(bash -c "$boundary_case SLICE_VIEWS='$work/none' $PNR_RUN -log boundary_missing.log '$root/scripts/boundary_slack.tcl'")
+expect_failure boundary_missing "input missing" "boundary: FAIL"
+
 # Bump points: one VDD point 1 um north of its place in the bump plan
 command=(python3 scripts/bump_sources.py --check --die 525.12 161.26 "$cases/bump_point_moved.toml")
 expect_failure bump_point_moved "VDD point (M9, 52.216, 14.63) missing" "VDD point (M9, 52.216, 15.63) not in the bump plan" "bumps: FAIL"
