@@ -131,5 +131,41 @@ command=(bash -c "cd '$work' && env HOLD_LEVEL=slice HOLD_SLICE_NETLIST='$work/n
     $PNR_RUN -log hold_missing.log '$root/scripts/hold_scaled_rc.tcl'")
 expect_failure hold_missing "input missing" "hold: FAIL"
 
+# Metal-only ECO: a rerouted net and a rewired spare pass, and each bad input fails
+metal=$work/metal_only
+metal_run="python3 '$cases/metal_only_case.py' '$metal' > /dev/null && python3 scripts/metal_only.py \
+    --base '$metal/base.def' '$metal/base.gds' --eco"
+echo "script case: metal_only_change"
+if bash -c "$metal_run '$metal/eco.def' '$metal/eco.gds'" > "$work/metal_only_change.log" 2>&1 \
+    && grep -q "metal only: PASS in" "$work/metal_only_change.log"; then
+    echo "script case: metal_only_change passed as it must: $(grep -m1 'layers that differ' "$work/metal_only_change.log")"
+    passed=$((passed + 1))
+else
+    echo "script case: metal_only_change failed a metal-only change"
+    failed=$((failed + 1))
+fi
+
+# Metal-only ECO: one cell moved by a site
+command=(bash -c "$metal_run '$metal/moved.def' '$metal/eco.gds'")
+expect_failure metal_only_moved "moved u_inv0 from (1.080, 1.620) N PLACED to (1.134, 1.620) N PLACED" "FAIL def" \
+    "metal only: FAIL"
+
+# Metal-only ECO: one cell of another master
+command=(bash -c "$metal_run '$metal/remastered.def' '$metal/eco.gds'")
+expect_failure metal_only_remastered "re-mastered u_nand0 from NAND2x1_ASAP7_75t_R to NAND2x2_ASAP7_75t_R" "FAIL def" \
+    "metal only: FAIL"
+
+# Metal-only ECO: one gate moved in a cell that only the block holds, seen through both copies of the block
+command=(bash -c "$metal_run '$metal/eco.def' '$metal/gate_moved.gds'")
+expect_failure metal_only_gate "PASS def" "7/0 (GATE): 4 polygons of difference" "FAIL gds" "metal only: FAIL"
+
+# Metal-only ECO: a shape on a layer that the layer map does not list
+command=(bash -c "$metal_run '$metal/eco.def' '$metal/odd_layer.gds'")
+expect_failure metal_only_layer "cannot classify layer 63/0" "FAIL gds" "metal only: FAIL"
+
+# Metal-only ECO: no ECO GDS
+command=(bash -c "$metal_run '$metal/eco.def' '$metal/none.gds'")
+expect_failure metal_only_missing "missing file $metal/none.gds" "FAIL gds" "metal only: FAIL"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
