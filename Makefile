@@ -231,6 +231,7 @@ eco-top: $(TOP)/9_eco.odb
 final-top: $(TOP)/final.gds
 
 include handoff.mk
+include eco.mk
 
 # ---------------------------------------------------------------- later stages
 
