@@ -129,3 +129,12 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/dr25_lfsr_gate_without_reset.patch"
 fails = "bench"
+
+# The two mutants that no port shows, planted as faults, each caught by its assertion in the RTL
+[[fault]]
+patch = "tests/faults/dr33_clear_done_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr33_gate_open_when_idle.patch"
+fails = "bench"

@@ -53,6 +53,12 @@ module aqm_class_occupancy (
 
             assign negative[c]           = total[29];
             assign occupancy[c*28 +: 28] = bytes;
+
+            // gate enable follows this class's updates
+            always @(posedge clk) begin
+                assert ((admit || depart) == ((admit_valid && (admit_class == c))
+                                              || (depart_valid && (depart_class == c))));
+            end
         end
     endgenerate
 

@@ -55,4 +55,9 @@ module aqm_slot_ctrl (
     assign clear_done = clear_count[7] && !rst;
     assign clear_row  = rst ? 7'd0 : clear_count[6:0];
 
+    // clear done low in reset
+    always @(posedge clk) begin
+        assert (!(rst && clear_done));
+    end
+
 endmodule
