@@ -290,11 +290,16 @@ ci-function-slice:
 ci-function-top:
 	signoff run signoff/aqm_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_function
 
+# The same function checks on the ECO's patched RTL and bench
+ci-function-eco: eco-src
+	signoff run signoff/aqm_slice_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/slice_eco_function
+	signoff run signoff/aqm_top_eco.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_eco_function
+
 ci-early: $(SLICE)/6_detail_place.odb $(TOP)/aqm_top.v
 	signoff run signoff/aqm_slice.toml --early $(SLICE)/6_detail_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/ci/slice_early
 	signoff run signoff/aqm_top.toml --early $(TOP)/aqm_top.v -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_early
 
-ci: ci-function-slice ci-function-top ci-flow equiv-slice test-checks ci-early check-reset check-bumps test-script-cases
+ci: ci-function-slice ci-function-top ci-function-eco ci-flow equiv-slice test-checks ci-early check-reset check-bumps test-script-cases
 
 # ---------------------------------------------------------------- project checks beyond sign-off
 
@@ -363,7 +368,7 @@ checks: check-scan check-reset check-slvt check-floorplan check-bumps test-scrip
 clean:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/handoff
 
-.PHONY: synth-slice place-slice abstract-slice check-slice ci-flow equiv-slice synth-top place-top ci-function-slice ci-function-top ci-early \
+.PHONY: synth-slice place-slice abstract-slice check-slice ci-flow equiv-slice synth-top place-top ci-function-slice ci-function-top ci-function-eco ci-early \
         cts-slice route-slice final-slice views-slice cts-top route-top final-top views signoff checks-final test-checks ci clean
 
 # Analyses on the sign-off outputs, after make signoff: hold at FF with every wire's R and C scaled by
