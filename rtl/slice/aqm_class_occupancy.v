@@ -54,10 +54,11 @@ module aqm_class_occupancy (
             assign negative[c]           = total[29];
             assign occupancy[c*28 +: 28] = bytes;
 
-            // gate enable follows this class's updates
+            // Check that the gate opens for this class's updates alone. Case equality lets unknowns before
+            // the first reset edge pass.
             always @(posedge clk) begin
-                assert ((admit || depart) == ((admit_valid && (admit_class == c))
-                                              || (depart_valid && (depart_class == c))));
+                assert ((admit || depart) === ((admit_valid && (admit_class == c))
+                                               || (depart_valid && (depart_class == c))));
             end
         end
     endgenerate

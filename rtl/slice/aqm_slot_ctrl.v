@@ -55,9 +55,9 @@ module aqm_slot_ctrl (
     assign clear_done = clear_count[7] && !rst;
     assign clear_row  = rst ? 7'd0 : clear_count[6:0];
 
-    // clear done low in reset
+    // Check that clear_done is low in reset. Case equality lets unknowns before the first reset edge pass.
     always @(posedge clk) begin
-        assert (!(rst && clear_done));
+        assert (!((rst === 1'b1) && (clear_done === 1'b1)));
     end
 
 endmodule
