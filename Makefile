@@ -238,11 +238,21 @@ include eco.mk
 # Hand-off views of both levels
 views: views-slice views-top
 
-# Sign-off of every level from a clean checkout: the slice first, since the top's check of its levels reads
-# the slice's own run, then the top, then the project's own checks on the final databases. Every step runs
-# even when one before it fails, and the target fails if any did. SIGNOFF_FLAGS=--release for a release.
+# Sign-off of release 1.2 from a clean checkout: the base built to GDS, the metal-only ECO applied to its
+# slice, sign-off of the changed slice and then of the top that holds it (the top's check of its levels
+# reads the slice's run), then the project's own checks on the ECO's databases. Every step runs even when
+# one before it fails, and the target fails if any did. SIGNOFF_FLAGS=--release for a release.
 SIGNOFF_FLAGS ?=
-signoff: views
+signoff: views eco
+	status=0; \
+	signoff run signoff/aqm_slice_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/aqm_top_eco.toml -j 12 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
+	exit $$status
+
+# Sign-off of the base, the design of release 1.1 with the spare cells, and the project's checks on its
+# final databases
+signoff-base: views
 	status=0; \
 	signoff run signoff/aqm_slice.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/aqm_top.toml -j 12 $(SIGNOFF_FLAGS) || status=1; \
@@ -276,6 +286,17 @@ checks-final: $(SLICE)/final.odb $(TOP)/final.odb
 	    SLVT_INPUTS="$(TOP)/final.v $(SLICE)/final.v" \
 	    SCAN_LAYOUTS="$(SLICE)/final.odb $(SLICE)/scan_chains.txt $(TOP)/final.odb $(TOP)/scan_chains.txt"
 
+# The same checks on the ECO's slice and the base top, with the ECO's RTL, the comparison of base and ECO
+# and the equivalence proofs of both, in a checks folder of their own
+checks-eco: $(ECO)/slice/final.odb $(ECO)/top/final.gds $(TOP)/final.odb
+	$(MAKE) --no-print-directory -k check-scan check-reset check-floorplan check-audit check-flat check-boundary check-slvt check-bumps \
+	    check-metal-only equiv-eco CHECKS=$(BUILD)/checks_eco \
+	    SLVT_INPUTS="$(TOP)/final.v $(ECO)/slice/final.v" \
+	    SCAN_LAYOUTS="$(ECO)/slice/final.odb $(SLICE)/scan_chains.txt $(TOP)/final.odb $(TOP)/scan_chains.txt" \
+	    SLICE_ROUTED_DB=$(abspath $(ECO))/slice/final.odb RESET_DESIGNS="design_eco.json designs/aqm_slice_eco.json" \
+	    FLAT_INPUTS="SLICE_NETLIST=$(abspath $(ECO))/slice/final.v SLICE_SPEF_SS=$(abspath $(ECO))/slice/final_ss.spef \
+	        SLICE_SPEF_FF=$(abspath $(ECO))/slice/final_ff.spef SLICE_VIEWS=$(abspath $(ECO))/slice"
+
 # ---------------------------------------------------------------- tests and housekeeping
 
 # The target check must reject a floorplan that breaks the rules
@@ -308,6 +329,10 @@ CHECKS_REAL := $(shell mkdir -p $(CHECKS) && realpath $(CHECKS))
 SLICE_ROUTED_DB ?= $(SLICE_REAL)/final.odb
 TOP_ROUTED_DB ?= $(shell mkdir -p $(TOP) && realpath $(TOP))/final.odb
 SLVT_INPUTS ?= $(TOP)/6_detail_place.def $(SLICE)/6_detail_place.def
+RESET_DESIGNS ?= design.json designs/aqm_slice.json
+# Flat timing and the boundary check take the final netlists, parasitics and views from the build unless
+# these name others, as KEY=VALUE pairs
+FLAT_INPUTS ?=
 SCAN_LAYOUTS ?= $(SLICE)/6_detail_place.odb $(SLICE)/scan_chains.txt $(TOP)/6_detail_place.odb $(TOP)/scan_chains.txt
 
 # Scan shift through every chain of both levels
@@ -316,7 +341,7 @@ check-scan: $(SLICE)/6_detail_place.odb $(TOP)/6_detail_place.odb
 
 # Control outputs known after reset, both levels' RTL
 check-reset:
-	env SIM_RUN="$(SIM_RUN)" CHECK_WORK=$(CHECKS_REAL) python3 scripts/reset_sim.py design.json designs/aqm_slice.json
+	env SIM_RUN="$(SIM_RUN)" CHECK_WORK=$(CHECKS_REAL) python3 scripts/reset_sim.py $(RESET_DESIGNS)
 
 # SLVT share over the whole design and each level
 check-slvt:
@@ -345,13 +370,13 @@ check-audit:
 # Flat timing, insertion delay and skew across both levels (final netlists and SPEF; see the script for the names)
 check-flat:
 	mkdir -p $(CHECKS)/flat
-	cd $(CHECKS)/flat && $(PNR_RUN) -log flat.log $(CURDIR)/scripts/flat_timing.tcl
+	cd $(CHECKS)/flat && env $(FLAT_INPUTS) $(PNR_RUN) -log flat.log $(CURDIR)/scripts/flat_timing.tcl
 
 # Slack across the slice boundaries: the top by the slice's views against flat timing (final netlists,
 # SPEF and views), with the ten worst flat paths and their slice and top parts
 check-boundary:
 	mkdir -p $(CHECKS)/boundary
-	cd $(CHECKS)/boundary && $(PNR_RUN) -log boundary.log $(CURDIR)/scripts/boundary_slack.tcl
+	cd $(CHECKS)/boundary && env $(FLAT_INPUTS) $(PNR_RUN) -log boundary.log $(CURDIR)/scripts/boundary_slack.tcl
 
 # Bump feed points of the top's drop analysis against the bump plan
 check-bumps: $(SLICE)/1_floorplan.odb
@@ -369,7 +394,7 @@ clean:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/handoff
 
 .PHONY: synth-slice place-slice abstract-slice check-slice ci-flow equiv-slice synth-top place-top ci-function-slice ci-function-top ci-function-eco ci-early \
-        cts-slice route-slice final-slice views-slice cts-top route-top final-top views signoff checks-final test-checks ci clean
+        cts-slice route-slice final-slice views-slice cts-top route-top final-top views signoff signoff-base checks-final checks-eco test-checks ci clean
 
 # Analyses on the sign-off outputs, after make signoff: hold at FF with every wire's R and C scaled by
 # HOLD_RC_FACTOR, and the slice's macro paths with and without the typical-view derate
