@@ -113,13 +113,22 @@ $(ECO_TOP)/final.gds: $(ECO_BASE_TOP)/final.def $(ECO_SLICE)/final.gds $(ECO_SLI
 	    -rd in_files="$(filter-out %/aqm_slice.gds,$(TOP_GDS_CELLS)) $(abspath $(ECO_SLICE))/final.gds" -rd seal_file= -rd layer_map= \
 	    -rd out_file=final.gds -rd tech_file=klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
 
+# The changed slice's GDS under the name that the hand-off copies
+$(ECO_SLICE)/aqm_slice.gds: $(ECO_SLICE)/final.gds
+	cp $< $@
+
+# Hand-off views of release 1.2: the changed slice, and the base top with it
+handoff-eco: $(ECO_SLICE)/aqm_slice.gds $(ECO_SLICE)/aqm_slice.lef $(ECO_TOP)/final.gds
+	$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_eco HANDOFF_SLICE_DIR=$(ECO_SLICE) \
+	    HANDOFF_TOP_GDS=$(ECO_TOP)/final.gds
+
 patch-eco: $(ECO_SLICE)/patch.txt
 route-eco: $(ECO_SLICE)/final.odb
 views-eco: $(ECO_SLICE)/aqm_slice.lef $(ECO_SLICE)/final.gds
 gds-eco: $(ECO_TOP)/final.gds
 eco: synth-eco route-eco views-eco gds-eco
 
-.PHONY: patch-eco route-eco views-eco gds-eco eco
+.PHONY: patch-eco route-eco views-eco gds-eco eco handoff-eco
 
 # ---------------------------------------------------------------- equivalence
 

@@ -437,6 +437,41 @@ The slice has ten groups (220 cells, 23.2 um2, 1.6% of its 13,500 routed cells a
 
 The slice's starting utilization counts the synthesized cells and the macros at the floorplan, where the spares are not yet placed: 54.00% (1,720 um2 and 2,809 um2 over 8,387 um2 of core). With the spares it is 54.28%, within the 0.5 points that the target check allows, so the outline and the die areas stay as they are.
 
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+Release 1.2 changes the enqueue verdict (L4S marking, *Interface and registers*, Enqueue step 4) after the base was laid out, as it would be changed after tape-out. The base's RTL, bench and scripts stay as they are, and ``make`` rebuilds the base's databases from them. The change is two patches in ``eco/`` (the model and bench, then the RTL), which ``make eco-src`` applies to a copy. On the base's routed slice, ``scripts/eco_patch.py`` finds the nets that the new next-state functions need by random simulation of the routed netlist against the RTL's signals, and maps the difference onto spare gates. ``flow/eco_slice.tcl`` wires the chosen spares, moves the changed registers' inputs, and routes only the touched nets again. No cell is added, removed, moved, resized or turned, and the stage fails if one is. The top's own layout does not change: its GDS is streamed again with the changed slice in place.
+
+The change reaches 18 registers (``verdict[1:0]``, ``e4_count_add``, ``e4_drop_add`` and ``e4_length_add[13:0]``). The base's comparator ``p_eff <= MARK_LIMIT`` already exists, so the patch does not build ``p_eff = 0xFFFF``. It feeds the comparator a limit of 0xFFFE for ECT(1) and CE instead: 15 AND gates and one OR gate force the limit bits from ECN bit 0, and an inverter gives that bit's true polarity from its flop's QN. These 17 gates lie on the limit's path, which has slack, and not on the verdict's critical path. A patch of 7 gates that builds ``p_eff = 0xFFFF`` from five AND4 spares missed setup by 46.5 ps, because it sat on that path (run ``eco_slice_01``).
+
+A metal-only change leaves every layer below M1 as it was. ``scripts/metal_only.py`` compares the base and the ECO at each level, in the DEF (the same instances of the same masters at the same places, orientations and status) and in the GDS, where these layers must be unchanged over the whole die, the slices included at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer (GDS number)
+     - Content
+   * - WELL (1/0, 1/251)
+     - n-well
+   * - FIN (2/0), ACTIVE (11/0)
+     - fins and active
+   * - GATE (7/0), DUMMY (8/0), GCUT (10/0)
+     - gates, dummy gates and gate cut
+   * - NSELECT (12/0), PSELECT (13/0)
+     - n+ and p+ select implants
+   * - SLVT (97/0), LVT (98/0), SRAMVT (110/0)
+     - threshold implants
+   * - SDT (88/0), LISD (17/0), LIG (16/0)
+     - source-drain trench contact and the local interconnect
+   * - V0 (18/0)
+     - contact from the local interconnect to M1
+   * - P_SUB (3/251)
+     - substrate pin and label
+   * - BOUNDARY (100/0), DIEAREA (235/0)
+     - cell and die outlines, which follow the cells and the die
+
+M1 to M9 and V1 to V9 may differ. The ECO's sign-off configurations add a frozen table: at the slice the ports, pins, outline, placement, clock tree and base layers must equal the routed base's, and at the top its whole layout.
+
 Clock plan
 ----------
 
