@@ -259,18 +259,21 @@ signoff-base: views
 	$(MAKE) --no-print-directory checks-final || status=1; \
 	exit $$status
 
-# Further DRC window draws of one level's final GDS, after make signoff, each in a folder of its own
+# Further DRC window draws of one level's final GDS, after make signoff, each in a folder of its own.
+# DRAW_CONFIG=aqm_slice_eco or aqm_top_eco draws on the ECO's layouts, into slice_eco_sN or top_eco_sN.
 DRAW_LEVEL ?= slice
+DRAW_CONFIG ?= aqm_$(DRAW_LEVEL)
+DRAW_NAME = $(patsubst aqm_%,%,$(DRAW_CONFIG))
 DRAW_SEEDS ?= 1 2 3
 DRAW_CORES ?= 4
 drc-draws:
 	mkdir -p $(BUILD)/draws
 	status=0; \
 	for seed in $(DRAW_SEEDS); do \
-	    echo "drc draw: aqm_$(DRAW_LEVEL), seed $$seed"; \
-	    signoff run signoff/aqm_$(DRAW_LEVEL).toml --only drc --seed $$seed -j $(DRAW_CORES) \
-	        --out $(BUILD)/draws/$(DRAW_LEVEL)_s$$seed > $(BUILD)/draws/$(DRAW_LEVEL)_s$$seed.log 2>&1 || status=1; \
-	    grep -E "^(PASS|FAIL) +drc|SIGNOFF" $(BUILD)/draws/$(DRAW_LEVEL)_s$$seed.log; \
+	    echo "drc draw: $(DRAW_CONFIG), seed $$seed"; \
+	    signoff run signoff/$(DRAW_CONFIG).toml --only drc --seed $$seed -j $(DRAW_CORES) \
+	        --out $(BUILD)/draws/$(DRAW_NAME)_s$$seed > $(BUILD)/draws/$(DRAW_NAME)_s$$seed.log 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL) +drc|SIGNOFF" $(BUILD)/draws/$(DRAW_NAME)_s$$seed.log; \
 	done; \
 	exit $$status
 

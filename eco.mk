@@ -177,3 +177,15 @@ check-metal-only: $(ECO_SLICE)/final.gds $(ECO_TOP)/final.gds
 	exit $$status
 
 .PHONY: check-metal-only
+
+# ---------------------------------------------------------------- DRC windows of the rerouted nets
+
+# Windows of the nets that the ECO routed again, with the ECO's sign-off runs and draws that checked each.
+# Draws of the base layout are left out, since they never saw the new wiring.
+drc-eco-coverage:
+	python3 scripts/drc_windows.py --within aqm_slice=$(ECO_TOP)/final.def \
+	    --changed $(ECO_BASE)/final.def $(ECO_SLICE)/final.def \
+	    $(BUILD)/signoff/aqm_slice_eco/drc $(wildcard $(BUILD)/draws/slice_eco_s*/drc) \
+	    $(BUILD)/signoff/aqm_top_eco/drc $(wildcard $(BUILD)/draws/top_eco_s*/drc)
+
+.PHONY: drc-eco-coverage

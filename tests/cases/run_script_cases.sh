@@ -122,6 +122,32 @@ command=(bash -c "python3 '$cases/drc_window_clips.py' '$work/drc_unfinished' &&
     && python3 scripts/drc_windows.py '$work/drc_unfinished'")
 expect_failure drc_window_unfinished "window1.gds has no finished deck run beside it" "drc windows: FAIL"
 
+# DRC windows of an ECO: a net routed again in the block's east window, which only the west window's run checked
+eco_drc=$work/drc_eco
+eco_drc_run="python3 '$cases/drc_eco_case.py' '$eco_drc' > /dev/null && python3 scripts/drc_windows.py"
+command=(bash -c "$eco_drc_run --changed '$eco_drc/base.def' '$eco_drc/eco.def' '$eco_drc/block_west'")
+expect_failure drc_eco_unchecked "changed net moved (wiring differs): column 1 row 0" \
+    "column 1 row 0, 1 changed nets (moved): UNCHECKED" "drc windows: FAIL"
+
+# DRC windows of an ECO: the same net with its window checked, once in the block and once in a mirrored copy at the top
+for checked in "block_east||'$eco_drc/block_east'" "top|--within drc_case='$eco_drc/top.def'|'$eco_drc/top_east'"; do
+    IFS='|' read -r name options folder <<< "$checked"
+    name=drc_eco_checked_$name
+    echo "script case: $name"
+    if bash -c "$eco_drc_run $options --changed '$eco_drc/base.def' '$eco_drc/eco.def' '$eco_drc/block_west' $folder" \
+            > "$work/$name.log" 2>&1 && grep -q "drc windows: PASS" "$work/$name.log"; then
+        echo "script case: $name passed as it must: $(grep -m1 '1 changed nets (moved)' "$work/$name.log")"
+        passed=$((passed + 1))
+    else
+        echo "script case: $name failed a changed net whose window was checked"
+        failed=$((failed + 1))
+    fi
+done
+
+# DRC windows of an ECO: a number in a net's wiring where a via belongs
+command=(bash -c "$eco_drc_run --changed '$eco_drc/base.def' '$eco_drc/eco_garbled.def' '$eco_drc/block_west' '$eco_drc/block_east'")
+expect_failure drc_eco_garbled "net moved: cannot parse '250' in the wiring" "drc windows: FAIL"
+
 # SPEF scaling: a copy cut off inside its last net
 command=(python3 scripts/scale_spef.py "$cases/spef_truncated.spef" "$work/spef_truncated_scaled.spef" --factor 0.9)
 expect_failure spef_truncated "net \*3 has no \*END" "spef: FAIL"
