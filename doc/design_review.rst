@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by reading only. Each finding is a concrete case that the plan as first written got wrong, worked through step by step. The table gives its severity, the change made to the plan or the reason that none was needed, and the bench run or flow run that covers it. Every serious finding has a test or a run. Rows DR-20 to DR-24 were found in a later reading of the plan, and their fixes are in *Interface and registers*. Rows DR-25 and DR-26 were found in a review of the first routed pass.
+The plan was reviewed against the requirements before any design work, by reading only. Each finding is a concrete case that the plan as first written got wrong, worked through step by step. The table gives its severity, the change made to the plan or the reason that none was needed, and the bench run or flow run that covers it. Every serious finding has a test or a run. Rows DR-20 to DR-24 were found in a later reading of the plan, and their fixes are in *Interface and registers*. Rows DR-25 and DR-26 were found in a review of the first routed pass, and rows DR-27 to DR-35 in a hand-off review of release 1.1.
 
 Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-off's bench check at both levels in run ``release_04`` (commit ``8f269bd``), and each serious finding with an RTL fix has a planted fault in ``tests/faults`` that the bench catches (sign-off's ``faults`` check). Each bench check was also seen to fail when the reference model was given the fault that the finding describes (L of 7 or 9, a changed LFSR tap, the unrounded average, no empty-queue rule, no epoch, the 31-slot rule at 30 or 32). The layout runs name their records in ``runs/``.
 
@@ -171,3 +171,57 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-o
      - No RTL change. *Interface and registers* states the condition that keeps the records sound: every packet from before a core reset is dequeued or discarded before the next core reset, and the traffic manager starts empty after a power-up.
      - test=double_reset, with descriptors held across one and across both resets, checked against the model
      - passes
+   * - DR-27
+     - No record named the flat worst path, and flat setup (+29.5 ps in release 1.1) lay well below the top's sign-off (+41.4 ps). The worst path lies in the top, and the gap comes from the flow's parasitics and timer. On paths across a slice boundary the top timed by the slice's views was kinder than flat by up to 3.5 ps at setup and 10.9 ps at hold, because flat port budgets counted from a register inside a slice and the views lump each boundary net's inner part into a pin.
+     - moderate
+     - Flat timing counts the port budgets from the top's own registers, as the top's sign-off does. The views carry a 1 ps guard on every boundary check and clock-to-output arc. The README gives the flat figure as the block's.
+     - ``scripts/boundary_slack.tcl`` in every sign-off run, with the ten worst flat setup and hold paths and their slice and top parts, and its case of a kinder view (runs ``flat_paths_01`` and ``release_06``)
+     - passes
+   * - DR-28
+     - The top's repair on its routed database took the double-spacing rule off ``core_clk`` and ``mgmt_clk`` (release 1.1), whose pins sat on M4, and the 31 trunk nets that the clock script builds by hand never had the rule. With the spare cells in the base, the router also took trunk nets through M4 and M5 for one-track jogs where the spine's signals filled M6.
+     - moderate
+     - Clock pins on M6 with the edge around them kept free, the tree's rule on the hand-built trunk, lower M6 capacity for global routing in the spine's middle, stray trunk nets routed again ahead of the others, and a repair stage that stops instead of dropping a rule.
+     - the route audit's trunk-rule check and its case ``route_audit_trunk_rule`` (runs ``trunk_rule_01`` and ``release_06``)
+     - passes
+   * - DR-29
+     - The README named releases by tags, which the landed repository does not hold, and said that only documents changed after ``8f269bd``, where the Makefile, ``.ci/run``, ``scripts/drc_windows.py`` and ``tests/cases`` had changed as well.
+     - minor
+     - Each release is named by its commit and run, with what changed since.
+     - the README's release sections
+     - done
+   * - DR-30
+     - The DRC row did not give the stock-rule markers that sign-off counts without judging (112,014 in 12 rules at the top in release 1.1), nor that antenna is not judged.
+     - minor
+     - The markers are given by rule at both levels. Antenna is not judged at either level because the kit gives no antenna rules (no ANTENNA statement in its LEFs and none in the deck).
+     - run ``drc_unjudged_01`` and the README's DRC row
+     - done
+   * - DR-31
+     - The SRAM has a typical view only. Its ±10% derate was on cell delays alone, so its setup and hold checks stayed at the view's 50 ps against the 55 ps that the budgets plan.
+     - moderate
+     - The derate covers the macro's checks as well (``-cell_check``). Figures through the macro are marked as estimates.
+     - run ``macro_derate_01``, ``make analysis-macro-derate``
+     - passes
+   * - DR-32
+     - Hold at FF is timed on the one extraction that serves every corner, so a die whose wires have less resistance and capacitance was never timed.
+     - moderate
+     - No change needed: with every wire's R and C 10% lower, hold passes at the slice, the top and flat (+8.7, +11.3 and +8.7 ps on release 1.1). The analysis is repeated on each release.
+     - runs ``hold_rc_01`` and ``release_06``, ``make analysis-hold-rc``
+     - passes
+   * - DR-33
+     - Two mutants survive sign-off's mutants check: ``clear_done`` high in the first reset cycle (slice mutant 8) and class 7's occupancy gate open in idle cycles (top control mutant 103). Neither changes a port.
+     - minor
+     - An assertion for each in the RTL. Sign-off's mutant simulation drops assertions, so each mutant is also planted as a fault, which the assertion catches through the bench.
+     - faults ``dr33_clear_done_in_reset`` and ``dr33_gate_open_when_idle`` (run ``mutants_02``)
+     - passes, both still counted as survivors by the mutants check
+   * - DR-34
+     - The README called sign-off's logic cells (10,721 and 9,097) the synthesized cells, which are 10,729 and 9,102, and the plan did not say where the top's cells go from 9,102 synthesized to 20,803 routed.
+     - minor
+     - The README names each figure, and the plan's Sizes gives the classes of added cells at both levels.
+     - ``scripts/cell_classes.py`` (``make cell-classes``)
+     - done
+   * - DR-35
+     - The README's picture showed the slices as empty boxes.
+     - minor
+     - The picture is drawn from the top's merged GDS, with the slices' own layout in place.
+     - ``scripts/gds_image.py`` (``make gds-image``)
+     - done

@@ -533,3 +533,93 @@ nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` 
      - 0 judged markers in every draw; 884 of 884 top windows
      - 82544
      - ``drc_draws_04.rst``
+   * - flat_paths_01
+     - both
+     - analysis on the layouts of release_05: ten worst flat paths, top by the views against flat at 1,912 boundary items, views guarded and flat budgets from the top's registers
+     - +29.5 (flat)
+     - 0
+     - +9.2 (flat, FF)
+     - n/a
+     - n/a
+     - 82544
+     - ``flat_paths_01.rst``
+   * - trunk_rule_01
+     - top
+     - final-top with the release 1.1 slice, then on the base with spares: clock pins on M6, rule on every trunk net, M6 room in the spine, strays routed again
+     - +53.1 (flow)
+     - 0
+     - +16.2 (flow)
+     - 0 route edges
+     - 0 router violations
+     - 82544
+     - ``trunk_rule_01.rst``
+   * - drc_unjudged_01
+     - both
+     - reading of sign-off's DRC outputs of release_05: stock-rule markers by rule, antenna not judged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21,280 and 112,014 stock markers, not judged
+     - 8785 / 82544
+     - ``drc_unjudged_01.rst``
+   * - macro_derate_01
+     - slice
+     - analysis on the layout of release_05: worst paths through the SRAM with and without its derate
+     - +46.1
+     - 0
+     - +8.6 (FF)
+     - n/a
+     - n/a
+     - 8785
+     - ``macro_derate_01.rst``
+   * - hold_rc_01
+     - both
+     - analysis on the layouts of release_05: hold at FF with wire R and C 10% lower, slice, top and flat
+     - n/a
+     - n/a
+     - +8.7, +11.3, +8.7 (FF, scaled)
+     - n/a
+     - n/a
+     - 8785 / 82544
+     - ``hold_rc_01.rst``
+   * - mutants_02
+     - both
+     - sign-off mutants, bench and coverage with the two new assertions; faults planting the survivors
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants_02.rst``
+   * - l4s_bench_01
+     - both
+     - sign-off design and bench of the ECO's bench on the RTL of release 1.1: 7 of 11 runs fail; with the RTL change all pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``l4s_bench_01.rst``
+   * - eco_slice_01
+     - slice
+     - metal-only ECO on the routed base: 17 spare gates, 38 nets routed again, four equivalence proofs
+     - +38.8 (flow)
+     - 0
+     - +9.1 (flow, FF)
+     - n/a
+     - 0 router violations
+     - 8785
+     - ``eco_slice_01.rst``
+   * - base_signoff_01
+     - both
+     - clean make signoff-base on 2d093a0 with --record: the base with spares, SIGNOFF PASS at both levels, every project script passing
+     - +21.6 (flat)
+     - 0
+     - +4.1 (top, FF)
+     - 0 route edges
+     - 0 judged markers
+     - 82544
+     - ``base_signoff_01.rst``

@@ -96,3 +96,65 @@ to_ns = "traffic_end_ns"
 macro_mw.fakeregfile_128x64 = 1.2
 
 # The design review faults are left out, since their patches apply to rtl/ and not to the ECO sources
+
+# Design review findings, each with its RTL fix undone in the base RTL, which the ECO's sources are made
+# from again
+[[fault]]
+patch = "tests/faults/dr01_late_probability.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr02_truncated_average.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr03_sweep_ignores_empty.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr04_single_step_lfsr.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr08_gate_without_reset.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr10_capture_during_clear.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr20_stale_dequeue_applied.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr23_capture_per_word.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr24_capture_starved.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr25_lfsr_gate_without_reset.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr33_clear_done_in_reset.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dr33_gate_open_when_idle.patch"
+build = "make eco-src"
+fails = "bench"
