@@ -239,25 +239,54 @@ include eco.mk
 views: views-slice views-top
 
 # Sign-off of release 1.2 from a clean checkout: the base built to GDS, the metal-only ECO applied to its
-# slice, sign-off of the changed slice and then of the top that holds it (the top's check of its levels
-# reads the slice's run), then the project's own checks on the ECO's databases. Every step runs even when
+# slice, sign-off of the changed slice, its views from sign-off's parasitics, then sign-off of the top that
+# holds it (the top's check of its levels reads the slice's run), then the project's own checks on the ECO's
+# databases. Every step runs even when
 # one before it fails, and the target fails if any did. SIGNOFF_FLAGS=--release for a release.
 SIGNOFF_FLAGS ?=
-signoff: views eco
+signoff: views-slice final-top eco
 	status=0; \
 	signoff run signoff/aqm_slice_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-views-eco || status=1; \
 	signoff run signoff/aqm_top_eco.toml -j 12 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
 	exit $$status
 
 # Sign-off of the base, the design of release 1.1 with the spare cells, and the project's checks on its
 # final databases
-signoff-base: views
+signoff-base: views-slice final-top
 	status=0; \
 	signoff run signoff/aqm_slice.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-views-base || status=1; \
 	signoff run signoff/aqm_top.toml -j 12 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks-final || status=1; \
 	exit $$status
+
+# Timing views of the signed-off slice from sign-off's own parasitics, one corner a session, which the top's
+# sign-off, flat timing's boundary check and the hand-off read. The flow's views come from the flow's own
+# extraction, which the top's layout was built with.
+# signoff_views(slice layout folder, sign-off run of the slice)
+define signoff_views
+	rm -rf $(1)/signoff_views && mkdir -p $(1)/signoff_views
+	for corner in ss tt ff; do \
+	    spef=$(abspath $(BUILD))/signoff/$(2)/parasitics/$$(echo $$corner | tr a-z A-Z).spef; \
+	    test -s $$spef || { echo "missing $$spef"; exit 1; }; \
+	    (cd $(1)/signoff_views && env LEVEL=slice DESIGN=aqm_slice FLOW_DIR=$(CURDIR)/flow SDC_FILE=$(CURDIR)/$(SLICE_SDC) \
+	        VIEW_CORNER=$$corner VIEW_LAYOUT=$(abspath $(1))/final.odb VIEW_SPEF=$$spef \
+	        $(PNR_RUN) -log abstract_$$corner.log $(CURDIR)/flow/abstract.tcl > /dev/null) \
+	        || { tail -20 $(1)/signoff_views/abstract_$$corner.log; exit 1; }; \
+	    grep "^views:" $(1)/signoff_views/abstract_$$corner.log; \
+	done
+	cp $(1)/aqm_slice.lef $(1)/signoff_views/aqm_slice.lef
+endef
+
+signoff-views-base:
+	$(call signoff_views,$(SLICE),aqm_slice)
+
+signoff-views-eco:
+	$(call signoff_views,$(ECO)/slice,aqm_slice_eco)
+
+.PHONY: signoff-base signoff-views-base signoff-views-eco
 
 # Further DRC window draws of one level's final GDS, after make signoff, each in a folder of its own.
 # DRAW_CONFIG=aqm_slice_eco or aqm_top_eco draws on the ECO's layouts, into slice_eco_sN or top_eco_sN.
@@ -284,10 +313,18 @@ drc-coverage:
 	    $(BUILD)/signoff/aqm_slice/drc $(wildcard $(BUILD)/draws/slice_s*/drc) \
 	    $(BUILD)/signoff/aqm_top/drc $(wildcard $(BUILD)/draws/top_s*/drc)
 
+# Flat timing and the boundary check after sign-off read its netlists and parasitics, which its top timed
+# the slice views against
+signoff_flat_inputs = SLICE_NETLIST=$(abspath $(BUILD))/signoff/$(1)/layout/final.v \
+    TOP_NETLIST=$(abspath $(BUILD))/signoff/$(2)/layout/final.v \
+    SLICE_SPEF_SS=$(abspath $(BUILD))/signoff/$(1)/parasitics/SS.spef SLICE_SPEF_FF=$(abspath $(BUILD))/signoff/$(1)/parasitics/FF.spef \
+    TOP_SPEF_SS=$(abspath $(BUILD))/signoff/$(2)/parasitics/SS.spef TOP_SPEF_FF=$(abspath $(BUILD))/signoff/$(2)/parasitics/FF.spef
+
 checks-final: $(SLICE)/final.odb $(TOP)/final.odb
 	$(MAKE) --no-print-directory -k check-scan check-reset check-floorplan check-audit check-flat check-boundary check-slvt check-bumps \
 	    SLVT_INPUTS="$(TOP)/final.v $(SLICE)/final.v" \
-	    SCAN_LAYOUTS="$(SLICE)/final.odb $(SLICE)/scan_chains.txt $(TOP)/final.odb $(TOP)/scan_chains.txt"
+	    SCAN_LAYOUTS="$(SLICE)/final.odb $(SLICE)/scan_chains.txt $(TOP)/final.odb $(TOP)/scan_chains.txt" \
+	    FLAT_INPUTS="$(call signoff_flat_inputs,aqm_slice,aqm_top) SLICE_VIEWS=$(abspath $(SLICE))/signoff_views"
 
 # The same checks on the ECO's slice and the base top, with the ECO's RTL, the comparison of base and ECO
 # and the equivalence proofs of both, in a checks folder of their own
@@ -297,8 +334,7 @@ checks-eco: $(ECO)/slice/final.odb $(ECO)/top/final.gds $(TOP)/final.odb
 	    SLVT_INPUTS="$(TOP)/final.v $(ECO)/slice/final.v" \
 	    SCAN_LAYOUTS="$(ECO)/slice/final.odb $(SLICE)/scan_chains.txt $(TOP)/final.odb $(TOP)/scan_chains.txt" \
 	    SLICE_ROUTED_DB=$(abspath $(ECO))/slice/final.odb RESET_DESIGNS="design_eco.json designs/aqm_slice_eco.json" \
-	    FLAT_INPUTS="SLICE_NETLIST=$(abspath $(ECO))/slice/final.v SLICE_SPEF_SS=$(abspath $(ECO))/slice/final_ss.spef \
-	        SLICE_SPEF_FF=$(abspath $(ECO))/slice/final_ff.spef SLICE_VIEWS=$(abspath $(ECO))/slice"
+	    FLAT_INPUTS="$(call signoff_flat_inputs,aqm_slice_eco,aqm_top_eco) SLICE_VIEWS=$(abspath $(ECO))/slice/signoff_views"
 
 # ---------------------------------------------------------------- tests and housekeeping
 
@@ -321,7 +357,7 @@ ci-function-eco: eco-src
 
 ci-early: $(SLICE)/6_detail_place.odb $(TOP)/aqm_top.v
 	signoff run signoff/aqm_slice.toml --early $(SLICE)/6_detail_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/ci/slice_early
-	signoff run signoff/aqm_top.toml --early $(TOP)/aqm_top.v -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_early
+	signoff run signoff/aqm_top.toml --early $(TOP)/aqm_top.v -D slice_views=$(SLICE) -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_early
 
 ci: ci-function-slice ci-function-top ci-function-eco ci-flow equiv-slice test-checks ci-early check-reset check-bumps test-script-cases
 

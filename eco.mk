@@ -117,10 +117,10 @@ $(ECO_TOP)/final.gds: $(ECO_BASE_TOP)/final.def $(ECO_SLICE)/final.gds $(ECO_SLI
 $(ECO_SLICE)/aqm_slice.gds: $(ECO_SLICE)/final.gds
 	cp $< $@
 
-# Hand-off views of release 1.2: the changed slice, and the base top with it
+# Hand-off views of release 1.2, after make signoff: the changed slice, and the base top with it
 handoff-eco: $(ECO_SLICE)/aqm_slice.gds $(ECO_SLICE)/aqm_slice.lef $(ECO_TOP)/final.gds
 	$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_eco HANDOFF_SLICE_DIR=$(ECO_SLICE) \
-	    HANDOFF_TOP_GDS=$(ECO_TOP)/final.gds
+	    HANDOFF_TOP_GDS=$(ECO_TOP)/final.gds SLICE_VIEWS=$(abspath $(ECO_SLICE))/signoff_views
 
 patch-eco: $(ECO_SLICE)/patch.txt
 route-eco: $(ECO_SLICE)/final.odb

@@ -3,6 +3,8 @@
 HANDOFF ?= $(BUILD)/handoff
 # The slice's and the top's layouts that the views come from: the base's unless the ECO's are named
 HANDOFF_SLICE_DIR ?= $(SLICE)
+# The slice's timing views from its sign-off's parasitics, which the top's sign-off read
+HANDOFF_SLICE_VIEWS ?= $(HANDOFF_SLICE_DIR)/signoff_views
 HANDOFF_TOP_GDS ?= $(TOP)/final.gds
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_SLICE := $(HANDOFF)/aqm_slice
@@ -41,7 +43,7 @@ endef
 $(eval $(call handoff_copy,$(HANDOFF_SLICE)/aqm_slice.gds,$(HANDOFF_SLICE_DIR)/aqm_slice.gds))
 $(eval $(call handoff_copy,$(HANDOFF_SLICE)/aqm_slice.v,$(HANDOFF_SLICE_DIR)/final.v))
 $(foreach corner,$(HANDOFF_CORNERS), \
-    $(eval $(call handoff_copy,$(HANDOFF_SLICE)/aqm_slice_$(corner).lib,$(HANDOFF_SLICE_DIR)/aqm_slice_$(corner).lib)) \
+    $(eval $(call handoff_copy,$(HANDOFF_SLICE)/aqm_slice_$(corner).lib,$(HANDOFF_SLICE_VIEWS)/aqm_slice_$(corner).lib)) \
     $(eval $(call handoff_copy,$(HANDOFF_SLICE)/aqm_slice_$(corner).spef,$(HANDOFF_SLICE_DIR)/final_$(corner).spef)))
 # handoff_sdc(level, design, level dir, hand-off dir, mode): the mode's constraints resolved on the layout
 define handoff_sdc
@@ -91,11 +93,12 @@ $(HANDOFF_TOP)/aqm_top.lef $(HANDOFF_TOP)/aqm_top_reserved_tracks.rpt &: $(TOP)/
 	@echo "checking the reserved tracks of the hand-off abstract"
 	$(call reserved_tracks,$(HANDOFF_TOP)/aqm_top.lef,$(TOP),top,$(HANDOFF_TOP)/aqm_top_reserved_tracks.rpt)
 
-HANDOFF_TOP_TIMING_ENV = SDC_FILE=$(CURDIR)/$(TOP_SDC) VIEW_LAYOUT=$(abspath $(TOP))/final.odb VIEW_OUT=$(abspath $(HANDOFF_TOP))
+HANDOFF_TOP_TIMING_ENV = SDC_FILE=$(CURDIR)/$(TOP_SDC) VIEW_LAYOUT=$(abspath $(TOP))/final.odb VIEW_OUT=$(abspath $(HANDOFF_TOP)) \
+    SLICE_VIEWS=$(abspath $(HANDOFF_SLICE_VIEWS))
 
 # Parasitics and timing view, one corner a session, each timed with the slice's view of the same corner
 define handoff_top_corner
-$(HANDOFF_TOP)/aqm_top_$(1).lib $(HANDOFF_TOP)/aqm_top_$(1).spef &: $(TOP)/final.odb $(HANDOFF_SLICE_DIR)/aqm_slice_$(1).lib \
+$(HANDOFF_TOP)/aqm_top_$(1).lib $(HANDOFF_TOP)/aqm_top_$(1).spef &: $(TOP)/final.odb $(HANDOFF_SLICE_VIEWS)/aqm_slice_$(1).lib \
         $(TOP_SDC) flow/handoff_timing.tcl flow/common.tcl flow/settings_top.tcl
 	@echo "writing the $(1) parasitics and timing view of aqm_top"
 	@mkdir -p $(HANDOFF_TOP)
@@ -125,9 +128,9 @@ define HANDOFF_TABLE
 aqm_slice/aqm_slice.gds|final-slice: GDS stream of $(HANDOFF_SLICE_DIR)/final.def
 aqm_slice/aqm_slice.lef|handoff: flow/handoff_lef.tcl on $(HANDOFF_SLICE_DIR)/final.odb
 aqm_slice/aqm_slice_reserved_tracks.rpt|handoff: scripts/reserved_tracks.py on aqm_slice.lef
-aqm_slice/aqm_slice_ss.lib|views-slice: flow/abstract.tcl at ss on $(HANDOFF_SLICE_DIR)/final.odb
-aqm_slice/aqm_slice_tt.lib|views-slice: flow/abstract.tcl at tt on $(HANDOFF_SLICE_DIR)/final.odb
-aqm_slice/aqm_slice_ff.lib|views-slice: flow/abstract.tcl at ff on $(HANDOFF_SLICE_DIR)/final.odb
+aqm_slice/aqm_slice_ss.lib|signoff: flow/abstract.tcl at ss on $(HANDOFF_SLICE_DIR)/final.odb with sign-off's parasitics
+aqm_slice/aqm_slice_tt.lib|signoff: flow/abstract.tcl at tt on $(HANDOFF_SLICE_DIR)/final.odb with sign-off's parasitics
+aqm_slice/aqm_slice_ff.lib|signoff: flow/abstract.tcl at ff on $(HANDOFF_SLICE_DIR)/final.odb with sign-off's parasitics
 aqm_slice/aqm_slice.v|final-slice: flow/final_slice.tcl
 aqm_slice/aqm_slice_ss.spef|final-slice: flow/final_slice.tcl
 aqm_slice/aqm_slice_tt.spef|final-slice: flow/final_slice.tcl

@@ -14,9 +14,16 @@ foreach lib $::block_libs {
     read_liberty $lib
 }
 read_db $layout
-set routed [file exists final_$corner.spef]
+set spef final_$corner.spef
+set routed [file exists $spef]
 if {$layout ne "final.odb"} {
     set routed 0
+}
+
+# Take sign-off's parasitics where VIEW_SPEF names them, for the views that the top's sign-off reads
+if {[info exists ::env(VIEW_SPEF)]} {
+    set spef $::env(VIEW_SPEF)
+    set routed 1
 }
 
 # Time the views without the port driving cells, since write_timing_model would add the driver's delay to
@@ -41,13 +48,13 @@ read_sdc ${design}_views.sdc
 source $platform_dir/setRC.tcl
 if {$routed} {
     set_propagated_clock [all_clocks]
-    read_spef final_$corner.spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
-puts "views: $corner corner from $layout, [expr {$routed ? "extracted parasitics" : "placement estimates"}]"
+puts "views: $corner corner from $layout, [expr {$routed ? "parasitics of $spef" : "placement estimates"}]"
 
-if {$corner eq "ss"} {
+if {$corner eq "ss" && ![info exists ::env(VIEW_SPEF)]} {
     write_abstract_lef -bloat_occupied_layers $design.lef
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design ${design}_$corner.lib

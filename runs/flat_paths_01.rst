@@ -345,16 +345,37 @@ To run it after ``make signoff``, the Makefile needs (not added here)::
 
 with ``check-boundary`` added to the ``$(MAKE) ... -k`` list of ``checks-final`` and to its ``.PHONY`` line.
 
+On sign-off's parasitics
+------------------------
+
+The check above compares both sides on the flow's own parasitics, from which the views are written. The
+top's sign-off, however, reads sign-off's extraction of the top together with the views. On the build of
+run ``eco_signoff_01`` the same check with sign-off's parasitics and netlists on both sides failed::
+
+    boundary: FAIL setup ss: 1912 items, 132 with the view's slack over the flat by more than 0.5 ps; largest +1.72 ps at in u_slice7/scan_in[0]
+    boundary: FAIL hold ff: 1912 items, 262 with the view's slack over the flat by more than 0.5 ps; largest +1.70 ps at out u_slice4/pool_occ_bytes[25]
+
+The views lump the slice's side of each boundary net as the flow extracts it, and sign-off's extraction
+of the same wires differs by up to 2.7 ps along a boundary path. A larger guard would cover it, but a
+4 ps guard changed the top's trees in a trial build and raised flat skew to 110.5 ps, over the 100 ps
+target. The views that the top's sign-off reads are now written a second time after the slice's
+sign-off, from sign-off's own parasitics of the slice (``make signoff-views-eco``, ``VIEW_SPEF`` in
+``flow/abstract.tcl``), with the same 1 ps guard. The top's layout is still built with the flow's views.
+With those views the check on sign-off's parasitics passed on the same build::
+
+    boundary: pass setup ss: 1912 items, 0 with the view's slack over the flat by more than 0.5 ps; largest -0.79 ps at in u_slice2/scan_in[0]
+    boundary: pass hold ff: 1912 items, 0 with the view's slack over the flat by more than 0.5 ps; largest -0.76 ps at out u_slice0/scan_out[2]
+
+and the top's worst hold by the views read +4.1 ps against +5.3 ps flat. After ``make signoff``, flat timing
+and the boundary check read sign-off's netlists and parasitics at both levels and these views.
+
 Not checked
 -----------
 
-- The guard changes the slice's views, and ``flow/abstract.tcl`` is in their stamp, so the next ``make`` writes new
-  views and reruns the top from its floorplan, whose stages are stamped with them. The top's layout may then differ
-  from release 1.1's. That rebuild and a sign-off on it were not run.
 - The TT views, the shift mode (sign-off times it with the same functional views), recovery, removal and gating checks
   (sign-off turns them on; neither side does here), and slew, capacitance and pulse-width limits at the boundary.
-- Boundary paths in sign-off's own timer and parasitics. The view reads the same there, but the top's part differs as
-  on the worst path above. Timed in OpenSTA without the layout, the budget procedure counts the slices' clock pins as
+- Boundary paths in sign-off's own timer. The view reads the same there, but the top's part differs as on the worst
+  path above. Timed in OpenSTA without the layout, the budget procedure counts the slices' clock pins as
   registers and takes other reference registers, and OpenSTA gave no reconvergence credit against a reference register
   where the place-and-route timer gives it (0.00 against 18.73 ps on a verdict output). Not pursued.
 - ``flat_timing.tcl`` still times both corners in one session, so its budgets count from the register nearest the mean

@@ -117,10 +117,28 @@ if {[catch read_parasitics message]} {
     finish 1 "cannot read the parasitics: $message"
 }
 
-# Read the SDC in its functional sign-off mode, with scan_en held low
+# Read the SDC in its functional sign-off mode, with scan_en held low. Flat, the slices' registers are
+# hidden from the budget procedure while the SDC is read, as in flat_timing.tcl, so that the port budgets
+# count from the top's own registers as in the top's sign-off.
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
-if {[catch {read_sdc $sdc} message]} {
+if {$level eq "flat"} {
+    namespace eval ::clock_arrival {}
+    proc ::clock_arrival::all_registers {args} {
+        set found {}
+        foreach pin [::all_registers {*}$args] {
+            if {[lindex [split [get_full_name $pin] /] 0] ni $::copies} {
+                lappend found $pin
+            }
+        }
+        return $found
+    }
+}
+set failed [catch {read_sdc $sdc} message]
+if {[info commands ::clock_arrival::all_registers] ne ""} {
+    rename ::clock_arrival::all_registers {}
+}
+if {$failed} {
     finish 1 "cannot read $sdc: $message"
 }
 set_propagated_clock [all_clocks]
