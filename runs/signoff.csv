@@ -45,11 +45,11 @@ aqm_top,core_area_um2,82161.9
 aqm_top,die_area_um2,82544.5
 aqm_top,excepted_endpoints,712
 aqm_top,exceptions,20
-aqm_top,hold_slack_ns,0.004065
+aqm_top,hold_slack_ns,0.003733
 aqm_top,max_delays_ns,1
 aqm_top,multicycles,19
 aqm_top,period_ns,1
-aqm_top,power_mw,249.455
+aqm_top,power_mw,249.454
 aqm_top,setup_slack_ns,0.038144
 aqm_top,synth_cells,9102
 aqm_top,timed_endpoints,19128
@@ -64,7 +64,7 @@ aqm_top_eco,core_area_um2,82161.9
 aqm_top_eco,die_area_um2,82544.5
 aqm_top_eco,excepted_endpoints,712
 aqm_top_eco,exceptions,20
-aqm_top_eco,hold_slack_ns,0.003965
+aqm_top_eco,hold_slack_ns,0.003683
 aqm_top_eco,max_delays_ns,1
 aqm_top_eco,multicycles,19
 aqm_top_eco,period_ns,1
