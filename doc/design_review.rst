@@ -174,14 +174,14 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-o
    * - DR-27
      - No record named the flat worst path, and flat setup (+29.5 ps in release 1.1) lay well below the top's sign-off (+41.4 ps). The worst path lies in the top, and the gap comes from the flow's parasitics and timer. On paths across a slice boundary the top timed by the slice's views was kinder than flat by up to 3.5 ps at setup and 10.9 ps at hold, because flat port budgets counted from a register inside a slice and the views lump each boundary net's inner part into a pin.
      - moderate
-     - Flat timing counts the port budgets from the top's own registers, as the top's sign-off does. The views carry a 1 ps guard on every boundary check and clock-to-output arc. The README gives the flat figure as the block's.
-     - ``scripts/boundary_slack.tcl`` in every sign-off run, with the ten worst flat setup and hold paths and their slice and top parts, and its case of a kinder view (runs ``flat_paths_01`` and ``release_06``)
+     - Flat timing counts the port budgets from the top's own registers, as the top's sign-off does, and reads sign-off's parasitics. The views carry a 1 ps guard on every boundary check and clock-to-output arc, and those that the top's sign-off reads are written from the slice sign-off's own parasitics, since views from the flow's extraction were still up to 1.7 ps kinder. The README gives the flat figure as the block's.
+     - ``scripts/boundary_slack.tcl`` in every sign-off run, with the ten worst flat setup and hold paths and their slice and top parts, and its case of a kinder view (runs ``flat_paths_01`` and ``release_07``)
      - passes
    * - DR-28
      - The top's repair on its routed database took the double-spacing rule off ``core_clk`` and ``mgmt_clk`` (release 1.1), whose pins sat on M4, and the 31 trunk nets that the clock script builds by hand never had the rule. With the spare cells in the base, the router also took trunk nets through M4 and M5 for one-track jogs where the spine's signals filled M6.
      - moderate
      - Clock pins on M6 with the edge around them kept free, the tree's rule on the hand-built trunk, lower M6 capacity for global routing in the spine's middle, stray trunk nets routed again ahead of the others, and a repair stage that stops instead of dropping a rule.
-     - the route audit's trunk-rule check and its case ``route_audit_trunk_rule`` (runs ``trunk_rule_01`` and ``release_06``)
+     - the route audit's trunk-rule check and its case ``route_audit_trunk_rule`` (runs ``trunk_rule_01`` and ``release_07``)
      - passes
    * - DR-29
      - The README named releases by tags, which the landed repository does not hold, and said that only documents changed after ``8f269bd``, where the Makefile, ``.ci/run``, ``scripts/drc_windows.py`` and ``tests/cases`` had changed as well.
@@ -205,7 +205,7 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-o
      - Hold at FF is timed on the one extraction that serves every corner, so a die whose wires have less resistance and capacitance was never timed.
      - moderate
      - No change needed: with every wire's R and C 10% lower, hold passes at the slice, the top and flat (+8.7, +11.3 and +8.7 ps on release 1.1). The analysis is repeated on each release.
-     - runs ``hold_rc_01`` and ``release_06``, ``make analysis-hold-rc``
+     - runs ``hold_rc_01`` and ``release_07``, ``make analysis-hold-rc``
      - passes
    * - DR-33
      - Two mutants survive sign-off's mutants check: ``clear_done`` high in the first reset cycle (slice mutant 8) and class 7's occupancy gate open in idle cycles (top control mutant 103). Neither changes a port.

@@ -3,7 +3,7 @@ Integration notes
 
 ``aqm_top`` is a hard block of 511.872 x 161.26 um that serves the eight egress pipes of the switch. Pipe i connects to the slice ``u_slice<i>`` through the ``p<i>_`` ports on the block edge that faces it. The clocks, resets, management ports and scan ports are on the west edge at the spine. This page gives what the block needs from the chip and its neighbours, and what you receive at hand-off. The behaviour at every port is specified in *Interface and registers*.
 
-The figures on this page were taken from the routed layout of run ``top_signoff_08`` (commit ``7c522c7``), which a clean build repeats, and from the views that ``make handoff`` wrote on the same build.
+The figures on this page are those of release 1.2. They were taken from the build of run ``release_07`` (commit ``1bc633f``) and from the views that ``make handoff-eco`` wrote on the same build.
 
 Pins
 ----
@@ -30,7 +30,7 @@ Every signal pin is on the south, north or west edge. The east edge has none, an
      - 392
      - 108
    * - West
-     - M4 (91), M6 (54)
+     - M4 (79), M6 (66)
      - ``core_clk``, ``mgmt_clk``, ``core_rst_n``, ``mgmt_rst_n``, ``mgmt_in_*``, ``mgmt_out_*``, ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
      - 75
      - 70
@@ -62,7 +62,7 @@ Each pipe has 98 input pins (``enq_valid``, ``enq_data[47:0]``, ``deq_valid``, `
      - 389.772 to 448.236
      - 450.348 to 508.716
 
-The west pins lie between y = 74.70 and 86.56 um, within the height of the spine. ``core_clk`` is on M4 at y = 80.36 um, and ``mgmt_clk`` on M4 at y = 83.39 um.
+The west pins lie between y = 74.70 and 86.56 um, within the height of the spine. ``core_clk`` is on M6 at y = 80.59 um, on the track through the middle of the clock trunk's row, and ``mgmt_clk`` is on M6 at y = 79.31 um. The edge is kept free of other pins for 0.5 um on either side of each clock pin, so that the trunk can leave both pins on M6 and M7 with its double spacing.
 
 Port timing
 -----------
@@ -152,28 +152,28 @@ The hand-off Liberty of the top carries the insertion of both trees as ``min_clo
      - ``mgmt_clk`` max
      - ``mgmt_clk`` mean
    * - SS, 0.63 V, 100 C
-     - 365.5
-     - 441.8
-     - 408.4
-     - 162.2
-     - 188.0
-     - 175.8
+     - 361.5
+     - 467.6
+     - 409.2
+     - 202.6
+     - 234.6
+     - 217.1
    * - TT, 0.70 V, 25 C
-     - 267.1
-     - 338.0
-     - 306.9
-     - 118.9
-     - 138.5
-     - 128.3
+     - 271.4
+     - 347.9
+     - 309.2
+     - 146.0
+     - 170.7
+     - 158.5
    * - FF, 0.77 V, 0 C
-     - 211.3
-     - 280.7
-     - 249.8
-     - 92.3
-     - 111.8
-     - 101.8
+     - 215.5
+     - 279.9
+     - 253.0
+     - 112.7
+     - 135.1
+     - 125.3
 
-The port budgets count from the mean arrival, and the traffic-manager blocks and the management host balance their trees to it. Their registers on these ports must see each edge one mean arrival after it reaches the block's clock pin, which is 408.4 ps for ``core_clk`` at SS. Drive the block's pin that much ahead of the neighbours' registers in the chip tree, or carry the difference into the chip timing, because the budgets above assume balanced edges.
+The port budgets count from the mean arrival, and the traffic-manager blocks and the management host balance their trees to it. Their registers on these ports must see each edge one mean arrival after it reaches the block's clock pin, which is 409.2 ps for ``core_clk`` at SS. Drive the block's pin that much ahead of the neighbours' registers in the chip tree, or carry the difference into the chip timing, because the budgets above assume balanced edges.
 
 Resets
 ------
@@ -224,6 +224,8 @@ Traffic manager
 ``p<i>_enq_ready`` and ``p<i>_deq_ready`` are equal and follow a fixed pattern. They are low through a core reset and the clear that follows it, and then high in every cycle except one in ten, which is kept for the PI sweep. Nothing else lowers them, so each port takes exactly 900 descriptors in 1,000 cycles when you offer them, which covers the 893 million minimum frames a second of a 600 Gb/s pipe.
 
 A verdict comes exactly four cycles after its descriptor was accepted, with ``vrd_valid`` high for that one cycle. The verdict port has no ready, so the traffic manager must take every verdict in the cycle it is valid.
+
+Release 1.2 changes the verdict for packets whose ECN field has bit 0 set (ECT(1) and CE, the L4S identifier). Such a packet that meets congestion is marked while p_eff is below 0xFFFF, whatever the MARK_LIMIT of its class, and dropped only at p_eff = 0xFFFF (*Interface and registers*, Enqueue step 4). Release 1.1 and the base layout of release 1.2 drop it above MARK_LIMIT, as they do an ECT(0) packet.
 
 Queue q of a pipe is numbered port x 8 + class, which makes its class q[2:0]. The block serves queues 0 to 511 (``QUEUES``). A higher queue number is dropped and counted as an error.
 
@@ -284,7 +286,7 @@ The block has 36 scan chains. ``scan_en`` high shifts every chain by one bit a c
      - ``mgmt_clk``
      - 823
 
-The longest chain takes 1,032 shift cycles, 10.32 us at the shift rate. The scan flops are ASAP7's SDFH cells, whose output is QN, so every flop inverts the bit it passes on. A chain of 747 or 823 flops therefore gives out the complement of what went in, and a chain of 1,032 flops gives it out as it went in. You must allow for that in every shift pattern.
+The longest chain takes 1,032 shift cycles, 10.32 us at the shift rate. The spare flops of both levels join no chain. The scan flops are ASAP7's SDFH cells, whose output is QN, so every flop inverts the bit it passes on. A chain of 747 or 823 flops therefore gives out the complement of what went in, and a chain of 1,032 flops gives it out as it went in. You must allow for that in every shift pattern.
 
 Power
 -----
@@ -332,7 +334,7 @@ The static drop analysis assumes one bump of each rail every 40 um, with a 16 um
 
 The VSS row at 80.63 um lies on the middle of the block's height, in the spine, and the VDD rows sit half a bump pitch off, so the pads stay apart. The 819 feed points stand in the ``[power]`` table of the top's sign-off configuration, generated by ``scripts/bump_sources.py`` from this bump plan, and ``make check-bumps`` fails when they differ from it. If the chip places its bumps otherwise, change the plan in that script, rewrite the points with ``--write``, and run the drop analysis again, because the drop figures hold only for the plan they were computed with.
 
-The static drop is held to 3% per rail in all. A slice takes 0.6% of it inside its grid, and the top takes 2.4% from the bumps to the slice pins. The drop in the chip's package and bumps is outside that budget. The measured drop of both levels is given in the README's table of targets and in the record of run ``release_04``: VDD 0.20% in a slice and 0.67% at the top, and VSS 0.24% and 0.80%, so 0.88% and 1.05% in all.
+The static drop is held to 3% per rail in all. A slice takes 0.6% of it inside its grid, and the top takes 2.4% from the bumps to the slice pins. The drop in the chip's package and bumps is outside that budget. The sign-off of the changed slice and of the top that holds it (run ``release_07``) measured VDD 0.24% in a slice and 0.67% at the top, and VSS 0.24% and 0.80%, so 0.92% and 1.05% in all. The drop was computed at the power of the sign-off workload at TT, 30.45 mW in each slice and 249.63 mW for the whole block.
 
 Routing over the block
 ----------------------
@@ -388,18 +390,18 @@ The hand-off audits both routed databases against the project's manufacturabilit
      - Reserved tracks
      - Padding
    * - ``aqm_top``
-     - 169 trunk nets of ``core_clk`` and ``mgmt_clk``, 2,608.5 um, every piece on M6 or M7 or at a pin
+     - 201 trunk nets of ``core_clk`` and ``mgmt_clk``, 2,942.8 um, every piece on M6 or M7 or at a pin, and every net with the tree's double-spacing rule (64 nm on M6 and M7, twice the layers' own)
      - no signal shape on the 1,999 reserved M7 tracks
-     - a free site on both sides of all 6,363 pin-dense instances
+     - a free site on both sides of all 6,390 pin-dense instances
    * - ``aqm_slice``
-     - 45 trunk nets of ``core_clk``, 1,501.9 um, every piece on M5 or M6 or at a pin
+     - 33 trunk nets of ``core_clk``, 1,451.4 um, every piece on M5 or M6 or at a pin
      - no signal shape on the 283 reserved M6 tracks
-     - a free site on both sides of all 6,167 pin-dense instances
+     - a free site on both sides of all 6,197 pin-dense instances
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/``, in the folders ``aqm_top`` and ``aqm_slice``. ``MANIFEST.txt`` beside them lists every file with the stage that made it and its SHA-256, and the target fails if either folder holds a file that the list does not name. None of the views is committed, since they are built. It builds no view other than these.
+The slice of release 1.2 is the base layout with a metal-only change of the enqueue verdict. Its LEF, its cells and their places are those of the base, and only its wiring differs. ``make handoff-eco`` writes the views of release 1.2 into ``build/handoff_eco/``, in the folders ``aqm_top`` and ``aqm_slice``, from the changed slice and the base top, whose GDS is streamed again with the changed slice in place. Take the views from that folder, and never from ``build/handoff/``, which ``make handoff`` fills from the base slice with the verdict rule of release 1.1. ``MANIFEST.txt`` beside them lists every file with the stage that made it and its SHA-256, and the target fails if either folder holds a file that the list does not name. None of the views is committed, since they are built. The target builds no view other than these.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +422,7 @@ Hand-off views
    * - Liberty
      - ``aqm_top_ss.lib``, ``aqm_top_tt.lib``, ``aqm_top_ff.lib``
      - ``aqm_slice_ss.lib``, ``aqm_slice_tt.lib``, ``aqm_slice_ff.lib``
-     - port timing and clock insertion in the functional mode with ``scan_en`` low, one corner a file
+     - port timing and clock insertion in the functional mode with ``scan_en`` low, one corner a file. The slice's views make every boundary check and clock-to-output arc 1 ps worse than the layout gives
    * - Netlist
      - ``aqm_top.v``
      - ``aqm_slice.v``
@@ -443,3 +445,5 @@ Hand-off views
      - the manufacturability audit of the routed database
 
 The committed constraints place the port budgets at the registers' mean clock arrival with a procedure of the sign-off installation. The hand-off SDC files are those constraints resolved on the routed layout and written as plain SDC, so each budget names its reference register clock pin (``-reference_pin``) and any timer can read them.
+
+Both levels carry spare cell groups for later metal-only changes, ten in each slice and eight along the spine (*Design plan*, Spare cells). The change of release 1.2 uses 17 of the slice's spare gates and none of the spine's.

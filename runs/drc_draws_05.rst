@@ -25,3 +25,6 @@ and the coverage then read::
 No judged marker was found in any window of a rerouted net. The stock-rule markers that sign-off counts
 and does not judge were 20,564 and 21,421 in the two draws. The deck sees each window with only the shapes
 within 0.6 um of it, so a rule that reaches further than that across a window's edge is not covered.
+
+The same two draws on the build of run ``release_07``, whose layouts equal these DEF for DEF, passed again
+(129 s and 139 s), and ``make drc-eco-coverage`` there read 12 checked of 12 and PASS.

@@ -623,3 +623,53 @@ nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` 
      - 0 judged markers
      - 82544
      - ``base_signoff_01.rst``
+   * - eco_signoff_01
+     - both
+     - make signoff with --record after base_signoff_01: the ECO applied and signed off at both levels (the top again after its frozen start was changed), every project script passing
+     - +21.6 (flat)
+     - 0
+     - +4.0 (top, FF)
+     - 0 route edges
+     - 0 judged markers
+     - 8785 / 82544
+     - ``eco_signoff_01.rst``
+   * - drc_draws_05
+     - slice
+     - DRC alone, 2 more draws of the ECO's slice, so that every window of the 40 rerouted nets is checked
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers; 12 of 12 windows of rerouted nets
+     - 8785
+     - ``drc_draws_05.rst``
+   * - release_06
+     - both
+     - make signoff with the release bars on bb6a0c7, stopped during the slice's sign-off when the views were found kinder than flat on sign-off's parasitics
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 82544
+     - ``release_06.rst``
+   * - base_signoff_02
+     - both
+     - clean make signoff-base signoff with --record on 92d75f9, the top timed by views from sign-off's parasitics: the base PASS at both levels; the ECO slice's faults failed on a full disk and the top's levels with it; every project script passing
+     - +29.9 (flat)
+     - 0
+     - +3.7 (top, FF)
+     - 0 route edges
+     - 0 judged markers
+     - 82544
+     - ``base_signoff_02.rst``
+   * - release_07
+     - both
+     - clean make signoff with the release bars on 1bc633f: base built, ECO applied, SIGNOFF PASS for aqm_slice_eco and aqm_top_eco, every project script passing
+     - +29.9 (flat)
+     - 0
+     - +3.7 (top, FF)
+     - 0 route edges
+     - 0 judged markers
+     - 82544
+     - ``release_07.rst``
