@@ -710,61 +710,65 @@ After the clock gating of the register banks (commit ``8a3eeb9``), which removed
 
 A slice is about 12,200 cells after synthesis and 13,600 once placed with its scan flops, taps and repair buffers, about half of the 24,000 in the first estimate. The top's spine logic is about 12,900 cells, close to its 12,000. The block as placed held about 126,500 cells in the first pass. As routed in run ``release_04``, with clock trees and hold buffers, it holds 129,179 (13,547 in each slice and 20,803 in the top), against the 204,000 of the estimate.
 
-Sign-off counts 10,729 synthesized cells in the slice and 9,102 in the top, macros and slices aside, and 13,547 and 20,803 in the routed layouts, where taps, end caps, fillers and decaps are left out as well. The table gives where the cells between these figures come from. It was counted with ``scripts/cell_classes.py`` from the final DEF of each level in run ``release_05`` (the layout of release 1.1) against its synthesized netlist, and each class is known by the instance names that its flow step gives.
+Sign-off counts 10,729 synthesized cells in the slice and 9,102 in the top of release 1.1, macros and slices aside, and 13,547 and 20,803 in the routed layouts, where taps, end caps, fillers and decaps are left out as well. In release 1.2 the base's netlists hold 10,724 and 9,102 cells, and its layouts 13,846 and 21,039. The table gives where the cells between these figures come from. It was counted with ``scripts/cell_classes.py`` from the final DEF of each level against its synthesized netlist, in run ``release_05`` (the layout of release 1.1) and in run ``release_07`` (the base of release 1.2, whose cells the ECO leaves as they are), and each class is known by the instance names that its flow step gives.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
      - Flow step
-     - ``aqm_slice``
-     - ``aqm_top``
+     - ``aqm_slice``, 1.1 and 1.2
+     - ``aqm_top``, 1.1 and 1.2
    * - Synthesized cells kept
      -
-     - 10,608
-     - 9,029
+     - 10,608, 10,618
+     - 9,029, 8,986
    * - Hold buffers (``hold``)
      - hold repair after the clock tree, after global routing and, at the top, on the routed database
-     - 1,392
-     - 6,697
+     - 1,392, 1,473
+     - 6,697, 6,648
    * - Setup buffers (``rebuffer``)
      - timing-driven global placement and setup repair
-     - 495
-     - 3,389
+     - 495, 508
+     - 3,389, 3,218
    * - Port buffers (``input``, ``output``)
      - ``buffer_ports`` at detailed placement
-     - 240
-     - 1,078
+     - 240, 240
+     - 1,078, 1,079
    * - Clock tree buffers
      - clock tree, with the top's trunk, tap and cluster drivers
-     - 227
-     - 406
+     - 227, 207
+     - 406, 446
    * - Clock delay chains (``core_clk_top*_delay*``)
      - top clock tree
-     - 0
-     - 15
+     - 0, 0
+     - 15, 13
    * - Remapped gates (``remap``)
      - setup repair
-     - 74
-     - 83
+     - 74, 69
+     - 83, 261
    * - Slew and length buffers (``load_slew``, ``max_length``)
      - design repair at detailed placement
-     - 0
-     - 98
+     - 0, 0
+     - 98, 204
+   * - Spare cells (``spare_``)
+     - detailed placement (see Spare cells)
+     - none, 220
+     - none, 176
    * - Tie cells
      - repairs at detailed placement
-     - 511
-     - 8
+     - 511, 511
+     - 8, 8
    * - Routed cells, as sign-off counts them
      -
-     - 13,547
-     - 20,803
+     - 13,547, 13,846
+     - 20,803, 21,039
    * - Taps and end caps, not counted
      - floorplan
-     - 2,064
-     - 672
+     - 2,064, 2,064
+     - 672, 672
 
-The repairs took out 121 synthesized cells in the slice and 73 in the top, inverters and small gates that the setup repair replaced or buffered around, so the kept cells fall short of the synthesized count by those numbers. At the top the hold buffers are the largest class: 2,867 come from the repair after the clock tree, 3,542 from the repair after global routing and 288 from the repair on the routed database. The top's clock tree holds 236 buffers of the tree builder, 149 drivers of the clock-gate clusters and 21 trunk and tap buffers, and the 15 delay buffers hold back the top's taps so that its registers see the clock when the slices' registers do. The slice's 511 tie cells each drive one write-mask pin of an arrival or departure macro, which the records write whole.
+In release 1.1 the repairs took out 121 synthesized cells in the slice and 73 in the top (106 and 116 in release 1.2), inverters and small gates that the setup repair replaced or buffered around, so the kept cells fall short of the synthesized count by those numbers. At the top the hold buffers are the largest class: in release 1.1, 2,867 came from the repair after the clock tree, 3,542 from the repair after global routing and 288 from the repair on the routed database. The top's clock tree holds 236 buffers of the tree builder, 149 drivers of the clock-gate clusters and 21 trunk and tap buffers, and the 15 delay buffers hold back the top's taps so that its registers see the clock when the slices' registers do. The slice's 511 tie cells each drive one write-mask pin of an arrival or departure macro, which the records write whole.
 
 ``QUEUES`` moves the cell count very little, because it changes only a few address and compare bits, while above 512 it doubles the macros to 160 and breaks the plan of 80. It therefore stays at 512, and the planned sizes are corrected instead: the slice estimate is about 14,000 placed cells and the block about 125,000 to 135,000 before hold buffers. No logic is added to reach the earlier figure.
 

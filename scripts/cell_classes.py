@@ -22,6 +22,7 @@ ADDED = (
     ("slew buffers after routing", re.compile(r"^eco_slew")),
     ("clock delay chains", re.compile(r"_delay\d+_buf$")),
     ("clock tree", re.compile(r"^(clkbuf_|clock_gate_cluster\d+_buf$|core_clk_)")),
+    ("spare cells", re.compile(r"^spare_")),
 )
 ORDER = ["synthesized"] + [name for name, _ in ADDED] + ["tie cells", "other"]
 UNCOUNTED = ("taps and end caps", "fillers and decaps", "macros and blocks")
