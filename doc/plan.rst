@@ -435,7 +435,7 @@ A group takes 2.32 um2. The logic spares and the tie net are dont_touch, so that
 
 The slice has ten groups (220 cells, 23.2 um2, 1.6% of its 13,500 routed cells and 1.0% of its 2,250 um2 of placed cells). A change of the enqueue verdict rule reaches the code, the record deltas and the class occupancy, which are about twenty registers whose next state the verdict decides. Five groups therefore surround the centroid of those registers (the verdict, ``e4_length_add``, ``e4_count_add``, ``e4_drop_add``, ``e3_ecn`` and ``e3_in_range``), at 5 um spacing in the verdict region, which gives 20 AND gates, 10 AND4 and 10 NAND and NOR gates within about 10 um of them. One group each sits at the centroid of the dequeue pipeline, the class occupancy, the PI datapath, the register block and the west arrival channel. The top has eight groups (176 cells, 18.6 um2), one at each eighth of the spine's length on its center line, so every column of slices has two within reach.
 
-The slice's starting utilization counts the synthesized cells and the macros at the floorplan, where the spares are not yet placed: 54.00% (1,720 um2 and 2,809 um2 over 8,387 um2 of core). With the spares it is 54.28%, within the 0.5 points that the target check allows, so the outline and the die areas stay as they are.
+The slice's starting utilization counts the synthesized cells and the macros at the floorplan, where the spares are not yet placed: 54.01% in release 1.2 (1,720.9 um2 and 2,809 um2 over 8,387 um2 of core). With the spares it is 54.29%, within the 0.5 points that the target check allows, so the outline and the die areas stay as they are.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
