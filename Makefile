@@ -238,23 +238,12 @@ include eco.mk
 # Hand-off views of both levels
 views: views-slice views-top
 
-# Sign-off of release 1.2 from a clean checkout: the base built to GDS, the metal-only ECO applied to its
-# slice, sign-off of the changed slice, its views from sign-off's parasitics, then sign-off of the top that
-# holds it (the top's check of its levels reads the slice's run), then the project's own checks on the ECO's
-# databases. Every step runs even when
-# one before it fails, and the target fails if any did. SIGNOFF_FLAGS=--release for a release.
+# Sign-off from a clean checkout: both levels built to GDS, sign-off of the slice, its views from sign-off's
+# parasitics, then sign-off of the top that holds it (the top's check of its levels reads the slice's run),
+# then the project's own checks on the final databases. Every step runs even when one before it fails, and
+# the target fails if any did. SIGNOFF_FLAGS=--release for a release.
 SIGNOFF_FLAGS ?=
-signoff: views-slice final-top eco
-	status=0; \
-	signoff run signoff/aqm_slice_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-views-eco || status=1; \
-	signoff run signoff/aqm_top_eco.toml -j 12 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks-eco || status=1; \
-	exit $$status
-
-# Sign-off of the base, the design of release 1.1 with the spare cells, and the project's checks on its
-# final databases
-signoff-base: views-slice final-top
+signoff: views-slice final-top
 	status=0; \
 	signoff run signoff/aqm_slice.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-views-base || status=1; \
@@ -286,7 +275,7 @@ signoff-views-base:
 signoff-views-eco:
 	$(call signoff_views,$(ECO)/slice,aqm_slice_eco)
 
-.PHONY: signoff-base signoff-views-base signoff-views-eco
+.PHONY: signoff-views-base signoff-views-eco
 
 # Further DRC window draws of one level's final GDS, after make signoff, each in a folder of its own.
 # DRAW_CONFIG=aqm_slice_eco or aqm_top_eco draws on the ECO's layouts, into slice_eco_sN or top_eco_sN.
@@ -350,16 +339,11 @@ ci-function-slice:
 ci-function-top:
 	signoff run signoff/aqm_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_function
 
-# The same function checks on the ECO's patched RTL and bench
-ci-function-eco: eco-src
-	signoff run signoff/aqm_slice_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/ci/slice_eco_function
-	signoff run signoff/aqm_top_eco.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_eco_function
-
 ci-early: $(SLICE)/6_detail_place.odb $(TOP)/aqm_top.v
 	signoff run signoff/aqm_slice.toml --early $(SLICE)/6_detail_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/ci/slice_early
 	signoff run signoff/aqm_top.toml --early $(TOP)/aqm_top.v -D slice_views=$(SLICE) -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_early
 
-ci: ci-function-slice ci-function-top ci-function-eco ci-flow equiv-slice test-checks ci-early check-reset check-bumps test-script-cases
+ci: ci-function-slice ci-function-top ci-flow equiv-slice test-checks ci-early check-reset check-bumps test-script-cases
 
 # ---------------------------------------------------------------- project checks beyond sign-off
 
@@ -432,8 +416,8 @@ checks: check-scan check-reset check-slvt check-floorplan check-bumps test-scrip
 clean:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/handoff
 
-.PHONY: synth-slice place-slice abstract-slice check-slice ci-flow equiv-slice synth-top place-top ci-function-slice ci-function-top ci-function-eco ci-early \
-        cts-slice route-slice final-slice views-slice cts-top route-top final-top views signoff signoff-base checks-final checks-eco test-checks ci clean
+.PHONY: synth-slice place-slice abstract-slice check-slice ci-flow equiv-slice synth-top place-top ci-function-slice ci-function-top ci-early \
+        cts-slice route-slice final-slice views-slice cts-top route-top final-top views signoff checks-final checks-eco test-checks ci clean
 
 # Analyses on the sign-off outputs, after make signoff: hold at FF with every wire's R and C scaled by
 # HOLD_RC_FACTOR, and the slice's macro paths with and without the typical-view derate

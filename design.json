@@ -29,8 +29,8 @@
  "clocks": [
   {
    "port": "core_clk",
-   "period_ns": 1.0,
-   "target_ns": 1.0
+   "period_ns": 0.909,
+   "target_ns": 0.909
   },
   {
    "port": "mgmt_clk",
@@ -69,7 +69,8 @@
    "+test=double_reset",
    "+test=mgmt_reset",
    "+test=first_access",
-   "+test=short_period"
+   "+test=short_period",
+   "+test=ecn"
   ],
   "timescale": "1ns/1ps"
  },

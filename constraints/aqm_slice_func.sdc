@@ -1,7 +1,7 @@
 # aqm_slice functional constraints
 
-# Core clock
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# Core clock: the 1.1 GHz speed grade, 909 ps
+create_clock -name core_clk -period 909 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -60,7 +60,8 @@ set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # The scan ports carry data only while scan_en is high, when the clocks run at the shift rate. Give their
-# paths the shift period of ten core cycles, with hold at the launch edge, since they carry nothing in this mode.
+# paths ten core cycles (9.09 ns, within the 10 ns shift period), with hold at the launch edge, since they carry
+# nothing in this mode.
 # The equivalence proof with scan_en at 0 shows that no register or functional output depends on them here,
 # as the plan's Timing exceptions section sets out.
 set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]

@@ -1,7 +1,7 @@
 # aqm_top functional constraints
 
 # Clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period 909 [get_ports core_clk]
 create_clock -name mgmt_clk -period 4000 [get_ports mgmt_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 120 [get_clocks mgmt_clk]
@@ -68,7 +68,7 @@ set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[35]}]
 
 # The reset pins are asynchronous to both clocks and reach only synchronizers. Bound the wire to the first
 # stage to one core period, and check no hold there.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
 
 # core_clk and mgmt_clk are asynchronous. Paths between them cross in one of three ways:
@@ -76,16 +76,17 @@ set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
 #   - Gray-coded FIFO pointers, each bit into a two-stage synchronizer, where a push or pop changes one bit
 #   - FIFO storage words, held stable after the write and read only from entries that the synchronized
 #     write pointer shows as filled
-# Bound each to one functional core period (1 ns) and check no hold across it. The bound keeps the skew
+# Bound each to one functional core period (909 ps) and check no hold across it. The bound keeps the skew
 # between pointer bits under one core cycle, and lets a stored word settle well before the synchronized
 # pointer allows it to be read.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
 
 # The scan ports carry data only while scan_en is high, when the clocks run at the shift rate. Give their
-# paths the shift period of ten core cycles, with hold at the launch edge, since they carry nothing in this mode.
+# paths ten core cycles (9.09 ns, within the 10 ns shift period), with hold at the launch edge, since they carry
+# nothing in this mode.
 # The equivalence proof with scan_en at 0 shows that no register or functional output depends on them here,
 # as the plan's Timing exceptions section sets out.
 set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]

@@ -65,8 +65,8 @@ set_output_delay {*}$mgmt_outside -max 2000 [get_ports {scan_out[35]}]
 set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[35]}]
 
 # The reset pins are asynchronous to both clocks and reach only synchronizers. Bound the wire to the first
-# stage to one core period, and check no hold there.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]
+# stage to one functional core period (909 ps), and check no hold there.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n mgmt_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
 
 # core_clk and mgmt_clk are asynchronous. Paths between them cross in one of three ways:
@@ -74,10 +74,10 @@ set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
 #   - Gray-coded FIFO pointers, each bit into a two-stage synchronizer, where a push or pop changes one bit
 #   - FIFO storage words, held stable after the write and read only from entries that the synchronized
 #     write pointer shows as filled
-# Bound each to one functional core period (1 ns) and check no hold across it. The bound keeps the skew
+# Bound each to one functional core period (909 ps) and check no hold across it. The bound keeps the skew
 # between pointer bits under one core cycle, and lets a stored word settle well before the synchronized
 # pointer allows it to be read.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks core_clk]

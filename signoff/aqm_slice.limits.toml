@@ -13,11 +13,11 @@ ir_drop_pct = 0.6
 # Slice signals use M1 to M6
 top_layer = "M6"
 
-# Core clock, functional
+# Core clock, functional: the 1.1 GHz speed grade (909 ps), which also covers the 1.0 GHz part
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.909
 uncertainty_ns = [0.008, 0.030]
 
 # Core clock, scan shift at 100 MHz

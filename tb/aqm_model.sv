@@ -30,6 +30,17 @@ package aqm_model_pkg;
         return s;
     endfunction
 
+    // Code of a packet that meets congestion
+    function automatic bit [1:0] congested_code(bit [1:0] ecn, int p_eff, bit [15:0] mark_limit);
+        if (ecn[0]) begin
+            return (p_eff < 16'hFFFF) ? 2'd1 : 2'd2;
+        end
+        if (ecn == 2'd2) begin
+            return (p_eff <= mark_limit) ? 2'd1 : 2'd2;
+        end
+        return 2'd2;
+    endfunction
+
     // Record snapshot taken in one sweep slot
     class record_snapshot;
         int        cycle;
@@ -97,6 +108,11 @@ package aqm_model_pkg;
 
         // holding register
         bit [31:0] hold [7];
+
+        // decision inputs of the last enqueue
+        int        last_p_eff;
+        bit [15:0] last_limit;
+        bit        last_congested;
 
         // occupancy boundary bookkeeping
         int last_admit_cycle   [CLASSES];
@@ -229,6 +245,7 @@ package aqm_model_pkg;
                 guard_message = $sformatf("enqueue to queue %0d whose p the model cannot follow", q);
             end
 
+            last_congested = 0;
             if (q >= QUEUES) begin
                 code = 2;
                 enq_range_errors++;
@@ -237,8 +254,11 @@ package aqm_model_pkg;
                 if (p_eff > 16'hFFFF) begin
                     p_eff = 16'hFFFF;
                 end
+                last_p_eff     = p_eff;
+                last_limit     = mark_limit[c];
+                last_congested = (draw < p_eff);
                 if (draw < p_eff) begin
-                    code = (ecn != 0 && p_eff <= mark_limit[c]) ? 2'd1 : 2'd2;
+                    code = congested_code(ecn, p_eff, mark_limit[c]);
                 end else begin
                     code = 0;
                 end
