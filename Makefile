@@ -445,6 +445,35 @@ analysis-hold-rc:
 	done; \
 	exit $$status
 
+# Endpoints by cone at the slice, the top by the slice's views and flat, each corner in a timer run of its
+# own with scan_en held as at sign-off: setup at SS under each of CONES_SETUP_THRESHOLDS (ps) with the cause
+# of each cone's worst path, and hold at FF under each of CONES_HOLD_THRESHOLDS. CONES_SIGNOFF, CONES_SLICE,
+# CONES_TOP and CONES_VIEWS name the sign-off outputs and slice views of another build.
+CONES_SIGNOFF ?= $(BUILD)/signoff
+CONES_SLICE ?= aqm_slice
+CONES_TOP ?= aqm_top
+CONES_VIEWS ?= $(SLICE)/signoff_views
+CONES_SETUP_THRESHOLDS ?= 0 91
+CONES_HOLD_THRESHOLDS ?= 0 10
+CONES := $(CHECKS_REAL)/endpoint_cones
+cones_run = $(abspath $(CONES_SIGNOFF))/$(1)
+analysis-endpoint-cones:
+	mkdir -p $(CONES)
+	status=0; \
+	for level in slice top flat; do \
+	    for corner in SS FF; do \
+	        thresholds="$(CONES_SETUP_THRESHOLDS)"; \
+	        if [ $$corner = FF ]; then thresholds="$(CONES_HOLD_THRESHOLDS)"; fi; \
+	        (cd $(CONES) && env SIGNOFF_MODE=func CONES_LEVEL=$$level CONES_CORNER=$$corner CONES_THRESHOLDS="$$thresholds" \
+	            SLICE_NETLIST=$(call cones_run,$(CONES_SLICE))/layout/final.v TOP_NETLIST=$(call cones_run,$(CONES_TOP))/layout/final.v \
+	            SLICE_SPEF_SS=$(call cones_run,$(CONES_SLICE))/parasitics/SS.spef SLICE_SPEF_FF=$(call cones_run,$(CONES_SLICE))/parasitics/FF.spef \
+	            TOP_SPEF_SS=$(call cones_run,$(CONES_TOP))/parasitics/SS.spef TOP_SPEF_FF=$(call cones_run,$(CONES_TOP))/parasitics/FF.spef \
+	            SLICE_VIEWS=$(abspath $(CONES_VIEWS)) \
+	            $(PNR_RUN) -log $${level}_$$corner.log $(CURDIR)/scripts/endpoint_cones.tcl | grep '^cones:') || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
 DERATE := $(CHECKS_REAL)/macro_derate
 analysis-macro-derate:
 	mkdir -p $(DERATE)
@@ -468,7 +497,7 @@ GDS_WIDTH ?= 640
 gds-image: $(GDS_IMAGE)
 	python3 scripts/gds_image.py $(GDS_IMAGE) $(GDS_PNG) $(GDS_WIDTH) --layers $(PLATFORM_DIR)/KLayout/asap7.lyp
 
-.PHONY: analysis-hold-rc analysis-macro-derate cell-classes gds-image
+.PHONY: analysis-hold-rc analysis-endpoint-cones analysis-macro-derate cell-classes gds-image
 
 # Pictures: make image DEF=build/slice/2_pdn.def PNG=$PWD/build/slice/pdn.png [AREA='x1 y1 x2 y2']
 IMAGE_POWER ?= true

@@ -673,3 +673,13 @@ nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` 
      - 0 judged markers
      - 82544
      - ``release_07.rst``
+   * - grade_timing_01
+     - both
+     - analysis at 909 ps on the routed databases of release 1.2 (run release_07): setup endpoints by cone at the slice, the top by the views and flat, hold at FF
+     - -41.7 / -61.1 / -61.1 (flat)
+     - -1344 / -529 / -11174 (flat)
+     - +9.2 / +4.1 / +5.3 (flat, FF)
+     - n/a
+     - n/a
+     - 8785 / 82544
+     - ``grade_timing_01.rst``

@@ -157,6 +157,11 @@ command=(bash -c "cd '$work' && env HOLD_LEVEL=slice HOLD_SLICE_NETLIST='$work/n
     $PNR_RUN -log hold_missing.log '$root/scripts/hold_scaled_rc.tcl'")
 expect_failure hold_missing "input missing" "hold: FAIL"
 
+# Endpoint cones with no slice netlist
+command=(bash -c "cd '$work' && env CONES_LEVEL=slice SLICE_NETLIST='$work/none.v' SLICE_SPEF_SS='$cases/spef_truncated.spef' \
+    $PNR_RUN -log cones_missing.log '$root/scripts/endpoint_cones.tcl'")
+expect_failure cones_missing "input missing" "cones: FAIL"
+
 # Metal-only ECO: a rerouted net and a rewired spare pass, and each bad input fails
 metal=$work/metal_only
 metal_run="python3 '$cases/metal_only_case.py' '$metal' > /dev/null && python3 scripts/metal_only.py \
