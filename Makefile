@@ -89,7 +89,7 @@ $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),pdn_slice,$(SLICE
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),scan_swap,$(SLICE)/2_pdn.odb,3_scan_swap.odb,$(SLICE_FLOW_COMMON)))
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),global_place,$(SLICE)/3_scan_swap.odb,4_global_place.odb,$(SLICE_FLOW_COMMON)))
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),scan_stitch,$(SLICE)/4_global_place.odb,5_scan_stitch.odb,$(SLICE_FLOW_COMMON)))
-$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),detail_place,$(SLICE)/5_scan_stitch.odb,6_detail_place.odb,$(SLICE_FLOW_COMMON)))
+$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),detail_place,$(SLICE)/5_scan_stitch.odb,6_detail_place.odb,$(SLICE_FLOW_COMMON) flow/spares.tcl))
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),stage_check,$(SLICE)/5_scan_stitch.odb,stage_check.ok,$(SLICE_FLOW_COMMON)))
 
 # Clock tree and routing, repaired at the slow and fast corners
@@ -100,7 +100,7 @@ SLICE_ROUTE_COMMON := $(SLICE_FLOW_COMMON) $(PNR_LIBS_FF) tools/pnr_hooks.tcl
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),cts_slice,$(SLICE)/6_detail_place.odb,7_cts.odb,$(SLICE_ROUTE_COMMON)))
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),global_route_slice,$(SLICE)/7_cts.odb,8_global_route.odb,$(SLICE_ROUTE_COMMON)))
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),detail_route_slice,$(SLICE)/8_global_route.odb,9_detail_route.odb,$(SLICE_ROUTE_COMMON)))
-$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),final_slice,$(SLICE)/9_detail_route.odb,final.odb,$(SLICE_ROUTE_COMMON)))
+$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),final_slice,$(SLICE)/9_detail_route.odb,final.odb,$(SLICE_ROUTE_COMMON) flow/spares.tcl))
 $(SLICE)/final.def $(SLICE)/final.v: $(SLICE)/final.odb
 
 # GDS from the final DEF and the kit's cells. The SRAMs have no layout and stay empty cells.
@@ -199,7 +199,7 @@ $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),pdn_top,$(TOP)/1_floorpla
 $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),scan_swap,$(TOP)/2_pdn.odb,3_scan_swap.odb,$(TOP_FLOW_COMMON)))
 $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),global_place,$(TOP)/3_scan_swap.odb,4_global_place.odb,$(TOP_FLOW_COMMON)))
 $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),scan_stitch,$(TOP)/4_global_place.odb,5_scan_stitch.odb,$(TOP_FLOW_COMMON)))
-$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),detail_place,$(TOP)/5_scan_stitch.odb,6_detail_place.odb,$(TOP_FLOW_COMMON)))
+$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),detail_place,$(TOP)/5_scan_stitch.odb,6_detail_place.odb,$(TOP_FLOW_COMMON) flow/spares.tcl))
 
 synth-top: $(TOP)/aqm_top.v $(TOP)/aqm_top_counts.txt
 place-top: $(TOP)/6_detail_place.odb
@@ -212,7 +212,7 @@ TOP_SLICE_VIEWS := $(wildcard $(SLICE)/aqm_slice_ff.lib $(SLICE)/aqm_slice_tt.li
 $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),cts_top,$(TOP)/6_detail_place.odb,7_cts.odb,$(TOP_FLOW_COMMON) $(TOP_SLICE_VIEWS)))
 $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),route_top,$(TOP)/7_cts.odb,9_route.odb,$(TOP_FLOW_COMMON)))
 $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),eco_top,$(TOP)/9_route.odb,9_eco.odb,$(TOP_FLOW_COMMON)))
-$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),final_top,$(TOP)/9_eco.odb,final.odb,$(TOP_FLOW_COMMON)))
+$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),final_top,$(TOP)/9_eco.odb,final.odb,$(TOP_FLOW_COMMON) flow/spares.tcl))
 
 # The top's GDS holds the slices by their own GDS. The SRAMs have no layout and stay empty cells.
 TOP_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(SLICE))/aqm_slice.gds

@@ -414,7 +414,7 @@ Both levels carry spare cells, so that a functional change after tape-out can be
      - simple gating of a register's next state, one AND for each bit of a gated field
    * - ``AND4x1``
      - 2
-     - wide decodes (two groups make a 16-bit compare with a constant)
+     - wide decodes (a 16-bit compare with a constant takes five, four on the bits and one on their outputs, with an inverter on each bit that must be 0, so three groups)
    * - ``AOI21x1``, ``OAI21x1``, ``AO22x1``
      - 1, 1, 1
      - and-or terms, and a two-way select built from ``AO22x1`` and an inverter
@@ -433,7 +433,9 @@ Both levels carry spare cells, so that a functional change after tape-out can be
 
 A group takes 2.32 um2. The logic spares and the tie net are dont_touch, so that no repair resizes, removes or buffers them. The spare flop takes its clock from the functional clock net, like any other register, and is therefore balanced by the tree builder, which stops on a dont_touch flop. Its data, scan-in and scan-enable inputs are tied low and it joins no scan chain. The groups are placed after global placement, at anchors found from the placement, and legalized with the rest. They are then locked, and the final stage of each level counts them against the plan and fails if one is missing.
 
-The slice has ten groups (220 cells, 23.2 um2, 1.6% of its 13,500 routed cells and 1.0% of its 2,250 um2 of placed cells). A change of the enqueue verdict rule reaches the code, the record deltas and the class occupancy, which are about twenty registers whose next state the verdict decides. Five groups therefore surround the centroid of those registers (the verdict, ``e4_length_add``, ``e4_count_add``, ``e4_drop_add``, ``e3_ecn`` and ``e3_in_range``), at 5 um spacing in the verdict region, which gives 20 AND gates, 10 AND4 and 10 NAND and NOR gates within about 10 um of them. One group each sits at the centroid of the dequeue pipeline, the class occupancy, the PI datapath, the register block and the west arrival channel. The top has eight groups (176 cells, 18.6 um2), one at each eighth of the spine's length on its center line, so every column of slices has two within reach.
+The slice has 13 groups (286 cells, 30.2 um2, about 2% of its 14,000 routed cells and 1.4% of its 2,200 um2 of placed cells). A change of the enqueue verdict rule reaches the code, the record deltas and the class occupancy, which are about twenty registers whose next state the verdict decides. Five groups therefore surround the centroid of those registers (the verdict, ``e4_length_add``, ``e4_count_add``, ``e4_drop_add``, ``e3_ecn`` and ``e3_in_range``), at 5 um spacing in the verdict region, which gives 20 AND2 gates, 10 AND4 and 20 NAND and NOR gates within about 10 um of them. The change of release 1.2 needed the comparator's inputs rather than those registers, so three more groups surround the registers that feed the verdict's comparator (``e3_draw``, ``e3_term`` and ``e3_mark_limit``), at 5 um spacing, enough for one 16-bit compare with a constant or 12 gated bits. One group each sits at the centroid of the dequeue pipeline, the class occupancy, the PI datapath, the register block and the west arrival channel. The top has eight groups (176 cells, 18.6 um2), one at each eighth of the spine's length on its center line, so every column of slices has two within reach.
+
+Release 1.2's change took 17 cells of the enqueue groups: the inverter ``spare_enq1_0``, the OR gate ``spare_enq3_11`` and 15 of the 16 AND2 gates of ``spare_enq0`` to ``spare_enq3``. On its layout the five groups had left 5 of their 20 AND2 gates, 4 of 5 OR2, 9 of 10 inverters and every other cell, and the other groups were untouched. Release 2.0 is a new base layout with the L4S rule in its RTL, so all of its spares are free.
 
 The slice's starting utilization counts the synthesized cells and the macros at the floorplan, where the spares are not yet placed: 54.01% in release 1.2 (1,720.9 um2 and 2,809 um2 over 8,387 um2 of core). With the spares it is 54.29%, within the 0.5 points that the target check allows, so the outline and the die areas stay as they are.
 

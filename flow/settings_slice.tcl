@@ -56,7 +56,8 @@ set pin_sides {
 }
 
 # Spare cells, placed with the detailed placement. Five groups surround the registers whose next state the
-# enqueue verdict decides, and one sits at the registers of each other unit. Offsets are in um.
+# enqueue verdict decides, three the registers that feed its comparator, and one sits at the registers of
+# each other unit. Offsets are in um.
 set spare_mix {
     INVx1_ASAP7_75t_R 2
     BUFx2_ASAP7_75t_R 1
@@ -77,12 +78,16 @@ set spare_tie TIELOx1_ASAP7_75t_R
 set spare_clock core_clk
 set spare_clearance 1.0
 set spare_verdict {u_enq.verdict* u_enq.e4_*_add* u_enq.e3_ecn* u_enq.e3_in_range*}
+set spare_compare {u_enq.e3_draw* u_enq.e3_term* u_enq.e3_mark_limit*}
 set spare_groups [list \
     spare_enq0 $spare_verdict {0 0} \
     spare_enq1 $spare_verdict {-5 0} \
     spare_enq2 $spare_verdict {0 5} \
     spare_enq3 $spare_verdict {-5 5} \
     spare_enq4 $spare_verdict {0 -4} \
+    spare_enq5 $spare_compare {0 0} \
+    spare_enq6 $spare_compare {5 0} \
+    spare_enq7 $spare_compare {0 -5} \
     spare_area0 {u_deq.*} {0 0} \
     spare_area1 {u_occupancy.*} {0 0} \
     spare_area2 {u_pi.*} {0 0} \
