@@ -138,9 +138,11 @@ Collision merge and the accumulate loop
 
 Updates to one queue can arrive in consecutive cycles, and the pipeline never stalls for them. A record is read in E2 and its word is registered in E3. The update's new word is formed by the adders in E4 into the forwarding register ``newest``, and the macro is written from that register in the following cycle. A read returns the word from before any write on the same clock edge, so when an update's word is registered, the three updates accepted one, two and three cycles before it have not yet landed in the macro.
 
-In E3 the update compares its queue number with those three, and the selects are registered. The update one cycle ahead is compared while its result is still being formed in E4, so its sum is taken from ``newest`` in the next cycle. The two older ones are held in the registers ``older`` and ``oldest`` behind it. The newest match wins, and without a match the macro's word is used.
+In E3 the update compares its queue number with those three. The update one cycle ahead is compared while its result is still being formed in E4, so only its match is registered, and its result is taken from ``newest`` in the next cycle. The results two and three updates ahead are in ``newest`` and ``older`` during E3 itself, so E3 selects between them and the macro's word, newest match first, and registers the choice as ``merged``. E4 then picks between ``newest`` and ``merged`` and forms the whole update on the word it picked, so every candidate is a complete result and never a delta added to an older word (review finding DR-38). The clear of the dropped count and the clear of an empty queue's average act after that select.
 
-The loop from ``newest`` through the operand mux and the 28-bit add (or the delay-average step) back into ``newest`` closes in one cycle, so back-to-back updates to one queue run at full rate. The write to the macro comes one cycle after the add. That keeps the adders out of the path to the macro's write pins, whose hold buffers add delay, at the cost of a third forwarding register. The first synthesis had put the dequeue loop straight into the write pins at about 790 ps of logic, which is why the write was moved. The delay average is formed without a subtract ahead of the shift: the sample and the average are split at bit k, so the rounded step comes from their high parts and a carry. The sweep slot and record captures pass through the same merge as pseudo-updates, so they see every descriptor accepted before their slot.
+The loop from ``newest`` through the two-way operand select and the 28-bit add (or the delay-average step) back into ``newest`` closes in one cycle, so back-to-back updates to one queue run at full rate. The byte add takes the 14-bit length on the low half and carry-selects the upper 14 bits, since the length never reaches them. The write to the macro comes one cycle after the add. That keeps the adders out of the path to the macro's write pins, whose hold buffers add delay, at the cost of forwarding a third result. The first synthesis had put the dequeue loop straight into the write pins at about 790 ps of logic, which is why the write was moved. The delay average is formed without a subtract ahead of the shift: the sample and the average are split at bit k, so the rounded step comes from their high parts and a carry. The sweep slot and record captures pass through the same merge as pseudo-updates, so they see every descriptor accepted before their slot.
+
+For the 909 ps grade the merge moved from a four-way select in E4 to this form. Computing the whole update on all four candidates side by side and selecting after the adders would have cost 172 um2 of synthesized cells, beyond the outline's room (review finding DR-37). The form above instead removed 43.8 um2 (1,744.7 to 1,700.9 um2, 134 flops fewer) and raised the dequeue merge at placement from +50.9 to +70.9 ps and the enqueue merge from +81.7 to +188.0 ps. Placement slack on these cones moves by up to 30 ps with changes of the netlist that do nothing logically, so each form was compared over three such variants.
 
 Class occupancy
 ~~~~~~~~~~~~~~~

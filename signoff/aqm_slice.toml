@@ -138,3 +138,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/dr33_gate_open_when_idle.patch"
 fails = "bench"
+
+# A merge that forwards the deltas of the updates ahead instead of their results
+[[fault]]
+patch = "tests/faults/dr38_forwarded_delta.patch"
+fails = "bench"

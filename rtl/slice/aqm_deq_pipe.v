@@ -199,7 +199,10 @@ module aqm_deq_pipe #(
         .wr_data   (dep_wr_data)
     );
 
-    wire [27:0] bytes_next   = operand[27:0] + {14'd0, d4_length_add};
+    // add the length and carry-select the upper half
+    wire [14:0] bytes_low    = {1'b0, operand[13:0]} + {1'b0, d4_length_add};
+    wire [13:0] bytes_high   = bytes_low[14] ? operand[27:14] + 14'd1 : operand[27:14];
+    wire [27:0] bytes_next   = {bytes_high, bytes_low[13:0]};
     wire [19:0] packets_next = operand[47:28] + {19'd0, d4_update};
     wire [15:0] average      = operand[63:48];
 

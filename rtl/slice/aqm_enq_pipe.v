@@ -320,7 +320,10 @@ module aqm_enq_pipe #(
         .wr_data   (arr_wr_data)
     );
 
-    wire [27:0] bytes_next   = operand[27:0] + {14'd0, e4_length_add};
+    // add the length and carry-select the upper half
+    wire [14:0] bytes_low    = {1'b0, operand[13:0]} + {1'b0, e4_length_add};
+    wire [13:0] bytes_high   = bytes_low[14] ? operand[27:14] + 14'd1 : operand[27:14];
+    wire [27:0] bytes_next   = {bytes_high, bytes_low[13:0]};
     wire [19:0] packets_next = operand[47:28] + {19'd0, e4_count_add};
     wire [15:0] drops        = operand[63:48];
     wire        drops_full   = &drops;

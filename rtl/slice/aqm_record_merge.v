@@ -23,10 +23,9 @@ module aqm_record_merge #(
     output wire [WIDTH-1:0]         wr_data
 );
 
-    reg  [WIDTH-1:0]   read_word;
+    reg  [WIDTH-1:0]   merged;
     reg  [WIDTH-1:0]   newest;
     reg  [WIDTH-1:0]   older;
-    reg  [WIDTH-1:0]   oldest;
     reg  [QBITS-1:0]   newest_queue;
     reg  [QBITS-1:0]   older_queue;
     reg                newest_valid;
@@ -34,9 +33,6 @@ module aqm_record_merge #(
     reg  [SOURCES-1:0] newest_target;
     reg  [6:0]         newest_row;
     reg                use_newest;
-    reg                use_older;
-    reg                use_oldest;
-    reg                use_read;
 
     // select the macro that was read
     reg  [WIDTH-1:0] source_word;
@@ -49,26 +45,20 @@ module aqm_record_merge #(
         end
     end
 
-    always @(posedge clk) begin
-        read_word <= source_word;
-    end
-
     // compare with the three results not yet in the read word
     wire match_newest = s4_write && (s4_queue == s3_queue);
     wire match_older  = newest_valid && (newest_queue == s3_queue);
     wire match_oldest = older_valid && (older_queue == s3_queue);
 
+    // Take the results two and three updates ahead from the registers that
+    // hold them now, so that the accumulate stage selects only between this
+    // word and the result one update ahead.
     always @(posedge clk) begin
         use_newest <= match_newest;
-        use_older  <= !match_newest && match_older;
-        use_oldest <= !match_newest && !match_older && match_oldest;
-        use_read   <= !match_newest && !match_older && !match_oldest;
+        merged     <= match_older ? newest : (match_oldest ? older : source_word);
     end
 
-    assign operand = ({WIDTH{use_newest}} & newest)
-                   | ({WIDTH{use_older}}  & older)
-                   | ({WIDTH{use_oldest}} & oldest)
-                   | ({WIDTH{use_read}}   & read_word);
+    assign operand = use_newest ? newest : merged;
 
     // shift the forwarding registers
     always @(posedge clk) begin
@@ -88,12 +78,11 @@ module aqm_record_merge #(
         newest_row    <= s4_row;
         older         <= newest;
         older_queue   <= newest_queue;
-        oldest        <= older;
     end
 
     // Write back from the newest register one cycle after the update. This
     // keeps the adders out of the path to the macro pins and their hold
-    // buffers, at the cost of the third forwarding register.
+    // buffers, at the cost of forwarding a third result.
     assign wr_en   = clearing ? {SOURCES{1'b1}} : (newest_target & {SOURCES{newest_valid}});
     assign wr_addr = clearing ? clear_row : newest_row;
     assign wr_data = newest & {WIDTH{!clearing}};
