@@ -119,26 +119,30 @@ module aqm_pi_sweep #(
         beta_high  <= $signed({1'b0, beta[11:6]})  * $signed(error_change);
     end
 
-    // S7: add p scaled by 256, then floor and clamp
+    // S7: add p scaled by 256 and floor
     wire signed [31:0] alpha_sum = {{2{alpha_high[23]}}, alpha_high, 6'd0} + {{8{alpha_low[23]}}, alpha_low};
     wire signed [31:0] beta_sum  = {{2{beta_high[23]}}, beta_high, 6'd0} + {{8{beta_low[23]}}, beta_low};
     wire signed [31:0] total     = alpha_sum + beta_sum + {8'd0, slot_probability, 8'd0};
     wire        [23:0] updated   = total[31:8];
-    wire               above     = !updated[23] && ((|updated[22:16]) || (updated[15:0] > p_max));
 
-    reg [15:0] probability_next;
+    reg [15:0] probability_sum;
+    reg        probability_negative;
+    reg        probability_wide;
+    reg [15:0] p_max_held;
 
     always @(posedge clk) begin
-        if (updated[23]) begin
-            probability_next <= 16'd0;
-        end else if (above) begin
-            probability_next <= p_max;
-        end else begin
-            probability_next <= updated[15:0];
-        end
+        probability_sum      <= updated[15:0];
+        probability_negative <= updated[23];
+        probability_wide     <= |updated[22:16];
+        p_max_held           <= p_max;
     end
 
-    // S8: write the queue's half, or clear after reset
+    // S8: clamp to [0, p_max] on the way to the write port. P_MAX is sampled in S6 and held
+    // here, because reading it in S8 would take a write that lands after S6.
+    wire        above            = probability_wide || (probability_sum > p_max_held);
+    wire [15:0] probability_next = probability_negative ? 16'd0 : (above ? p_max_held : probability_sum);
+
+    // write the queue's half, or clear after reset
     wire [1:0] dp_index = (MACROS > 1) ? {slot_queue[9], slot_queue[1]} : {1'b0, slot_queue[1]};
     wire [2*MACROS-1:0] dp_onehot = {{(2*MACROS-1){1'b0}}, 1'b1} << dp_index;
 
