@@ -12,21 +12,38 @@ module aqm_lfsr (
 
     reg [31:0] state;
 
-    // take 16 steps of x^32 + x^22 + x^2 + x + 1
-    function [31:0] leap;
-        input [31:0] value;
+    // Work out which bits of the state each bit after 16 steps of x^32 + x^22 + x^2 + x + 1
+    // is the parity of, and XOR each set in one tree. The steps written one after another
+    // synthesize into a chain 15 XORs deep.
+    function [1023:0] leap_taps;
+        input integer steps;
         integer step;
-        reg [31:0] bits;
+        integer i;
+        reg [1023:0] taps;
+        reg [31:0]   feedback;
         begin
-            bits = value;
-            for (step = 0; step < 16; step = step + 1) begin
-                bits = {bits[30:0], bits[31] ^ bits[21] ^ bits[1] ^ bits[0]};
+            for (i = 0; i < 32; i = i + 1) begin
+                taps[i*32 +: 32] = 32'd1 << i;
             end
-            leap = bits;
+            for (step = 0; step < steps; step = step + 1) begin
+                feedback = taps[31*32 +: 32] ^ taps[21*32 +: 32] ^ taps[1*32 +: 32] ^ taps[0*32 +: 32];
+                taps     = {taps[991:0], feedback};
+            end
+            leap_taps = taps;
         end
     endfunction
 
-    wire [31:0] state_next = leap(state);
+    localparam [1023:0] TAPS = leap_taps(16);
+
+    wire [31:0] state_next;
+
+    genvar b;
+
+    generate
+        for (b = 0; b < 32; b = b + 1) begin : g_leap
+            assign state_next[b] = ^(state & TAPS[b*32 +: 32]);
+        end
+    endgenerate
 
     // step or load the state
     wire state_clk;
