@@ -78,7 +78,7 @@ set spare_tie TIELOx1_ASAP7_75t_R
 set spare_clock core_clk
 set spare_clearance 1.0
 set spare_verdict {u_enq.verdict* u_enq.e4_*_add* u_enq.e3_ecn* u_enq.e3_in_range*}
-set spare_compare {u_enq.e3_draw* u_enq.e3_term* u_enq.e3_mark_limit*}
+set spare_compare {u_enq.e3_draw_bound* u_enq.e3_mark_bound*}
 set spare_groups [list \
     spare_enq0 $spare_verdict {0 0} \
     spare_enq1 $spare_verdict {-5 0} \

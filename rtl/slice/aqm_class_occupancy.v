@@ -5,7 +5,7 @@ module aqm_class_occupancy (
     input  wire         rst,
     input  wire         scan_en,
     input  wire         admit_valid,
-    input  wire [2:0]   admit_class,
+    input  wire [7:0]   admit_select,
     input  wire [13:0]  admit_length,
     input  wire         depart_valid,
     input  wire [2:0]   depart_class,
@@ -22,11 +22,14 @@ module aqm_class_occupancy (
 
     generate
         for (c = 0; c < 8; c = c + 1) begin : g_class
-            wire        admit  = admit_valid && (admit_class == c);
+            wire        admit  = admit_valid && admit_select[c];
             wire        depart = depart_valid && (depart_class == c);
-            wire [13:0] add    = admit ? admit_length : 14'd0;
-            wire [13:0] sub    = depart ? depart_length : 14'd0;
             reg  [27:0] bytes;
+
+            // Gate the lengths by class alone. Each is zero unless its update is valid, which
+            // keeps the valids off the adders.
+            wire [13:0] add    = admit_select[c] ? admit_length : 14'd0;
+            wire [13:0] sub    = (depart_class == c) ? depart_length : 14'd0;
             wire [29:0] total  = {2'b00, bytes} + {16'd0, add} - {16'd0, sub};
             wire        bytes_clk;
 
@@ -57,7 +60,7 @@ module aqm_class_occupancy (
             // Check that the gate opens for this class's updates alone. Case equality lets unknowns before
             // the first reset edge pass.
             always @(posedge clk) begin
-                assert ((admit || depart) === ((admit_valid && (admit_class == c))
+                assert ((admit || depart) === ((admit_valid && admit_select[c])
                                                || (depart_valid && (depart_class == c))));
             end
         end

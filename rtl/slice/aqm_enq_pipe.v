@@ -45,7 +45,7 @@ module aqm_enq_pipe #(
 
     output wire                     range_error,
     output wire                     admit_valid,
-    output wire [2:0]               admit_class,
+    output wire [7:0]               admit_select,
     output wire [13:0]              admit_length
 );
 
@@ -193,6 +193,17 @@ module aqm_enq_pipe #(
         last_delay  <= e2_dp_half[31:16];
     end
 
+    // Fold the pool term T into two bounds on p, so that E3 compares p with no adder in front.
+    // p_eff = min(p + T, 0xFFFF) exceeds the draw exactly when p > draw - T and the draw is
+    // below 0xFFFF, and p_eff is at most a limit below 0xFFFF exactly when p <= limit - T.
+    // ECT(1) and CE, the L4S identifier, take 0xFFFE as their limit whatever the class's is.
+    wire        e2_draw_full  = (e2_draw == 16'hFFFF);
+    wire        e2_mark_all   = !e2_ecn[0] && (e2_mark_limit == 16'hFFFF);
+    wire [15:0] e2_mark_top   = e2_ecn[0] ? 16'hFFFE : e2_mark_limit;
+    wire [16:0] e2_draw_bound = {1'b0, e2_draw} - {1'b0, e2_draw_full ? 16'd0 : e2_term};
+    wire [16:0] e2_mark_bound = (e2_ecn == 2'd0) ? 17'h1FFFF
+                              : {1'b0, e2_mark_top} - {1'b0, e2_mark_all ? 16'd0 : e2_term};
+
     // read the arrival record
     wire e2_active = (e2_desc || e2_pseudo) && e2_in_range;
     wire [2:0] e2_arr_index = (MACROS > 1) ? {e2_queue[9], e2_queue[1:0]} : {1'b0, e2_queue[1:0]};
@@ -207,12 +218,10 @@ module aqm_enq_pipe #(
     reg                e3_in_range;
     reg [9:0]          e3_queue;
     reg [13:0]         e3_length;
-    reg [1:0]          e3_ecn;
     reg [19:0]         e3_stamp;
     reg                e3_epoch;
-    reg [15:0]         e3_draw;
-    reg [15:0]         e3_term;
-    reg [15:0]         e3_mark_limit;
+    reg [16:0]         e3_draw_bound;
+    reg [16:0]         e3_mark_bound;
     reg [4*MACROS-1:0] e3_source;
 
     always @(posedge clk) begin
@@ -229,23 +238,16 @@ module aqm_enq_pipe #(
         e3_in_range   <= e2_in_range;
         e3_queue      <= e2_queue;
         e3_length     <= e2_length;
-        e3_ecn        <= e2_ecn;
         e3_stamp      <= e2_stamp;
         e3_epoch      <= e2_epoch;
-        e3_draw       <= e2_draw;
-        e3_term       <= e2_term;
-        e3_mark_limit <= e2_mark_limit;
+        e3_draw_bound <= e2_draw_bound;
+        e3_mark_bound <= e2_mark_bound;
         e3_source     <= e2_arr_onehot;
     end
 
     // decide the verdict
-    wire [16:0] e3_sum        = {1'b0, probability} + {1'b0, e3_term};
-    wire [15:0] e3_effective  = e3_sum[16] ? 16'hFFFF : e3_sum[15:0];
-    wire        e3_congested  = (e3_draw < e3_effective);
-    // Mark ECT(1) and CE, the L4S identifier, up to p_eff = 0xFFFE whatever the class's limit
-    wire        e3_l4s        = e3_ecn[0];
-    wire        e3_below_full = (e3_effective != 16'hFFFF);
-    wire        e3_markable   = (e3_ecn != 2'd0) && (e3_l4s ? e3_below_full : (e3_effective <= e3_mark_limit));
+    wire        e3_congested  = ($signed({1'b0, probability}) > $signed(e3_draw_bound));
+    wire        e3_markable   = ($signed({1'b0, probability}) <= $signed(e3_mark_bound));
     wire        e3_mark       = e3_in_range && e3_congested && e3_markable;
     wire        e3_drop       = !e3_in_range || (e3_congested && !e3_markable);
     wire [1:0]  e3_code       = e3_drop ? 2'd2 : (e3_mark ? 2'd1 : 2'd0);
@@ -334,9 +336,16 @@ module aqm_enq_pipe #(
     assign arrival = operand;
 
 
-    // report the class occupancy
+    // Report the class occupancy. The class leaves decoded from a register of its own, so
+    // that the occupancy adders do not wait for a decode.
+    reg [7:0] e4_class_select;
+
+    always @(posedge clk) begin
+        e4_class_select <= 8'd1 << e3_queue[2:0];
+    end
+
     assign admit_valid  = e4_count_add;
-    assign admit_class  = e4_queue[2:0];
+    assign admit_select = e4_class_select;
     assign admit_length = e4_length_add;
 
 endmodule

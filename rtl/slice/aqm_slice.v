@@ -157,7 +157,7 @@ module aqm_slice #(
     wire [63:0] arrival;
     wire        enq_range_error;
     wire        admit_valid;
-    wire [2:0]  admit_class;
+    wire [7:0]  admit_select;
     wire [13:0] admit_length;
 
     aqm_enq_pipe #(
@@ -197,7 +197,7 @@ module aqm_slice #(
         .arrival      (arrival),
         .range_error  (enq_range_error),
         .admit_valid  (admit_valid),
-        .admit_class  (admit_class),
+        .admit_select (admit_select),
         .admit_length (admit_length)
     );
 
@@ -281,7 +281,7 @@ module aqm_slice #(
         .rst            (rst),
         .scan_en        (scan_en),
         .admit_valid    (admit_valid),
-        .admit_class    (admit_class),
+        .admit_select   (admit_select),
         .admit_length   (admit_length),
         .depart_valid   (depart_valid),
         .depart_class   (depart_class),
