@@ -240,12 +240,12 @@ The traffic manager must store two fields of each verdict with the packet and re
      - Use
    * - ``vrd_data[21:2]``
      - ``deq_data[43:24]``
-     - enqueue timestamp, time[23:4] in 16 ns units, for the sojourn
+     - enqueue timestamp, time[23:4] in units of 16 cycles, for the sojourn
    * - ``vrd_data[22]``
      - ``deq_data[44]``
      - reset epoch (see Reset epoch)
 
-The sojourn is taken modulo 2^20 of 16 ns units and saturates at 0xFFFF units (about 1.05 ms). A packet that stays buffered longer than 2^20 units (about 16.8 ms) gets a wrong sojourn.
+The sojourn is taken modulo 2^20 units of 16 cycles and saturates at 0xFFFF units (about 0.95 ms at 1.1 GHz, 1.05 ms at 1.0 GHz). A packet that stays buffered longer than 2^20 units (about 15.3 ms at 1.1 GHz) gets a wrong sojourn.
 
 Software
 --------
@@ -254,7 +254,7 @@ After power-up and after every core reset, every core register is at its default
 
 - Write each slice its own non-zero ``LFSR_SEED``, one slice at a time (targets 0 to 7, not 15). Every slice resets to the same seed, and slices that keep it draw the same random sequence. Write the seeds while no enqueue descriptors are offered, so the traffic manager should hold ``enq_valid`` low until software has finished.
 - Program the class registers of every slice (``ALPHA``, ``BETA``, ``TARGET``, ``P_MAX``, ``MARK_LIMIT``, ``AVG_SHIFT``) and the pool thresholds and terms in the top.
-- Leave ``PI_PERIOD`` at 8,000 cycles (8 us) unless there is a reason to change it. A sweep of 512 queues takes 5,120 cycles, and at most 5,280 while captures are waiting. A shorter period makes ticks fall inside a sweep, where they are counted in ``SWEEP_OVERRUNS`` and ignored, so keep the period above 5,300 cycles.
+- Time counts core cycles, so every figure given in cycles follows the clock. ``PI_PERIOD`` resets to 8,000 cycles, which is the 8 us sweep at 1.0 GHz. At 1.1 GHz write 8,800 for the same 8 us, and scale every target that you give in cycles by 1.1, a ``TARGET`` of 0x0080 (2,048 cycles, 2.05 us at 1.0 GHz) becoming 0x008D for about the same time. A sweep of 512 queues takes 5,120 cycles, and at most 5,280 while captures are waiting. A shorter period makes ticks fall inside a sweep, where they are counted in ``SWEEP_OVERRUNS`` and ignored, so keep the period above 5,300 cycles.
 - Read a queue's records with one read of 7 words from word 0, or with a read of word 7, which also clears the dropped count, followed by a read of words 1 to 6. Word 0 or 7 captures a consistent snapshot, and words 1 to 6 read it.
 - Take the data of a response only after its status word reads 0x00. Status 0x02 means that a core reset cut or dropped the request, and after it every register is at its default again.
 

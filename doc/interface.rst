@@ -8,7 +8,7 @@ Cycle numbering
 
 All slice timing is given in core cycles counted from the slice's own reset. Cycle 0 is the first ``core_clk`` cycle in which the slice's ``core_rst_n`` is high. A transfer on a valid/ready port happens in a cycle in which both valid and ready are high, and the descriptor is said to be accepted in that cycle.
 
-The top delivers the time, the PI tick, the epoch and the reset to all eight slices through the same number of register stages, so every slice sees the same time in the same cycle, and the slice's view of time in cycle ``n`` is ``n`` modulo 2^24. Time is counted in core cycles (1 ns).
+The top delivers the time, the PI tick, the epoch and the reset to all eight slices through the same number of register stages, so every slice sees the same time in the same cycle, and the slice's view of time in cycle ``n`` is ``n`` modulo 2^24. Time is counted in core cycles, which last 909 ps in the 1.1 GHz grade and 1 ns at 1.0 GHz.
 
 Top ports
 ---------
@@ -25,7 +25,7 @@ Top ports
      - in
      - 1
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.1 GHz (909 ps), or 1.0 GHz
    * - ``mgmt_clk``
      - in
      - 1
@@ -219,7 +219,7 @@ Dequeue
 
 A dequeue descriptor accepted in cycle ``c`` with queue q below ``QUEUES`` and an epoch equal to the current ``tb_epoch``:
 
-1. s = min(((time[23:4] in cycle c) - timestamp) modulo 2^20, 0xFFFF), the sojourn in 16 ns units.
+1. s = min(((time[23:4] in cycle c) - timestamp) modulo 2^20, 0xFFFF), the sojourn in units of 16 cycles.
 2. The departure record's departed bytes gain the length (modulo 2^28) and its departed packets gain 1 (modulo 2^20).
 3. The delay average a becomes a + step, where diff = s - a and step = ceil(diff / 2^k) for diff > 0, -ceil(-diff / 2^k) for diff < 0, and 0 for diff = 0. k is ``AVG_SHIFT`` of the class. The average so moves at least one unit toward the sample whenever they differ.
 4. The length is subtracted from the occupancy of the class. If the result would be negative the occupancy becomes 0 and ``ERROR_FLAGS[0]`` is set.
@@ -483,7 +483,7 @@ Slice registers (targets 0 to 7, 15)
      - ``TARGET[c]``
      - RW
      - 0x0080
-     - [15:0] delay target in 16 ns units
+     - [15:0] delay target in units of 16 cycles
    * - 0x0013 + 8c
      - ``P_MAX[c]``
      - RW
