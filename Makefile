@@ -89,14 +89,14 @@ $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),pdn_slice,$(SLICE
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),scan_swap,$(SLICE)/2_pdn.odb,3_scan_swap.odb,$(SLICE_FLOW_COMMON)))
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),global_place,$(SLICE)/3_scan_swap.odb,4_global_place.odb,$(SLICE_FLOW_COMMON)))
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),scan_stitch,$(SLICE)/4_global_place.odb,5_scan_stitch.odb,$(SLICE_FLOW_COMMON)))
-$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),detail_place,$(SLICE)/5_scan_stitch.odb,6_detail_place.odb,$(SLICE_FLOW_COMMON)))
+$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),detail_place,$(SLICE)/5_scan_stitch.odb,6_detail_place.odb,$(SLICE_FLOW_COMMON) flow/spares.tcl))
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),stage_check,$(SLICE)/5_scan_stitch.odb,stage_check.ok,$(SLICE_FLOW_COMMON)))
 
 # Clock tree and routing, repaired at the slow and fast corners
 PNR_LIBS_FF := $(call lib_set,LVT,FF) $(call lib_set,RVT,FF) $(call lib_set,SLVT,FF) $(SRAM_LIB)
 PNR_LIBS_TT := $(call lib_set,LVT,TT) $(call lib_set,RVT,TT) $(call lib_set,SLVT,TT) $(SRAM_LIB)
 export PNR_LIBS_FF PNR_LIBS_TT
-SLICE_ROUTE_COMMON := $(SLICE_FLOW_COMMON) $(PNR_LIBS_FF) tools/pnr_hooks.tcl
+SLICE_ROUTE_COMMON := $(SLICE_FLOW_COMMON) $(PNR_LIBS_FF) tools/pnr_hooks.tcl flow/spares.tcl flow/routing.tcl
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),cts_slice,$(SLICE)/6_detail_place.odb,7_cts.odb,$(SLICE_ROUTE_COMMON)))
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),global_route_slice,$(SLICE)/7_cts.odb,8_global_route.odb,$(SLICE_ROUTE_COMMON)))
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),detail_route_slice,$(SLICE)/8_global_route.odb,9_detail_route.odb,$(SLICE_ROUTE_COMMON)))
@@ -199,7 +199,7 @@ $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),pdn_top,$(TOP)/1_floorpla
 $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),scan_swap,$(TOP)/2_pdn.odb,3_scan_swap.odb,$(TOP_FLOW_COMMON)))
 $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),global_place,$(TOP)/3_scan_swap.odb,4_global_place.odb,$(TOP_FLOW_COMMON)))
 $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),scan_stitch,$(TOP)/4_global_place.odb,5_scan_stitch.odb,$(TOP_FLOW_COMMON)))
-$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),detail_place,$(TOP)/5_scan_stitch.odb,6_detail_place.odb,$(TOP_FLOW_COMMON)))
+$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),detail_place,$(TOP)/5_scan_stitch.odb,6_detail_place.odb,$(TOP_FLOW_COMMON) flow/spares.tcl))
 
 synth-top: $(TOP)/aqm_top.v $(TOP)/aqm_top_counts.txt
 place-top: $(TOP)/6_detail_place.odb
@@ -209,10 +209,10 @@ place-top: $(TOP)/6_detail_place.odb
 # Clock tree, routing and the final views. The tree balances the top's registers to the slice view's
 # insertion, so the stages rerun when any slice view changes.
 TOP_SLICE_VIEWS := $(wildcard $(SLICE)/aqm_slice_ff.lib $(SLICE)/aqm_slice_tt.lib)
-$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),cts_top,$(TOP)/6_detail_place.odb,7_cts.odb,$(TOP_FLOW_COMMON) $(TOP_SLICE_VIEWS)))
+$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),cts_top,$(TOP)/6_detail_place.odb,7_cts.odb,$(TOP_FLOW_COMMON) $(TOP_SLICE_VIEWS) flow/spares.tcl))
 $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),route_top,$(TOP)/7_cts.odb,9_route.odb,$(TOP_FLOW_COMMON)))
 $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),eco_top,$(TOP)/9_route.odb,9_eco.odb,$(TOP_FLOW_COMMON)))
-$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),final_top,$(TOP)/9_eco.odb,final.odb,$(TOP_FLOW_COMMON)))
+$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),final_top,$(TOP)/9_eco.odb,final.odb,$(TOP_FLOW_COMMON) flow/spares.tcl))
 
 # The top's GDS holds the slices by their own GDS. The SRAMs have no layout and stay empty cells.
 TOP_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(SLICE))/aqm_slice.gds
@@ -239,14 +239,15 @@ include eco.mk
 views: views-slice views-top
 
 # Sign-off of release 1.2 from a clean checkout: the base built to GDS, the metal-only ECO applied to its
-# slice, sign-off of the changed slice, its views from sign-off's parasitics, then sign-off of the top that
-# holds it (the top's check of its levels reads the slice's run), then the project's own checks on the ECO's
-# databases. Every step runs even when
-# one before it fails, and the target fails if any did. SIGNOFF_FLAGS=--release for a release.
+# slice, sign-off of the changed slice, the further DRC draws that reach the windows of its rerouted nets,
+# its views from sign-off's parasitics, then sign-off of the top that holds it (the top's check of its
+# levels reads the slice's run), then the project's own checks on the ECO's databases. Every step runs even
+# when one before it fails, and the target fails if any did. SIGNOFF_FLAGS=--release for a release.
 SIGNOFF_FLAGS ?=
 signoff: views-slice final-top eco
 	status=0; \
 	signoff run signoff/aqm_slice_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory drc-draws DRAW_CONFIG=aqm_slice_eco DRAW_SEEDS="$(ECO_DRAW_SEEDS)" || status=1; \
 	$(MAKE) --no-print-directory signoff-views-eco || status=1; \
 	signoff run signoff/aqm_top_eco.toml -j 12 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
@@ -326,11 +327,12 @@ checks-final: $(SLICE)/final.odb $(TOP)/final.odb
 	    SCAN_LAYOUTS="$(SLICE)/final.odb $(SLICE)/scan_chains.txt $(TOP)/final.odb $(TOP)/scan_chains.txt" \
 	    FLAT_INPUTS="$(call signoff_flat_inputs,aqm_slice,aqm_top) SLICE_VIEWS=$(abspath $(SLICE))/signoff_views"
 
-# The same checks on the ECO's slice and the base top, with the ECO's RTL, the comparison of base and ECO
-# and the equivalence proofs of both, in a checks folder of their own
+# The same checks on the ECO's slice and the base top, with the ECO's RTL, the comparison of base and ECO,
+# the equivalence proofs of both and the DRC windows of every net that the ECO routed again, in a checks
+# folder of their own
 checks-eco: $(ECO)/slice/final.odb $(ECO)/top/final.gds $(TOP)/final.odb
 	$(MAKE) --no-print-directory -k check-scan check-reset check-floorplan check-audit check-flat check-boundary check-slvt check-bumps \
-	    check-metal-only equiv-eco CHECKS=$(BUILD)/checks_eco \
+	    check-metal-only equiv-eco drc-eco-coverage CHECKS=$(BUILD)/checks_eco \
 	    SLVT_INPUTS="$(TOP)/final.v $(ECO)/slice/final.v" \
 	    SCAN_LAYOUTS="$(ECO)/slice/final.odb $(SLICE)/scan_chains.txt $(TOP)/final.odb $(TOP)/scan_chains.txt" \
 	    SLICE_ROUTED_DB=$(abspath $(ECO))/slice/final.odb RESET_DESIGNS="design_eco.json designs/aqm_slice_eco.json" \

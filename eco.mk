@@ -61,18 +61,23 @@ $(ECO_SLICE)/patch.txt: $(ECO_SLICE)/patch.hash
 	    > $(ECO_SLICE)/patch.log || { tail -20 $(ECO_SLICE)/patch.log; exit 1; }
 	@grep -E "gates|pins moved|PASS" $(ECO_SLICE)/patch.log
 
+# Nets that the change lets the route take up beyond those it touches, in files of its own (eco/*.nets),
+# each with its reason. The stage fails when any other net's wiring changes.
+ECO_NETS ?= $(wildcard eco/*.nets)
+
 # Spares wired on a copy of the base, and the touched nets routed again
 $(ECO_SLICE)/eco_slice.hash: $(ECO_SLICE)/patch.txt $(ECO_BASE)/final.odb FORCE
 	$(call stamp,$@,$(ECO_SLICE)/patch.txt $(ECO_BASE)/final.odb $(ECO_BASE)/final_ss.spef $(ECO_BASE)/final_ff.spef \
-	    flow/eco_slice.tcl $(SLICE_ROUTE_COMMON),$(PNR_RUN) $(PNR_LIBS_SS) $(DONT_USE))
+	    flow/eco_slice.tcl $(SLICE_ROUTE_COMMON) $(ECO_NETS),$(PNR_RUN) $(PNR_LIBS_SS) $(DONT_USE) $(ECO_NETS))
 
+$(ECO_SLICE)/final.odb: export ECO_NETS_PATHS := $(abspath $(ECO_NETS))
 $(ECO_SLICE)/final.odb: $(ECO_SLICE)/eco_slice.hash
 	@echo "running eco_slice for aqm_slice"
 	cp $(ECO_BASE)/final.odb $(ECO_SLICE)/base.odb
 	cp $(ECO_BASE)/final_ss.spef $(ECO_SLICE)/base_ss.spef
 	cp $(ECO_BASE)/final_ff.spef $(ECO_SLICE)/base_ff.spef
 	$(call pnr_stage,$(ECO_SLICE),slice,aqm_slice,$(SLICE_SDC),eco_slice) > /dev/null || { tail -40 $(abspath $(ECO_SLICE))/eco_slice.log; exit 1; }
-	@grep -E "^eco: (before|after|[0-9]+ (violations|instances|nets))" $(ECO_SLICE)/eco_slice.log | cut -c1-160
+	@grep -E "^(eco|route): (before|after|[0-9]+ (violations|instances|nets))|^spares: every" $(ECO_SLICE)/eco_slice.log | cut -c1-160
 $(ECO_SLICE)/final.def $(ECO_SLICE)/final.v $(foreach corner,ss tt ff,$(ECO_SLICE)/final_$(corner).spef): $(ECO_SLICE)/final.odb
 
 # GDS of the changed slice, as the base's is streamed
@@ -180,12 +185,19 @@ check-metal-only: $(ECO_SLICE)/final.gds $(ECO_TOP)/final.gds
 
 # ---------------------------------------------------------------- DRC windows of the rerouted nets
 
+# Seeds of the further draws on the changed slice that make signoff runs, chosen so that with sign-off's own
+# sample they reach every window of the nets that the ECO routed again (run drc_draws_05)
+ECO_DRAW_SEEDS ?= 1 3
+
 # Windows of the nets that the ECO routed again, with the ECO's sign-off runs and draws that checked each.
-# Draws of the base layout are left out, since they never saw the new wiring.
+# Draws of the base layout are left out, since they never saw the new wiring. ECO_SIGNOFF and ECO_DRAWS
+# name the folders of those runs.
+ECO_SIGNOFF ?= $(BUILD)/signoff
+ECO_DRAWS ?= $(BUILD)/draws
 drc-eco-coverage:
 	python3 scripts/drc_windows.py --within aqm_slice=$(ECO_TOP)/final.def \
 	    --changed $(ECO_BASE)/final.def $(ECO_SLICE)/final.def \
-	    $(BUILD)/signoff/aqm_slice_eco/drc $(wildcard $(BUILD)/draws/slice_eco_s*/drc) \
-	    $(BUILD)/signoff/aqm_top_eco/drc $(wildcard $(BUILD)/draws/top_eco_s*/drc)
+	    $(ECO_SIGNOFF)/aqm_slice_eco/drc $(wildcard $(ECO_DRAWS)/slice_eco_s*/drc) \
+	    $(ECO_SIGNOFF)/aqm_top_eco/drc $(wildcard $(ECO_DRAWS)/top_eco_s*/drc)
 
 .PHONY: drc-eco-coverage

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by reading only. Each finding is a concrete case that the plan as first written got wrong, worked through step by step. The table gives its severity, the change made to the plan or the reason that none was needed, and the bench run or flow run that covers it. Every serious finding has a test or a run. Rows DR-20 to DR-24 were found in a later reading of the plan, and their fixes are in *Interface and registers*. Rows DR-25 and DR-26 were found in a review of the first routed pass, and rows DR-27 to DR-35 in a hand-off review of release 1.1.
+The plan was reviewed against the requirements before any design work, by reading only. Each finding is a concrete case that the plan as first written got wrong, worked through step by step. The table gives its severity, the change made to the plan or the reason that none was needed, and the bench run or flow run that covers it. Every serious finding has a test or a run. Rows DR-20 to DR-24 were found in a later reading of the plan, and their fixes are in *Interface and registers*. Rows DR-25 and DR-26 were found in a review of the first routed pass, rows DR-27 to DR-35 in a hand-off review of release 1.1, and rows DR-41 to DR-47 in a review of how the metal-only ECO stage of release 1.2 is held to its rules.
 
 Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-off's bench check at both levels in run ``release_04`` (commit ``8f269bd``), and each serious finding with an RTL fix has a planted fault in ``tests/faults`` that the bench catches (sign-off's ``faults`` check). Each bench check was also seen to fail when the reference model was given the fault that the finding describes (L of 7 or 9, a changed LFSR tap, the unrounded average, no empty-queue rule, no epoch, the 31-slot rule at 30 or 32). The layout runs name their records in ``runs/``.
 
@@ -224,4 +224,46 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-o
      - minor
      - The picture is drawn from the top's merged GDS, with the slices' own layout in place.
      - ``scripts/gds_image.py`` (``make gds-image``)
+     - done
+   * - DR-41
+     - The ECO stage could route nets that the edit did not touch. After a stop for a pin without access it routed again every net that the error text named, and it never compared wiring, so in release 1.2 the router's move of ``_04222_`` and ``_04234_`` by 36 to 54 nm went unreported. Router violations were counted but did not fail the stage.
+     - moderate
+     - The stage fails on any router violation and on any net outside its touched list whose wiring changed, comparing every net's wires and vias with the base's. Further nets come only from the change's nets file in ``eco/``, each listed to move or to route with its reason. The L4S change lists the two nets to move.
+     - cases ``eco_route_violations``, ``eco_route_moved`` and ``eco_route_unmoved``, run ``eco_stage_01``
+     - passes
+   * - DR-42
+     - The ECO route was set up unlike the base's: no hold of the clock trunk on its layers, no M5 keep-outs at the macro pin edges, and the pins were rewired before the incremental global route was opened.
+     - moderate
+     - The stage sets the route up as the base's routing stages do, the keep-outs from the same procedure as the global route's, and opens the incremental route before the first pin is rewired.
+     - run ``eco_stage_01``, whose layout equals that of release 1.2 DEF for DEF
+     - done
+   * - DR-43
+     - ``make signoff`` left ``drc-eco-coverage`` out of the ECO's checks, so a window of a rerouted net that no DRC run had checked failed nothing.
+     - moderate
+     - ``make checks-eco`` runs it, and ``make signoff`` makes the further draws on the changed slice (``ECO_DRAW_SEEDS``) before it.
+     - case ``drc_eco_unchecked``, run ``eco_stage_01``
+     - passes
+   * - DR-44
+     - The frozen tables kept too little. At the slice ``logic`` was not kept. At the top the check started from the base's netlist against a DEF copied from the same base, so it could not fail.
+     - moderate
+     - The slice keeps ``logic``, with the 18 registers whose next state the change decides as exceptions and a written reason. Sign-off takes neither the base top's DEF nor its database as the start, so the top's configuration and the plan state that ``scripts/metal_only.py`` alone holds the top.
+     - sign-off's frozen check in run ``eco_stage_01``, which fails on the 18 registers without the exceptions
+     - passes at the slice; the top as stated
+   * - DR-45
+     - ``scripts/metal_only.py`` had no case for a turned cell, another placement status, an added or removed instance, or an ECO DEF that is missing or cut off.
+     - minor
+     - No change to the script, which reports each. The cases are added.
+     - cases ``metal_only_turned``, ``metal_only_status``, ``metal_only_added``, ``metal_only_removed``, ``metal_only_cut_def`` and ``metal_only_no_def``
+     - passes
+   * - DR-46
+     - The final stages counted the spares by name alone, and the spare flop stayed free of dont_touch through routing and the final stage.
+     - moderate
+     - The final stages and the ECO stage check every spare's master against the mix, its dont_touch, its inputs on the group's tie net and its open outputs. The spares that the ECO stage used, by its own list, are the exception. The clock tree stage of each level makes the spare flops dont_touch right after their tree is built.
+     - case ``spare_check``, run ``eco_stage_01``
+     - passes
+   * - DR-47
+     - The records disagreed: "the 18 new nets" of a patch of 17 gates, 38 against 40 nets routed again, the eleventh of twelve bench runs where eleven are listed, and the plan's "moves the changed registers' inputs" where the patch moves the comparator's limit inputs.
+     - minor
+     - Corrected where each stands. The ECO routes its 38 touched nets again, and 40 nets have other wiring with the two that the router moves.
+     - the README, the plan's *Metal-only ECO*, runs ``eco_slice_01``, ``eco_signoff_01``, ``l4s_bench_01`` and the runs table
      - done

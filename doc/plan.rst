@@ -431,7 +431,9 @@ Both levels carry spare cells, so that a functional change after tape-out can be
      - 1
      - the group's tie
 
-A group takes 2.32 um2. The logic spares and the tie net are dont_touch, so that no repair resizes, removes or buffers them. The spare flop takes its clock from the functional clock net, like any other register, and is therefore balanced by the tree builder, which stops on a dont_touch flop. Its data, scan-in and scan-enable inputs are tied low and it joins no scan chain. The groups are placed after global placement, at anchors found from the placement, and legalized with the rest. They are then locked, and the final stage of each level counts them against the plan and fails if one is missing.
+A group takes 2.32 um2. The logic spares and the tie net are dont_touch, so that no repair resizes, removes or buffers them. The spare flop takes its clock from the functional clock net, like any other register, and is therefore balanced by the tree builder. The tree builder stops on a dont_touch flop, so the spare flop is made dont_touch by the clock tree stage right after its tree is built, and it stays so through the final stage. Its data, scan-in and scan-enable inputs are tied low and it joins no scan chain. The groups are placed after global placement, at anchors found from the placement, and legalized with the rest. They are then locked.
+
+The final stage of each level and the ECO stage check every spare against the plan, and fail on any spare that is missing or not in the plan, whose master is not the one that the mix puts at its index, or that is not dont_touch. A spare's inputs must be on its group's tie net (the flop's clock on the clock tree of ``core_clk``) and its outputs must be open. Only the spares that the ECO stage lists as used by its patch may be connected otherwise.
 
 The slice has ten groups (220 cells, 23.2 um2, 1.6% of its 13,500 routed cells and 1.0% of its 2,250 um2 of placed cells). A change of the enqueue verdict rule reaches the code, the record deltas and the class occupancy, which are about twenty registers whose next state the verdict decides. Five groups therefore surround the centroid of those registers (the verdict, ``e4_length_add``, ``e4_count_add``, ``e4_drop_add``, ``e3_ecn`` and ``e3_in_range``), at 5 um spacing in the verdict region, which gives 20 AND gates, 10 AND4 and 10 NAND and NOR gates within about 10 um of them. One group each sits at the centroid of the dequeue pipeline, the class occupancy, the PI datapath, the register block and the west arrival channel. The top has eight groups (176 cells, 18.6 um2), one at each eighth of the spine's length on its center line, so every column of slices has two within reach.
 
@@ -440,7 +442,9 @@ The slice's starting utilization counts the synthesized cells and the macros at 
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-Release 1.2 changes the enqueue verdict (L4S marking, *Interface and registers*, Enqueue step 4) after the base was laid out, as it would be changed after tape-out. The base's RTL, bench and scripts stay as they are, and ``make`` rebuilds the base's databases from them. The change is two patches in ``eco/`` (the model and bench, then the RTL), which ``make eco-src`` applies to a copy. On the base's routed slice, ``scripts/eco_patch.py`` finds the nets that the new next-state functions need by random simulation of the routed netlist against the RTL's signals, and maps the difference onto spare gates. ``flow/eco_slice.tcl`` wires the chosen spares, moves the changed registers' inputs, and routes only the touched nets again. No cell is added, removed, moved, resized or turned, and the stage fails if one is. The top's own layout does not change: its GDS is streamed again with the changed slice in place.
+Release 1.2 changes the enqueue verdict (L4S marking, *Interface and registers*, Enqueue step 4) after the base was laid out, as it would be changed after tape-out. The base's RTL, bench and scripts stay as they are, and ``make`` rebuilds the base's databases from them. The change is two patches in ``eco/`` (the model and bench, then the RTL), which ``make eco-src`` applies to a copy. On the base's routed slice, ``scripts/eco_patch.py`` finds the nets that the new next-state functions need by random simulation of the routed netlist against the RTL's signals, and maps the difference onto spare gates. ``flow/eco_slice.tcl`` wires the chosen spares, moves the comparator's limit inputs, and routes only the touched nets again. No cell is added, removed, moved, resized or turned, and the stage fails if one is. The top's own layout does not change: its GDS is streamed again with the changed slice in place.
+
+The ECO's route is set up as the base's routing stages set theirs: the same signal and clock layers and layer adjustments on the reserved track grid, the clock trunk held to M5 and M6, and the M5 keep-outs at the macro pin edges, which are removed again before the layout is written. The incremental global route is opened before the first pin is rewired, so that it sees every net that the edit changes. The stage fails if the detailed router leaves a violation or stops, and it compares every net's wiring with the base's. A net that the edit did not touch may change only if the change lists it in its nets file in ``eco/`` (one net a line, ``move`` or ``route``, and the reason). The router may shift a net listed to ``move`` to make way for the new wires, and the stage fails if such a net keeps its wiring. A net listed to ``route`` is taken up and routed again with the touched nets. The L4S change lists two nets to move, ``_04222_`` and ``_04234_``, which reach pins of one comparator cell beside two moved pins and shift by 36 to 54 nm (run ``eco_stage_01``). Its 38 touched nets are routed again, so 40 nets have other wiring.
 
 The change reaches 18 registers (``verdict[1:0]``, ``e4_count_add``, ``e4_drop_add`` and ``e4_length_add[13:0]``). The base's comparator ``p_eff <= MARK_LIMIT`` already exists, so the patch does not build ``p_eff = 0xFFFF``. It feeds the comparator a limit of 0xFFFE for ECT(1) and CE instead: 15 AND gates and one OR gate force the limit bits from ECN bit 0, and an inverter gives that bit's true polarity from its flop's QN. These 17 gates lie on the limit's path, which has slack, and not on the verdict's critical path. A patch of 7 gates that builds ``p_eff = 0xFFFF`` from five AND4 spares missed setup by 46.5 ps, because it sat on that path (run ``eco_slice_01``).
 
@@ -470,7 +474,9 @@ A metal-only change leaves every layer below M1 as it was. ``scripts/metal_only.
    * - BOUNDARY (100/0), DIEAREA (235/0)
      - cell and die outlines, which follow the cells and the die
 
-M1 to M9 and V1 to V9 may differ. The ECO's sign-off configurations add a frozen table: at the slice the ports, pins, outline, placement, clock tree and base layers must equal the routed base's, and at the top its whole layout.
+M1 to M9 and V1 to V9 may differ. The ECO's sign-off configurations add a frozen table. At the slice the ports, pins, outline, placement, clock tree, base layers and logic must equal the routed base's, where only the 18 changed registers may compute another next state. At the top the check cannot fail: sign-off neither takes the top's DEF, a copy of the base's, as its own start nor reads the base's database, so it starts from the base top's netlist and compares a copy of the same layout. The top is therefore held by ``scripts/metal_only.py`` alone.
+
+Sign-off's DRC samples windows, and the windows of the rerouted nets must all be checked. ``make signoff`` adds the draws on the changed slice that reach them (seeds 1 and 3 for the L4S change, run ``drc_draws_05``), and the ECO's project checks (``make checks-eco``) end with ``make drc-eco-coverage``, which fails on any window of a net with other wiring that no sign-off run or draw of the ECO checked.
 
 Clock plan
 ----------

@@ -1,6 +1,7 @@
 # Slice clock tree
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/spares.tcl
 load_stage_corners 6_detail_place.odb
 
 set block [ord::get_db_block]
@@ -32,6 +33,9 @@ puts "clock: $macro_gates macro clock gates sized to $macro_clock_gate"
 # Build the tree from the clock pin
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[clock_tree_limits $clock_max_skew]
 set_propagated_clock [all_clocks]
+
+# Hold the spare flops now that the tree reaches them
+hold_spare_flops
 
 connect_supplies
 estimate_parasitics -placement

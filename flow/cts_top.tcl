@@ -1,6 +1,7 @@
 # Top clock tree
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/spares.tcl
 load_stage_corners 6_detail_place.odb
 
 set block [ord::get_db_block]
@@ -367,6 +368,9 @@ foreach inst [$block getInsts] {
         set_dont_touch [get_cells [$inst getName]]
     }
 }
+
+# Hold the spare flops now that the trees and delay chains reach them
+hold_spare_flops
 
 # Hold the trunk, from the pins to the cluster drivers, on the clock layers
 set trunk [clock_trunk_nets {core_clk mgmt_clk}]

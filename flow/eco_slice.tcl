@@ -1,13 +1,21 @@
 # Slice metal-only ECO on spare cells
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/spares.tcl
+source $::env(FLOW_DIR)/routing.tcl
 set ::clock_tree_built 1
 load_stage_corners base.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+
+# Set the routing up as the base's routing stages do
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_global_routing_layer_adjustment $reserved_layer $reserved_layer_adjustment
+set trunk [clock_trunk_nets [list [get_full_name [get_ports core_clk]]]]
+hold_net_layers [lmap net $trunk {$net getName}] $clock_layers
+puts "eco: [llength $trunk] clock trunk nets held to $clock_layers"
+add_macro_pin_keepouts
 
 # Report the worst setup slack at SS and hold slack at FF
 proc report_eco_timing {file label} {
@@ -25,11 +33,12 @@ read_spef -corner ss base_ss.spef
 read_spef -corner ff base_ff.spef
 report_eco_timing eco_timing.rpt before
 
-# Record every instance, to compare after the edit
+# Record every instance and every net's wiring, to compare after the edit
 set snapshot [dict create]
 foreach inst [$block getInsts] {
     dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+set wiring_before [wiring_snapshot]
 
 # Read the patch table
 set patch_file [expr {[info exists ::env(ECO_PATCH)] ? $::env(ECO_PATCH) : "patch.txt"}]
@@ -60,6 +69,38 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 puts "eco: [llength $gates] gates and [llength $moves] pin moves in $patch_file"
+
+# Read the nets that the change lets the route take up beyond those it touches, each with its reason. The
+# router may shift a net listed to move, where it makes way for the new wires. A net listed to route is
+# routed again with the touched ones.
+set movable {}
+set rerouted {}
+if {[info exists ::env(ECO_NETS_PATHS)]} {
+    foreach list_file $::env(ECO_NETS_PATHS) {
+        set channel [open $list_file]
+        foreach line [split [read $channel] \n] {
+            set fields [regexp -all -inline {\S+} $line]
+            if {[llength $fields] == 0 || [string match #* [lindex $fields 0]]} {
+                continue
+            }
+            lassign $fields net_name how
+            if {$how ni {move route} || [llength $fields] < 5} {
+                error "eco: $list_file: '$line' is not a net, move or route, and a reason"
+            }
+            if {[$block findNet $net_name] eq "NULL"} {
+                error "eco: $list_file names $net_name, which the base does not hold"
+            }
+            if {$how eq "move"} {
+                lappend movable $net_name
+            } else {
+                lappend rerouted $net_name
+            }
+            puts "eco: $net_name listed to $how: [lrange $fields 2 end]"
+        }
+        close $channel
+    }
+}
+puts "eco: [llength $movable] nets listed to move and [llength $rerouted] to route again"
 
 # Find the free spares of the enqueue groups, whose inputs all sit on their group's tie net
 set free {}
@@ -116,6 +157,9 @@ proc rewire {iterm net} {
         $object setDoNotTouch 1
     }
 }
+
+# Open the incremental route ahead of the edit, so that it sees every net that the edit changes
+global_route -start_incremental
 
 # Put each gate on the free spare of its master nearest the cells that its nets reach
 set touched [dict create]
@@ -188,51 +232,20 @@ foreach move $moves {
 set touched [lsort [dict keys $touched]]
 puts "eco: [llength $touched] nets touched: $touched"
 
-# Route the touched nets again
-proc reroute {net_names} {
-    global_route -start_incremental
-    foreach net_name $net_names {
-        set wire [[[ord::get_db_block] findNet $net_name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+# Route the touched nets and those listed to route again
+foreach net_name [concat $touched $rerouted] {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
     }
-    global_route -end_incremental
-    lassign [split $::signal_layers -] bottom_layer top_layer
-    detailed_route -output_drc eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 }
-
-# A stop for a pin without access (DRT-1231) can name nets that the edit did not touch. Their wires are
-# destroyed as well and the route is run once more.
-if {[catch {reroute $touched} message]} {
-    if {![string match *DRT-1231* $message]} {
-        error $message
-    }
-    set blocked {}
-    foreach word [regexp -all -inline {[^\s,;:()]+} $message] {
-        set net [$block findNet $word]
-        if {$net eq "NULL" && [string first / $word] > 0} {
-            set split [string last / $word]
-            set inst [$block findInst [string range $word 0 [expr {$split - 1}]]]
-            if {$inst ne "NULL" && [set iterm [$inst findITerm [string range $word [expr {$split + 1}] end]]] ne "NULL"} {
-                set net [$iterm getNet]
-            }
-        }
-        if {$net ne "NULL" && [$net getName] ni $touched} {
-            lappend blocked [$net getName]
-        }
-    }
-    if {![llength $blocked]} {
-        error $message
-    }
-    puts "eco: DRT-1231 on [llength $blocked] nets, routed again with them: $blocked"
-    set touched [lsort [concat $touched $blocked]]
-    reroute $touched
+global_route -end_incremental
+lassign [split $signal_layers -] bottom_layer top_layer
+if {[catch {detailed_route -output_drc eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1} message]} {
+    puts "eco: the router stopped: $message"
+    error "eco: the route did not finish; a net that it must take up as well is listed in the change's nets file"
 }
-set channel [open eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
-puts "eco: $violations violations after detailed routing"
+check_router_violations eco_drc.rpt
 check_antennas -report_file eco_antenna.rpt
 
 # Compare every instance with the base
@@ -268,11 +281,26 @@ if {$changes} {
     error "eco: the edit changed the placement"
 }
 
+# Compare every net's wiring with the base. Only the touched and listed nets may change.
+check_wiring $wiring_before [wiring_snapshot] [concat $touched $rerouted] $movable
+
+# Take the routing blockages out again, as the base's final stage does
+puts "eco: [remove_macro_pin_keepouts] routing blockages removed"
+
+# Hold the spare flops, which a base laid out before the clock tree stage held them leaves free, and check
+# every spare, the used ones by the edit's own list
+set used_names [lsort [lmap inst $used {$inst getName}]]
+hold_spare_flops
+count_spares $used_names
+
 # Write the layout before extraction, as the final stage does
 save_stage final 1
 write_verilog -remove_cells [concat $filler_cells TAPCELL_ASAP7_75t_L] final.v
 set report [open eco_nets.rpt w]
-puts $report [join $touched \n]
+puts $report [join [lsort [concat $touched $movable $rerouted]] \n]
+close $report
+set report [open eco_spares.rpt w]
+puts $report [join $used_names \n]
 close $report
 
 # Extract and time at both corners

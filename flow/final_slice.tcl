@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/spares.tcl
+source $::env(FLOW_DIR)/routing.tcl
 set ::clock_tree_built 1
 load_stage_corners 9_detail_route.odb
 set_propagated_clock [all_clocks]
@@ -9,14 +10,7 @@ connect_supplies
 
 # Remove the routing blockages at the macro pin edges, which served the router alone and would overlap
 # the supply straps in the final layout
-set removed 0
-foreach obstruction [[ord::get_db_block] getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] eq $macro_pin_keepout_layer} {
-        odb::dbObstruction_destroy $obstruction
-        incr removed
-    }
-}
-puts "final: $removed routing blockages removed"
+puts "final: [remove_macro_pin_keepouts] routing blockages removed"
 
 # Check that every spare came through the repairs
 count_spares

@@ -1,6 +1,7 @@
 # Slice global route
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/routing.tcl
 set ::clock_tree_built 1
 load_stage_corners 7_cts.odb
 set_propagated_clock [all_clocks]
@@ -10,32 +11,8 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_global_routing_layer_adjustment $reserved_layer $reserved_layer_adjustment
 pad_dense_cells
 
-# Keep via stacks off the macros' pin edge. A via from M5 down onto a macro pin, whose edge lies 48 nm
-# from the ends of the macro's own M4 rails, breaks the M4 spacing and end-of-line rules with those rails,
-# so the pins are reached along M4 from the channel instead.
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set band [expr {round($macro_pin_keepout * $dbu)}]
-set via_layer [[ord::get_db_tech] findLayer $macro_pin_keepout_layer]
-foreach macro [find_macros .] {
-    set low ""
-    set high ""
-    foreach iterm [$macro getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set box [$iterm getBBox]
-        if {$low eq "" || [$box xMin] < $low} {
-            set low [$box xMin]
-        }
-        if {$high eq "" || [$box xMax] > $high} {
-            set high [$box xMax]
-        }
-    }
-    set outline [$macro getBBox]
-    odb::dbObstruction_create $block $via_layer [expr {$low - $band}] [$outline yMin] [expr {$high + $band}] [$outline yMax]
-}
-puts "route: $macro_pin_keepout_layer kept [format %.3f $macro_pin_keepout] um clear of the pin edge of [llength [find_macros .]] macros"
+# Keep via stacks off the macros' pin edge
+add_macro_pin_keepouts
 
 # Hold the clock trunk to its layers, from the pin to the cluster drivers
 set trunk [clock_trunk_nets [list [get_full_name [get_ports core_clk]]]]

@@ -1,8 +1,8 @@
 # Spare cells
 
 # Each group is one tie cell and the spare mix, placed at an anchor point and legalized with the rest.
-# The logic spares are dont_touch, and so is the tie net. The spare flop stays free, since a dont_touch
-# flop on the clock net stops the tree builder.
+# The logic spares are dont_touch, and so is the tie net. The spare flop stays free until its clock tree
+# is built, because the tree builder stops on a dont_touch flop, and is held from then on.
 proc spare_anchor_of_cells {patterns} {
     set block [ord::get_db_block]
     set sum_x 0
@@ -154,21 +154,139 @@ proc lock_spares {} {
     puts "spares: $locked cells locked"
 }
 
-# Count the spares that a stage kept, against the plan
-proc count_spares {} {
-    set expected 0
-    foreach {master_name count} $::spare_mix {
-        incr expected $count
-    }
-    set expected [expr {($expected + 1) * [llength $::spare_groups] / 3}]
-    set found 0
+# Hold the spare flops, once the clock tree has reached them
+proc hold_spare_flops {} {
+    set held 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match spare_* [$inst getName]]} {
-            incr found
+        if {[string match spare_* [$inst getName]] && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+            $inst setDoNotTouch 1
+            incr held
         }
     }
-    puts "spares: $found of $expected kept"
-    if {$found != $expected} {
-        error "spares: $found cells found, $expected planned"
+    puts "spares: $held spare flops dont_touch"
+}
+
+# The port that a spare flop's clock pin is fed from. The top's trees hang the flops below trunk
+# repeaters, tap buffers and delay chains, deeper than clock_source follows.
+proc spare_clock_port {iterm} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
     }
+    return ""
+}
+
+# Check the spares that a stage kept against the plan: each group whole, each spare of the master that
+# the mix puts at its index, dont_touch, its inputs on its group's tie net and its outputs open. The
+# spares that an ECO used, named in used, may have other connections.
+proc count_spares {{used {}}} {
+    set block [ord::get_db_block]
+    set problems {}
+    set planned {}
+    foreach {group anchor offset} $::spare_groups {
+        set tie_net [$block findNet ${group}_tie_lo]
+        if {$tie_net eq "NULL"} {
+            lappend problems "$group has no tie net ${group}_tie_lo"
+        } elseif {![$tie_net isDoNotTouch]} {
+            lappend problems "${group}_tie_lo is not dont_touch"
+        }
+
+        # List the group's cells in the order of the mix, the tie cell last
+        set cells {}
+        set index 0
+        foreach {master_name count} $::spare_mix {
+            for {set copy 0} {$copy < $count} {incr copy} {
+                lappend cells ${group}_$index $master_name
+                incr index
+            }
+        }
+        lappend cells ${group}_tie $::spare_tie
+
+        foreach {name master_name} $cells {
+            lappend planned $name
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                lappend problems "$name ($master_name) is missing"
+                continue
+            }
+            if {[[$inst getMaster] getName] ne $master_name} {
+                lappend problems "$name is [[$inst getMaster] getName], the mix has $master_name"
+            }
+            if {![$inst isDoNotTouch]} {
+                lappend problems "$name is not dont_touch"
+            }
+            if {$name in $used} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                set net [$iterm getNet]
+                set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+                set pin [[$iterm getMTerm] getName]
+                if {$name eq "${group}_tie"} {
+                    if {[$iterm isOutputSignal] && $net_name ne "${group}_tie_lo"} {
+                        lappend problems "$name/$pin drives $net_name, not ${group}_tie_lo"
+                    }
+                } elseif {[$iterm isOutputSignal]} {
+                    if {$net ne "NULL"} {
+                        lappend problems "$name/$pin drives $net_name"
+                    }
+                } elseif {$pin eq "CLK"} {
+                    if {[spare_clock_port $iterm] ne $::spare_clock} {
+                        lappend problems "$name/CLK is on $net_name, not on the clock of $::spare_clock"
+                    }
+                } elseif {$net_name ne "${group}_tie_lo"} {
+                    lappend problems "$name/$pin is on $net_name, not on ${group}_tie_lo"
+                }
+            }
+        }
+    }
+
+    # Spares that the plan does not hold
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] && [$inst getName] ni $planned} {
+            lappend problems "[$inst getName] is not in the plan"
+        }
+    }
+    foreach name $used {
+        if {$name ni $planned} {
+            lappend problems "used spare $name is not in the plan"
+        }
+    }
+
+    puts "spares: [llength $planned] cells planned in [expr {[llength $::spare_groups] / 3}] groups, [llength $used] used by an ECO"
+    foreach problem [lrange $problems 0 39] {
+        puts "spares: $problem"
+    }
+    if {[llength $problems] > 40} {
+        puts "spares: ... and [expr {[llength $problems] - 40}] more"
+    }
+    if {[llength $problems]} {
+        error "spares: [llength $problems] problems with the spare cells"
+    }
+    puts "spares: every spare kept as planned"
 }

@@ -36,8 +36,15 @@ limit inputs. Sign-off's frozen check of the slice::
     cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=40
 
 The 40 rerouted nets are the 17 new nets, the 21 existing nets whose connections changed, and two
-neighbours that the router moved by 36 to 54 nm (``_04222_`` and ``_04234_``). The comparison of base and
-ECO::
+neighbours that the router moved by 36 to 54 nm (``_04222_`` and ``_04234_``).
+
+The two neighbours are nets that the edit did not touch. The ECO stage routed only its 38 touched nets
+again, but the router moved these two to make way for the new wires at ``_12468_``, and the stage, which
+compared instances and not wiring, did not report it. Sign-off passed, since a metal-only change may move
+any wire. Run ``eco_stage_01`` has the stage fail on a net that it did not touch and whose wiring changed,
+unless the change lists that net, as it now lists these two.
+
+The comparison of base and ECO::
 
     metal only: DEF: 0 instances added, 0 removed, 0 moved, 0 re-oriented, 0 re-mastered, 0 with another placement status
     metal only: DEF: 23 nets with other wiring (21 of them with other connections), 17 added, 0 removed (allowed)

@@ -91,7 +91,7 @@ through the comparator keeps its gates.
 
 The 17 gates took ``spare_enq1_0`` for the inverter, ``spare_enq3_11`` for the OR and the AND2 spares
 7 to 10 of ``spare_enq0`` to ``spare_enq3``, all but one of their 16. 38 comparator pins moved to the
-new nets. The 38 touched nets are the 16 limit nets, ``_02868_``, the 18 new nets and the tie nets of
+new nets. The 38 touched nets are the 16 limit nets, ``_02868_``, the 17 new nets and the tie nets of
 ``spare_enq0`` to ``spare_enq3``.
 
 ``ECO_CUT=markable`` takes the fewest gates: 5 ``AND4x1`` form p_eff = 0xFFFF from the effective bits,
@@ -215,6 +215,13 @@ followed. The patch script found the same kind of cut on that netlist::
     eco: 0 violations after detailed routing
     eco: 0 instances added, removed, moved, resized or turned
     eco: after: ss setup 43.1 ps, ff hold 9.5 ps
+
+The route did not keep to the touched nets. On the base of release 1.2 (runs ``eco_signoff_01`` and
+``eco_stage_01``) the router cleared its first M2 violations by moving two nets that the edit did not
+touch, ``_04222_`` and ``_04234_``, by 36 to 54 nm. Both reach pins of ``_12468_`` beside two pins that
+the patch moved. The stage compared the instances with the base but not the wiring, so it passed, and
+sign-off's frozen check counted the two among its 40 rerouted nets. Run ``eco_stage_01`` makes the stage
+fail on such a move unless the change lists the net with its reason.
 
 All four equivalence jobs gave EQUIVALENT, the base-against-ECO comparison passed at both levels
 (``metal only: PASS``, 32.9 s at the slice and 93.0 s at the top), the boundary check passed on the ECO's

@@ -20,7 +20,7 @@ The model's enqueue takes the code of a congested packet from one function that 
 4, and it keeps the p_eff, MARK_LIMIT and congestion of the last enqueue, so that the bench can sort
 every congested packet of every run by its ECN value and p_eff region.
 
-The new run ``+test=ecn`` (the eleventh of twelve) sets p through the sweep. Every class gets ALPHA
+The new run ``+test=ecn`` (the last of eleven) sets p through the sweep. Every class gets ALPHA
 4095, BETA 0, TARGET 0 and AVG_SHIFT 0, and queue 8 + c of every slice gets two packets of 100 bytes and
 one departure with a sojourn of 5000. The queue then holds a packet with an average of 5000, and the
 sweep after the tick at cycle 8000 takes its p to P_MAX of its class (delta = 79,980). Queues with no

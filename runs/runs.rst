@@ -605,7 +605,7 @@ nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` 
      - ``l4s_bench_01.rst``
    * - eco_slice_01
      - slice
-     - metal-only ECO on the routed base: 17 spare gates, 38 nets routed again, four equivalence proofs
+     - metal-only ECO on the routed base: 17 spare gates, 38 touched nets routed again and 2 untouched nets moved by the router, four equivalence proofs
      - +38.8 (flow)
      - 0
      - +9.1 (flow, FF)
@@ -635,7 +635,7 @@ nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` 
      - ``eco_signoff_01.rst``
    * - drc_draws_05
      - slice
-     - DRC alone, 2 more draws of the ECO's slice, so that every window of the 40 rerouted nets is checked
+     - DRC alone, 2 more draws of the ECO's slice, so that every window of the 40 nets with other wiring is checked
      - n/a
      - n/a
      - n/a
@@ -673,3 +673,13 @@ nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` 
      - 0 judged markers
      - 82544
      - ``release_07.rst``
+   * - eco_stage_01
+     - slice
+     - the fixed ECO stage on the base of release 1.2: route set up as the base's, 38 touched nets routed again and 2 listed nets moved, every other net's wiring unchanged, the spares checked; the same layout as release_07; sign-off in parts and the stage's project checks
+     - +49.4 (slice)
+     - 0
+     - +9.2 (slice, FF)
+     - n/a
+     - 0 judged markers; 12 of 12 windows of rerouted nets
+     - 8785
+     - ``eco_stage_01.rst``

@@ -2,7 +2,8 @@ include = "signoff/aqm_slice.limits.toml"
 design = "designs/aqm_slice_eco.json"
 
 # The layout after the metal-only ECO, against the routed base it started from. Only connections and the
-# touched nets' wiring may change.
+# touched nets' wiring may change, and only the 18 registers whose next state the L4S marking rule decides
+# may compute another function.
 [files]
 synth = "build/eco/slice/synth/aqm_slice.v"
 def = "build/eco/slice/final.def"
@@ -10,8 +11,9 @@ gds = "build/eco/slice/final.gds"
 
 [frozen]
 start = "build/slice/final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "a metal-only ECO rewires spare cells and routes only the nets that it touches"
+keep = ["ports", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+except = ["u_enq.verdict", "u_enq.e4_count_add", "u_enq.e4_drop_add", "u_enq.e4_length_add"]
+reason = "a metal-only ECO rewires spare cells and routes only the nets that it touches. The L4S marking rule changes the next state of the verdict and of the count, drop and length deltas that it decides, through spare gates on the comparator's limit inputs, so those registers are excepted from logic."
 
 [[mode]]
 name = "func"

@@ -66,6 +66,25 @@ remastered = dict(components)
 remastered["u_nand0"] = ("NAND2x2_ASAP7_75t_R", "PLACED", 1620, 1620, "N")
 write_def("remastered.def", remastered, eco_nets)
 
+turned = dict(components)
+turned["u_inv0"] = ("INVx1_ASAP7_75t_R", "PLACED", 1080, 1620, "FN")
+write_def("turned.def", turned, eco_nets)
+
+fixed = dict(components)
+fixed["u_nand0"] = ("NAND2x1_ASAP7_75t_R", "FIXED", 1620, 1620, "N")
+write_def("fixed.def", fixed, eco_nets)
+
+added = dict(components)
+added["u_inv1"] = ("INVx1_ASAP7_75t_R", "PLACED", 2700, 1620, "N")
+write_def("added.def", added, eco_nets)
+
+removed = {name: item for name, item in components.items() if name != "u_spare0"}
+write_def("removed.def", removed, eco_nets)
+
+# Cut the ECO's DEF off inside its nets, as a write that stopped early leaves it
+text = (folder / "eco.def").read_text()
+(folder / "cut.def").write_text(text[:text.index("- n_out")])
+
 # Draw each cell with a well, fins, gates, local interconnect, contacts and M1 (1 nm units)
 layout = db.Layout()
 layout.dbu = 0.001

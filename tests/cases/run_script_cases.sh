@@ -29,7 +29,7 @@ expect_failure() {
             return
         fi
     done
-    echo "script case: $name failed as it must (exit $status): $(grep -m1 -E 'FAIL|but the netlist|is x in|input missing' "$log")"
+    echo "script case: $name failed as it must (exit $status): $(grep -m1 -E 'FAIL|but the netlist|is x in|input missing|^Error' "$log")"
     passed=$((passed + 1))
 }
 
@@ -192,6 +192,48 @@ expect_failure metal_only_layer "cannot classify layer 63/0" "FAIL gds" "metal o
 # Metal-only ECO: no ECO GDS
 command=(bash -c "$metal_run '$metal/eco.def' '$metal/none.gds'")
 expect_failure metal_only_missing "missing file $metal/none.gds" "FAIL gds" "metal only: FAIL"
+
+# Metal-only ECO: one cell turned in place
+command=(bash -c "$metal_run '$metal/turned.def' '$metal/eco.gds'")
+expect_failure metal_only_turned "re-oriented u_inv0 from N to FN" "FAIL def" "metal only: FAIL"
+
+# Metal-only ECO: one cell of another placement status
+command=(bash -c "$metal_run '$metal/fixed.def' '$metal/eco.gds'")
+expect_failure metal_only_status "status changed u_nand0 from PLACED to FIXED" "FAIL def" "metal only: FAIL"
+
+# Metal-only ECO: one cell added, and one removed
+command=(bash -c "$metal_run '$metal/added.def' '$metal/eco.gds'")
+expect_failure metal_only_added "added u_inv1 (INVx1_ASAP7_75t_R) at (2.700, 1.620) N PLACED" "FAIL def" "metal only: FAIL"
+command=(bash -c "$metal_run '$metal/removed.def' '$metal/eco.gds'")
+expect_failure metal_only_removed "removed u_spare0 (NAND2x2_ASAP7_75t_R)" "FAIL def" "metal only: FAIL"
+
+# Metal-only ECO: an ECO DEF cut off inside its nets, and none at all
+command=(bash -c "$metal_run '$metal/cut.def' '$metal/eco.gds'")
+expect_failure metal_only_cut_def "cut.def has no NETS section" "FAIL def" "metal only: FAIL"
+command=(bash -c "$metal_run '$metal/none.def' '$metal/eco.gds'")
+expect_failure metal_only_no_def "missing file $metal/none.def" "FAIL def" "metal only: FAIL"
+
+# ECO route: a router report with one violation, after an empty one passes
+eco_route="cd '$work' && env FLOW_DIR='$root/flow' CASE_DEF='$cases/route_audit_bad.def' CASE_REPORT='$cases/eco_route_violation.rpt'"
+command=(bash -c "$eco_route ECO_CASE=violations $PNR_RUN -log eco_route_violations.log '$cases/eco_route_case.tcl'")
+expect_failure eco_route_violations "eco case: an empty report passes" "route: the router left 1 violations"
+
+# ECO route: an untouched net moved by one track, after a change of the touched net alone passes
+command=(bash -c "$eco_route ECO_CASE=moved $PNR_RUN -log eco_route_moved.log '$cases/eco_route_case.tcl'")
+expect_failure eco_route_moved "eco case: a change of the touched net alone passes" "route: sig_a moved by the router" \
+    "route: the router moved 1 nets that the edit did not touch"
+
+# ECO route: a net listed to move that kept its wiring
+command=(bash -c "$eco_route ECO_CASE=unmoved $PNR_RUN -log eco_route_unmoved.log '$cases/eco_route_case.tcl'")
+expect_failure eco_route_unmoved "route: 1 nets listed to move kept their wiring: sig_a"
+
+# Spare cells: on the placed slice, one spare of another master, one input off its tie net and a free flop,
+# after the placed spares and a spare that an ECO names pass
+command=(bash -c "cd '$work' && env LEVEL=slice DESIGN=aqm_slice FLOW_DIR='$root/flow' CASE_DB='$root/build/slice/6_detail_place.odb' \
+    $PNR_RUN -log spare_check.log '$cases/spare_check_case.tcl'")
+expect_failure spare_check "spare case: the placed spares pass" "spare case: a spare that the ECO names passes" \
+    "spare_enq1_7 is AND2x4_ASAP7_75t_R, the mix has AND2x2_ASAP7_75t_R" "spare_enq2_8/B is on scan_en, not on spare_enq2_tie_lo" \
+    "spare_enq3_19 is not dont_touch" "spares: 3 problems with the spare cells"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
