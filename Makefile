@@ -96,7 +96,7 @@ $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),stage_check,$(SLI
 PNR_LIBS_FF := $(call lib_set,LVT,FF) $(call lib_set,RVT,FF) $(call lib_set,SLVT,FF) $(SRAM_LIB)
 PNR_LIBS_TT := $(call lib_set,LVT,TT) $(call lib_set,RVT,TT) $(call lib_set,SLVT,TT) $(SRAM_LIB)
 export PNR_LIBS_FF PNR_LIBS_TT
-SLICE_ROUTE_COMMON := $(SLICE_FLOW_COMMON) $(PNR_LIBS_FF) tools/pnr_hooks.tcl
+SLICE_ROUTE_COMMON := $(SLICE_FLOW_COMMON) $(PNR_LIBS_FF) tools/pnr_hooks.tcl flow/spares.tcl flow/routing.tcl
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),cts_slice,$(SLICE)/6_detail_place.odb,7_cts.odb,$(SLICE_ROUTE_COMMON)))
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),global_route_slice,$(SLICE)/7_cts.odb,8_global_route.odb,$(SLICE_ROUTE_COMMON)))
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),detail_route_slice,$(SLICE)/8_global_route.odb,9_detail_route.odb,$(SLICE_ROUTE_COMMON)))
@@ -209,7 +209,7 @@ place-top: $(TOP)/6_detail_place.odb
 # Clock tree, routing and the final views. The tree balances the top's registers to the slice view's
 # insertion, so the stages rerun when any slice view changes.
 TOP_SLICE_VIEWS := $(wildcard $(SLICE)/aqm_slice_ff.lib $(SLICE)/aqm_slice_tt.lib)
-$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),cts_top,$(TOP)/6_detail_place.odb,7_cts.odb,$(TOP_FLOW_COMMON) $(TOP_SLICE_VIEWS)))
+$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),cts_top,$(TOP)/6_detail_place.odb,7_cts.odb,$(TOP_FLOW_COMMON) $(TOP_SLICE_VIEWS) flow/spares.tcl))
 $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),route_top,$(TOP)/7_cts.odb,9_route.odb,$(TOP_FLOW_COMMON)))
 $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),eco_top,$(TOP)/9_route.odb,9_eco.odb,$(TOP_FLOW_COMMON)))
 $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),final_top,$(TOP)/9_eco.odb,final.odb,$(TOP_FLOW_COMMON) flow/spares.tcl))
@@ -251,6 +251,20 @@ signoff: views-slice final-top
 	$(MAKE) --no-print-directory checks-final || status=1; \
 	exit $$status
 
+# Sign-off of a metal-only ECO: the base built to GDS, the change in eco/ applied to its routed slice,
+# sign-off of the changed slice, the further DRC draws that reach the windows of its rerouted nets, its views
+# from sign-off's parasitics, then sign-off of the top that holds it, then the project's own checks on the
+# ECO's databases. Release 2.0 carries no ECO, so this runs again at the next change, with its patches, nets
+# file and configurations in eco/ and signoff/.
+signoff-eco: views-slice final-top eco
+	status=0; \
+	signoff run signoff/aqm_slice_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory drc-draws DRAW_CONFIG=aqm_slice_eco DRAW_SEEDS="$(ECO_DRAW_SEEDS)" || status=1; \
+	$(MAKE) --no-print-directory signoff-views-eco || status=1; \
+	signoff run signoff/aqm_top_eco.toml -j 12 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
+	exit $$status
+
 # Timing views of the signed-off slice from sign-off's own parasitics, one corner a session, which the top's
 # sign-off, flat timing's boundary check and the hand-off read. The flow's views come from the flow's own
 # extraction, which the top's layout was built with.
@@ -275,7 +289,7 @@ signoff-views-base:
 signoff-views-eco:
 	$(call signoff_views,$(ECO)/slice,aqm_slice_eco)
 
-.PHONY: signoff-views-base signoff-views-eco
+.PHONY: signoff-eco signoff-views-base signoff-views-eco
 
 # Further DRC window draws of one level's final GDS, after make signoff, each in a folder of its own.
 # DRAW_CONFIG=aqm_slice_eco or aqm_top_eco draws on the ECO's layouts, into slice_eco_sN or top_eco_sN.
@@ -315,11 +329,12 @@ checks-final: $(SLICE)/final.odb $(TOP)/final.odb
 	    SCAN_LAYOUTS="$(SLICE)/final.odb $(SLICE)/scan_chains.txt $(TOP)/final.odb $(TOP)/scan_chains.txt" \
 	    FLAT_INPUTS="$(call signoff_flat_inputs,aqm_slice,aqm_top) SLICE_VIEWS=$(abspath $(SLICE))/signoff_views"
 
-# The same checks on the ECO's slice and the base top, with the ECO's RTL, the comparison of base and ECO
-# and the equivalence proofs of both, in a checks folder of their own
+# The same checks on the ECO's slice and the base top, with the ECO's RTL, the comparison of base and ECO,
+# the equivalence proofs of both and the DRC windows of every net that the ECO routed again, in a checks
+# folder of their own
 checks-eco: $(ECO)/slice/final.odb $(ECO)/top/final.gds $(TOP)/final.odb
 	$(MAKE) --no-print-directory -k check-scan check-reset check-floorplan check-audit check-flat check-boundary check-slvt check-bumps \
-	    check-metal-only equiv-eco CHECKS=$(BUILD)/checks_eco \
+	    check-metal-only equiv-eco drc-eco-coverage CHECKS=$(BUILD)/checks_eco \
 	    SLVT_INPUTS="$(TOP)/final.v $(ECO)/slice/final.v" \
 	    SCAN_LAYOUTS="$(ECO)/slice/final.odb $(SLICE)/scan_chains.txt $(TOP)/final.odb $(TOP)/scan_chains.txt" \
 	    SLICE_ROUTED_DB=$(abspath $(ECO))/slice/final.odb RESET_DESIGNS="design_eco.json designs/aqm_slice_eco.json" \
