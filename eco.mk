@@ -9,6 +9,7 @@ $(ECO_SRC)/patched.hash: FORCE
 	$(call stamp,$@,$(SLICE_RTL) $(TOP_RTL) $(wildcard tb/*) $(wildcard models/*) $(ECO_PATCHES),)
 
 $(ECO_SRC)/patched: $(ECO_SRC)/patched.hash
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no change in eco/; release 2.0 carries no ECO, and the next change adds its patches, nets file and configurations"; exit 1; }
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/models
 	cp -r rtl tb models $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
