@@ -324,7 +324,7 @@ signoff_flat_inputs = SLICE_NETLIST=$(abspath $(BUILD))/signoff/$(1)/layout/fina
     TOP_SPEF_SS=$(abspath $(BUILD))/signoff/$(2)/parasitics/SS.spef TOP_SPEF_FF=$(abspath $(BUILD))/signoff/$(2)/parasitics/FF.spef
 
 checks-final: $(SLICE)/final.odb $(TOP)/final.odb
-	$(MAKE) --no-print-directory -k check-scan check-reset check-floorplan check-audit check-flat check-boundary check-slvt check-bumps \
+	$(MAKE) --no-print-directory -k check-scan check-reset check-lockstep check-floorplan check-audit check-flat check-boundary check-slvt check-bumps \
 	    SLVT_INPUTS="$(TOP)/final.v $(SLICE)/final.v" \
 	    SCAN_LAYOUTS="$(SLICE)/final.odb $(SLICE)/scan_chains.txt $(TOP)/final.odb $(TOP)/scan_chains.txt" \
 	    FLAT_INPUTS="$(call signoff_flat_inputs,aqm_slice,aqm_top) SLICE_VIEWS=$(abspath $(SLICE))/signoff_views"
@@ -358,7 +358,7 @@ ci-early: $(SLICE)/6_detail_place.odb $(TOP)/aqm_top.v
 	signoff run signoff/aqm_slice.toml --early $(SLICE)/6_detail_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/ci/slice_early
 	signoff run signoff/aqm_top.toml --early $(TOP)/aqm_top.v -D slice_views=$(SLICE) -j $(SIGNOFF_CORES) --out $(BUILD)/ci/top_early
 
-ci: ci-function-slice ci-function-top ci-flow equiv-slice test-checks ci-early check-reset check-bumps test-script-cases
+ci: ci-function-slice ci-function-top ci-flow equiv-slice test-checks ci-early check-reset check-lockstep check-bumps test-script-cases
 
 # ---------------------------------------------------------------- project checks beyond sign-off
 
@@ -380,6 +380,13 @@ check-scan: $(SLICE)/6_detail_place.odb $(TOP)/6_detail_place.odb
 # Control outputs known after reset, both levels' RTL
 check-reset:
 	env SIM_RUN="$(SIM_RUN)" CHECK_WORK=$(CHECKS_REAL) python3 scripts/reset_sim.py $(RESET_DESIGNS)
+
+# Every port of the slice and of the time base, cycle by cycle, against release 1.2's RTL.
+# LOCKSTEP_FLAGS=--verilator runs the benches in Verilator.
+LOCKSTEP_UNITS ?= slice time_base
+LOCKSTEP_FLAGS ?=
+check-lockstep:
+	env SIM_RUN="$(SIM_RUN)" CHECK_WORK=$(CHECKS_REAL) python3 scripts/lockstep.py $(LOCKSTEP_UNITS) $(LOCKSTEP_FLAGS)
 
 # SLVT share over the whole design and each level
 check-slvt:
@@ -424,9 +431,9 @@ check-bumps: $(SLICE)/1_floorplan.odb
 test-script-cases: $(SLICE)/6_detail_place.odb
 	env SIM_RUN="$(SIM_RUN)" PNR_RUN="$(PNR_RUN)" bash tests/cases/run_script_cases.sh
 
-checks: check-scan check-reset check-slvt check-floorplan check-bumps test-script-cases
+checks: check-scan check-reset check-lockstep check-slvt check-floorplan check-bumps test-script-cases
 
-.PHONY: check-scan check-reset check-slvt check-floorplan check-audit check-flat check-boundary check-bumps test-script-cases checks
+.PHONY: check-scan check-reset check-lockstep check-slvt check-floorplan check-audit check-flat check-boundary check-bumps test-script-cases checks
 
 clean:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/handoff

@@ -41,6 +41,30 @@ expect_failure scan_wrong_length "chain 2 on core_clk: 748 flops in the report, 
 command=(env CHECK_WORK="$work" python3 scripts/reset_sim.py tests/cases/reset_unknown.json)
 expect_failure reset_unknown "out_valid is x" "reset: FAIL"
 
+# Lockstep: the PI reads ALPHA and BETA a cycle after release 1.2 does, and the merge forwards deltas
+for fault in dr40_pi_parameters_late dr38_forwarded_delta; do
+    command=(env CHECK_WORK="$work/lockstep_$fault" python3 scripts/lockstep.py slice --patch "tests/faults/$fault.patch")
+    expect_failure "lockstep_$fault" "applied $fault.patch" "mismatch in cycle" "lockstep: FAIL"
+done
+
+# Lockstep: a reference commit that the history does not hold, and no history at all
+command=(env CHECK_WORK="$work/lockstep_no_commit" python3 scripts/lockstep.py slice --reference 0123456789abcdef0123456789abcdef01234567)
+expect_failure lockstep_no_commit "is not in the git history" "lockstep: FAIL"
+
+command=(env GIT_DIR="$work/none" CHECK_WORK="$work/lockstep_no_history" python3 scripts/lockstep.py slice)
+expect_failure lockstep_no_history "no git history" "lockstep: FAIL"
+
+# Lockstep: the unchanged RTL, one short seed of each unit; it must pass
+echo "script case: lockstep_current"
+if env CHECK_WORK="$work/lockstep_current" python3 scripts/lockstep.py slice time_base --seeds 1 --cycles 50000 \
+        > "$work/lockstep_current.log" 2>&1 && grep -q "lockstep: PASS" "$work/lockstep_current.log"; then
+    echo "script case: lockstep_current passed as it must: $(grep -m1 'slice seed 1 pass' "$work/lockstep_current.log")"
+    passed=$((passed + 1))
+else
+    echo "script case: lockstep_current failed the unchanged RTL"
+    failed=$((failed + 1))
+fi
+
 # SLVT share: one small module, repeated, that is mostly SLVT
 command=(python3 scripts/slvt_share.py "$cases/slvt_heavy.v")
 expect_failure slvt_heavy "slvt: FAIL design slvt_case" "slvt: FAIL"
