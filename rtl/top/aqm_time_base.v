@@ -20,9 +20,12 @@ module aqm_time_base (
     localparam PERIOD_DEFAULT = 24'd8000;
 
     reg  [23:0] period;
-    reg  [23:0] tick_threshold;
+    reg         period_short;
     reg         period_single;
     reg  [23:0] tick_count;
+    reg         tick_due;
+
+    wire period_write = reg_write && reg_addr == 16'h0001;
 
     // Hold the period register
     wire period_clk;
@@ -30,20 +33,20 @@ module aqm_time_base (
     aqm_clock_gate u_gate_period (
         .clk         (core_clk),
         .rst         (core_reset),
-        .enable      (reg_write && reg_addr == 16'h0001),
+        .enable      (period_write),
         .test_enable (scan_en),
         .gated_clk   (period_clk)
     );
 
     always @(posedge period_clk) begin
         if (core_reset) begin
-            period         <= PERIOD_DEFAULT;
-            tick_threshold <= PERIOD_DEFAULT - 24'd2;
-            period_single  <= 1'b0;
+            period        <= PERIOD_DEFAULT;
+            period_short  <= 1'b0;
+            period_single <= 1'b0;
         end else begin
-            period         <= reg_wdata;
-            tick_threshold <= (reg_wdata <= 24'd2) ? 24'd0 : reg_wdata - 24'd2;
-            period_single  <= (reg_wdata <= 24'd1);
+            period        <= reg_wdata;
+            period_short  <= (reg_wdata <= 24'd2);
+            period_single <= (reg_wdata <= 24'd1);
         end
     end
 
@@ -62,15 +65,21 @@ module aqm_time_base (
         end
     end
 
-    // Raise the tick in the cycle the count reaches PI_PERIOD - 1. The
-    // compare looks one cycle ahead, so the threshold is PI_PERIOD - 2.
+    // Raise the tick every PI_PERIOD cycles, the first in cycle PI_PERIOD - 1.
+    // The count runs three ahead of the cycles since the last tick, so it
+    // equals PI_PERIOD two cycles before the next, and tick_due is registered
+    // a cycle ahead from the next count and the next period, a write in
+    // flight included. A count past the period always raises the tick in the
+    // next cycle, so its wrap near 2^24 never reaches the tick.
     always @(posedge core_clk) begin
         if (slice_reset || tick) begin
-            tick_count <= 24'd0;
+            tick_count <= 24'd3;
             tick       <= period_single;
+            tick_due   <= period_write ? (reg_wdata <= 24'd2) : period_short;
         end else begin
             tick_count <= tick_count + 24'd1;
-            tick       <= (tick_count >= tick_threshold);
+            tick       <= tick_due;
+            tick_due   <= period_write ? (tick_count >= reg_wdata) : (tick_due || tick_count == period);
         end
     end
 
