@@ -37,18 +37,19 @@ module aqm_pool (
     reg  [30:0]  slice_total;
     reg  [2:0]   sum_class;
 
-    reg  [31:0] pair_total [0:3];
-    reg  [32:0] quad_total [0:1];
-    reg  [33:0] total;
+    reg  [30:0] round_sum;
+    reg         round_overflow;
     reg         total_over;
+    wire [31:0] round_next;
+    wire        round_start;
 
+    reg  [15:0] class_part;
+    reg  [2:0]  part_class;
     wire [16:0] term_sum;
-    wire [15:0] class_part;
     wire [15:0] total_part;
     wire        pool_address;
 
-    integer c;
-    genvar  k;
+    genvar k;
 
     // Register the column sums after their run along the spine
     always @(posedge core_clk) begin
@@ -93,32 +94,49 @@ module aqm_pool (
         end
     endgenerate
 
-    // Add the class sums and compare the total with its limit
+    // Total the class sums on their way to the class registers, in rounds
+    // from class 0 to class 7. A round's total is complete in the cycle the
+    // next round starts, and equals the sum of the class registers then. No
+    // adder starts at the class registers, whose gated clocks arrive late.
+    assign round_next  = {1'b0, round_sum} + {1'b0, slice_total};
+    assign round_start = (sum_class == 3'd0);
+
+    always @(posedge core_clk) begin
+        if (core_reset || round_start) begin
+            round_sum      <= slice_total;
+            round_overflow <= 1'b0;
+        end else begin
+            round_sum      <= round_next[30:0];
+            round_overflow <= round_overflow | round_next[31];
+        end
+    end
+
+    // Compare each round's total with its limit
     always @(posedge core_clk) begin
         if (core_reset) begin
             total_over <= 1'b0;
-        end else begin
-            total_over <= (total > {3'd0, total_limit});
+        end else if (round_start) begin
+            total_over <= round_overflow || (round_sum > total_limit);
         end
-        for (c = 0; c < 4; c = c + 1) begin
-            pair_total[c] <= {1'b0, class_sum[2*c*31 +: 31]} + {1'b0, class_sum[(2*c+1)*31 +: 31]};
-        end
-        quad_total[0] <= {1'b0, pair_total[0]} + {1'b0, pair_total[1]};
-        quad_total[1] <= {1'b0, pair_total[2]} + {1'b0, pair_total[3]};
-        total         <= {1'b0, quad_total[0]} + {1'b0, quad_total[1]};
+    end
+
+    // Select the class term of the time's class. Its class number is
+    // registered beside it, so the term and class leave together.
+    always @(posedge core_clk) begin
+        class_part <= class_over[time_class] ? class_term[time_class*16 +: 16] : 16'd0;
+        part_class <= time_class;
     end
 
     // Broadcast one class term each cycle
-    assign class_part  = class_over[time_class] ? class_term[time_class*16 +: 16] : 16'd0;
-    assign total_part  = total_over ? total_term : 16'd0;
-    assign term_sum    = {1'b0, class_part} + {1'b0, total_part};
+    assign total_part = total_over ? total_term : 16'd0;
+    assign term_sum   = {1'b0, class_part} + {1'b0, total_part};
 
     always @(posedge core_clk) begin
         if (core_reset) begin
             term_class <= 3'd0;
             term_value <= 16'd0;
         end else begin
-            term_class <= time_class;
+            term_class <= part_class;
             term_value <= term_sum[16] ? 16'hFFFF : term_sum[15:0];
         end
     end
