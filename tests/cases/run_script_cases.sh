@@ -41,8 +41,9 @@ expect_failure scan_wrong_length "chain 2 on core_clk: 748 flops in the report, 
 command=(env CHECK_WORK="$work" python3 scripts/reset_sim.py tests/cases/reset_unknown.json)
 expect_failure reset_unknown "out_valid is x" "reset: FAIL"
 
-# Lockstep: the PI reads ALPHA and BETA a cycle after release 1.2 does, and the merge forwards deltas
-for fault in dr40_pi_parameters_late dr38_forwarded_delta; do
+# Lockstep: the PI reads ALPHA and BETA a cycle after release 1.2 does, the merge forwards deltas, a draw of
+# 0xFFFF meets congestion above p = 0xFFDF, and the dequeue merge drops bit 20 of the result three ahead
+for fault in dr40_pi_parameters_late dr38_forwarded_delta mutant_draw_bound_bit5 mutant_merge_older_bit20; do
     command=(env CHECK_WORK="$work/lockstep_$fault" python3 scripts/lockstep.py slice --patch "tests/faults/$fault.patch")
     expect_failure "lockstep_$fault" "applied $fault.patch" "mismatch in cycle" "lockstep: FAIL"
 done

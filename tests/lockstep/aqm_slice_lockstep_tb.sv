@@ -149,6 +149,15 @@ module aqm_slice_lockstep_tb;
     wire       ref_stage7        = u_ref.u_pi.stage7;
     wire       ref_stage8        = u_ref.u_pi.stage8;
 
+    // verdict and dequeue merge stages, for coverage only
+    wire        ref_e3_desc     = u_ref.u_enq.e3_desc;
+    wire        ref_e3_in_range = u_ref.u_enq.e3_in_range;
+    wire [15:0] ref_e3_draw     = u_ref.u_enq.e3_draw;
+    wire [15:0] ref_e3_p        = u_ref.u_enq.probability;
+    wire        ref_d4_write    = u_ref.u_deq.d4_write;
+    wire        ref_d4_oldest   = u_ref.u_deq.u_merge.use_oldest;
+    wire [63:0] ref_d4_operand  = u_ref.u_deq.u_merge.operand;
+
     // ---------------------------------------------------------------- random numbers
 
     // Draw from a generator of our own, so that every simulator drives the same stimulus for a seed
@@ -200,6 +209,15 @@ module aqm_slice_lockstep_tb;
     int tick_start = 0;
     int tick_odds = 1000;
     int tick_wait = -1;
+
+    // Ceiling phase: the queues of one class are driven to p above 0xFFDF with ALPHA = 4095, BETA = 0,
+    // TARGET = 0 and AVG_SHIFT = 0, so no sweep lowers p, while aimed seeds give those queues draws of 0xFFFF
+    int          ceiling_at = -1;
+    bit          ceiling_phase = 1'b0;
+    bit          ceiling_setup = 1'b0;
+    int          ceiling_class = 0;
+    logic [15:0] ceiling_p_max = 16'hFFFF;
+    int          aim_left = 0;
 
     // traffic
     typedef struct {
@@ -284,6 +302,14 @@ module aqm_slice_lockstep_tb;
     int seed_writes = 0;
     int counter_clears = 0;
     int term_changes = 0;
+    int ceiling_phases = 0;
+    int aimed_seeds = 0;
+    int aims_reached = 0;
+    int draws_full = 0;
+    int draws_full_high = 0;
+    int draws_full_at_max = 0;
+    int enqueues_high = 0;
+    int oldest_bit20 = 0;
     bit was_running = 1'b0;
 
     // ---------------------------------------------------------------- comparison
@@ -324,10 +350,41 @@ module aqm_slice_lockstep_tb;
 
     // ---------------------------------------------------------------- phases
 
+    // Pick a few queues of one class for a ceiling phase, with ticks chasing the sweep so that each queue
+    // is swept four times or more
+    function automatic void new_ceiling_phase();
+        int size;
+        phase_end     = int'(total_cycles) + between(24000, 32000);
+        ceiling_phase = 1'b1;
+        ceiling_setup = 1'b0;
+        ceiling_class = below(8);
+        ceiling_p_max = percent(75) ? 16'hFFFF : 16'(between(16'hFFE0, 16'hFFFE));
+        ceiling_phases++;
+
+        hot.delete();
+        size = between(2, 6);
+        for (int i = 0; i < size; i++) begin
+            hot.push_back(8 * below(QUEUES / 8) + ceiling_class);
+        end
+
+        enq_share = percent(80) ? 100 : between(80, 99);
+        deq_share = percent(80) ? 100 : between(80, 99);
+        backlog   = between(20, 200);
+        term_rate = percent(50) ? 0 : 8;
+        tick_mode = TICK_CHASE;
+        tick_wait = -1;
+    endfunction
+
     function automatic void new_phase();
         int base;
         int size;
         int kind;
+        ceiling_phase = 1'b0;
+        if ((ceiling_at >= 0 && total_cycles >= ceiling_at) || percent(3)) begin
+            ceiling_at = -1;
+            new_ceiling_phase();
+            return;
+        end
         phase_end = int'(total_cycles) + between(3000, 20000);
 
         // Pick the hot queues: scattered, of one class, consecutive, or pairs that share a drop-probability word
@@ -386,6 +443,28 @@ module aqm_slice_lockstep_tb;
         return hot[below(hot.size())];
     endfunction
 
+    // A hot queue that one of the next three sweep slots serves, or -1
+    function automatic int hot_ahead();
+        if (!ref_running) begin
+            return -1;
+        end
+        foreach (hot[i]) begin
+            if (hot[i] >= int'(ref_sweep_queue) && hot[i] <= int'(ref_sweep_queue) + 2) begin
+                return hot[i];
+            end
+        end
+        return -1;
+    endfunction
+
+    function automatic bit is_hot(int q);
+        foreach (hot[i]) begin
+            if (hot[i] == q) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
     // Choose a queue so that updates of one record follow each other at distances 1 to 3, in one pipe
     // and across both, and meet the sweep's and the captures' pseudo-updates
     function automatic int pick_queue(int pipe);
@@ -415,6 +494,11 @@ module aqm_slice_lockstep_tb;
             q = QUEUES + below(QUEUES);
         end
         if (q < 0) begin
+            q = hot_queue();
+        end
+
+        // keep every enqueue of a ceiling phase on the queues near P_MAX, where the aimed draws land
+        if (ceiling_phase && pipe == ENQ && !is_hot(q)) begin
             q = hot_queue();
         end
         return q;
@@ -452,11 +536,20 @@ module aqm_slice_lockstep_tb;
         logic [19:0] stamp;
         logic [13:0] length;
         logic [2:0]  ignored;
+        int          ahead;
         q = pick_queue(DEQ);
         found = -1;
 
-        // Prefer a packet that the slice admitted, as a traffic manager would send it
-        if (q < QUEUES && percent(70)) begin
+        // Just ahead of a hot queue's sweep slot in a ceiling phase, send that queue fillers alone, so that
+        // its slot reads a high sojourn as the delay average
+        ahead = ceiling_phase ? hot_ahead() : -1;
+        if (ahead >= 0) begin
+            q = ahead;
+        end
+
+        // Prefer a packet that the slice admitted, as a traffic manager would send it. In a ceiling phase,
+        // fillers with old stamps give the hot queues high sojourns instead.
+        if (ahead < 0 && q < QUEUES && percent((ceiling_phase && is_hot(q)) ? 30 : 70)) begin
             for (int i = 0; i < pending.size() && i < 24; i++) begin
                 if (pending[i].queue == q) begin
                     found = i;
@@ -464,7 +557,7 @@ module aqm_slice_lockstep_tb;
                 end
             end
         end
-        if (found < 0 && pending.size() > backlog) begin
+        if (ahead < 0 && found < 0 && pending.size() > backlog) begin
             found = 0;
         end
         if (found >= 0) begin
@@ -477,7 +570,9 @@ module aqm_slice_lockstep_tb;
 
         // Otherwise a filler, some of them stale or out of range
         epoch = percent(8) ? !tb_epoch : tb_epoch;
-        if (percent(70)) begin
+        if (ceiling_phase && is_hot(q)) begin
+            stamp = 20'((cycle >> 4) - between(16'h2000, 16'hFFFF));
+        end else if (percent(70)) begin
             stamp = 20'((cycle >> 4) - below(percent(80) ? 64 : 8192));
         end else begin
             stamp = 20'(random32());
@@ -586,6 +681,11 @@ module aqm_slice_lockstep_tb;
         return 16'(16'h0010 + 8 * c + word);
     endfunction
 
+    // The ceiling class keeps its PI registers through its phase, and only its MARK_LIMIT changes
+    function automatic bit class_held(int c, int word);
+        return ceiling_phase && c == ceiling_class && word <= AVG_SHIFT && word != MARK_LIMIT;
+    endfunction
+
     function automatic logic [15:0] record_address(int q, int word);
         return 16'(16'h8000 + 8 * q + word);
     endfunction
@@ -661,6 +761,9 @@ module aqm_slice_lockstep_tb;
             8: word = P_MAX;
             default: word = percent(50) ? MARK_LIMIT : AVG_SHIFT;
         endcase
+        if (class_held(q % 8, word)) begin
+            word = MARK_LIMIT;
+        end
         value = class_value(word);
         at    = first + 10 * ahead + (percent(80) ? between(3, 7) : between(-2, 12));
         add_access(1'b1, class_address(q % 8, word), value, at);
@@ -669,9 +772,41 @@ module aqm_slice_lockstep_tb;
         end
     endfunction
 
+    // Hold the ceiling class at the gains and targets that only raise p, with P_MAX above 0xFFDF
+    function automatic void plan_ceiling_setup();
+        ceiling_setup = 1'b1;
+        add_access(1'b1, class_address(ceiling_class, ALPHA), 32'd4095, 0);
+        add_access(1'b1, class_address(ceiling_class, BETA), 32'd0, 0);
+        add_access(1'b1, class_address(ceiling_class, TARGET), 32'd0, 0);
+        add_access(1'b1, class_address(ceiling_class, P_MAX), 32'(ceiling_p_max), 0);
+        add_access(1'b1, class_address(ceiling_class, AVG_SHIFT), 32'd0, 0);
+    endfunction
+
+    // Write LFSR_SEED 12 cycles ahead, with no enqueue offered from now until 20 cycles after it, because
+    // the cycle in which the seed loads is not specified. An aimed seed is the state 16 k steps before one
+    // whose low half is 0xFFFF, found by stepping the LFSR backwards, so the k-th enqueue accepted after
+    // the window draws 0xFFFF.
+    function automatic void plan_seed_write(int now, bit aimed);
+        logic [31:0] value;
+        quiet_enq = int'(total_cycles) + 12 + 20;
+        seed_writes++;
+        aim_left  = 0;
+        if (aimed) begin
+            aim_left = between(1, 12);
+            value    = {16'(random32()), 16'hFFFF};
+            for (int i = 0; i < 16 * aim_left; i++) begin
+                value = {value[0] ^ value[22] ^ value[2] ^ value[1], value[31:1]};
+            end
+            aimed_seeds++;
+        end else begin
+            value = percent(10) ? 32'd0 : random32();
+        end
+        add_access(1'b1, 16'h0001, value, now + 12);
+    endfunction
+
     // A write of a general register 12 cycles ahead. When it clears a counter, the events that count are
     // held off from now until 10 cycles after it, because the count of an event in the cycle of the
-    // write is not specified. A seed is written with no enqueue offered from now until 20 cycles after.
+    // write is not specified. A seed waiting for its aimed draw is not written over.
     function automatic void plan_general_write(int now);
         int word;
         int at;
@@ -681,10 +816,11 @@ module aqm_slice_lockstep_tb;
         word       = below(8);
         case (word)
             1: begin
-                quiet_enq = window_end + 10;
-                seed_writes++;
-                add_access(1'b1, 16'h0001, percent(10) ? 32'd0 : random32(), at);
-                return;
+                if (aim_left == 0) begin
+                    plan_seed_write(now, ceiling_phase || percent(25));
+                    return;
+                end
+                word = 0;
             end
             2: quiet_enq_range = window_end;
             3: quiet_deq_range = window_end;
@@ -734,12 +870,25 @@ module aqm_slice_lockstep_tb;
             end
         end
 
+        // In a ceiling phase, set the class up first, then aim seeds at its queues
+        if (ceiling_phase && !ceiling_setup) begin
+            plan_ceiling_setup();
+            return;
+        end
+        if (ceiling_phase && aim_left == 0 && percent(40)) begin
+            plan_seed_write(now, 1'b1);
+            return;
+        end
+
         r = below(100);
         if (r < 40 && ref_running) begin
             plan_sweep_write(now);
         end else if (r < 48) begin
-            c     = below(8);
-            w     = below(6);
+            c = below(8);
+            w = below(6);
+            if (class_held(c, w)) begin
+                w = MARK_LIMIT;
+            end
             value = class_value(w);
             at    = percent(20) ? now + below(200) : 0;
             add_access(1'b1, class_address(c, w), value, at);
@@ -867,6 +1016,8 @@ module aqm_slice_lockstep_tb;
         quiet_deq_range = -1;
         quiet_stale = -1;
         quiet_tick = -1;
+        aim_left = 0;
+        ceiling_setup = 1'b0;
 
         // Packets two epochs old would look current again, so the traffic manager drops them
         for (int i = pending.size() - 1; i >= 0; i--) begin
@@ -955,6 +1106,19 @@ module aqm_slice_lockstep_tb;
         if (ref_take_capture) captures_served++;
         was_running = ref_running;
         count_landing();
+
+        // draws of 0xFFFF and results taken from three updates ahead
+        if (ref_e3_desc === 1'b1 && ref_e3_in_range === 1'b1) begin
+            if (ref_e3_p > 16'hFFDF) enqueues_high++;
+            if (ref_e3_draw === 16'hFFFF) begin
+                draws_full++;
+                if (ref_e3_p > 16'hFFDF) draws_full_high++;
+                if (ref_e3_p === 16'hFFFF) draws_full_at_max++;
+            end
+        end
+        if (ref_d4_write === 1'b1 && ref_d4_oldest === 1'b1 && ref_d4_operand[20] === 1'b1) begin
+            oldest_bit20++;
+        end
     endfunction
 
     function automatic bit tick_now();
@@ -994,7 +1158,7 @@ module aqm_slice_lockstep_tb;
         int      term_class;
         packet_t packet;
 
-        if (total_cycles >= phase_end) begin
+        if (total_cycles >= phase_end || (ceiling_at >= 0 && total_cycles >= ceiling_at)) begin
             new_phase();
         end
 
@@ -1054,6 +1218,10 @@ module aqm_slice_lockstep_tb;
             if (enq_current[9:0] >= QUEUES) enq_out_of_range++;
             else enq_queue = enq_current[9:0];
             enq_holding = 1'b0;
+            if (aim_left > 0) begin
+                aim_left--;
+                if (aim_left == 0) aims_reached++;
+            end
         end
         if (deq_take) begin
             deq_accepted++;
@@ -1111,6 +1279,9 @@ module aqm_slice_lockstep_tb;
                  gains_at_s5, gains_at_s5_changed, targets_at_s4, p_max_at_s6);
         $display("lockstep: captures %0d (%0d clearing, %0d out of range), snapshot word reads %0d, seed writes %0d, counter clears %0d",
                  capture_requests, clearing_captures, empty_captures, record_reads, seed_writes, counter_clears);
+        $display("lockstep: ceiling phases %0d, aimed seeds %0d (%0d reached), draws of 0xFFFF %0d (%0d with p above 0xFFDF, %0d at 0xFFFF), enqueues with p above 0xFFDF %0d",
+                 ceiling_phases, aimed_seeds, aims_reached, draws_full, draws_full_high, draws_full_at_max, enqueues_high);
+        $display("lockstep: dequeue updates on the result three ahead with departed bytes at bit 20 set %0d", oldest_bit20);
     endfunction
 
     // ---------------------------------------------------------------- run
@@ -1142,6 +1313,9 @@ module aqm_slice_lockstep_tb;
         if (count > 0 && percent(50)) begin
             resets_planned.push_back(resets_planned[$] + between(20, 127));
         end
+
+        // One ceiling phase in the first third of the run, and others by chance
+        ceiling_at = between(run_cycles / 8, run_cycles / 3);
         new_phase();
     end
 
