@@ -1,22 +1,22 @@
 name,figure,value
-aqm_slice,bench_cycles,14270
+aqm_slice,bench_cycles,14250
 aqm_slice,bench_deq_per_kcycle,900
 aqm_slice,bench_enq_per_kcycle,900
-aqm_slice,bench_traffic_end_ns,15547
-aqm_slice,bench_traffic_start_ns,1277
-aqm_slice,cell_area_um2,2208.9
+aqm_slice,bench_traffic_end_ns,14191
+aqm_slice,bench_traffic_start_ns,1223
+aqm_slice,cell_area_um2,2195.89
 aqm_slice,core_area_um2,8387.06
 aqm_slice,die_area_um2,8785.32
 aqm_slice,excepted_endpoints,16
 aqm_slice,exceptions,6
-aqm_slice,hold_slack_ns,0.009201
+aqm_slice,hold_slack_ns,0.008436
 aqm_slice,multicycles,19
-aqm_slice,period_ns,1
-aqm_slice,power_mw,30.4298
-aqm_slice,setup_slack_ns,0.049337
-aqm_slice,synth_cells,10724
-aqm_slice,timed_endpoints,14124
-aqm_slice,wire_length_um,112590
+aqm_slice,period_ns,0.909
+aqm_slice,power_mw,31.8502
+aqm_slice,setup_slack_ns,0.059451
+aqm_slice,synth_cells,10627
+aqm_slice,timed_endpoints,13628
+aqm_slice,wire_length_um,110383
 aqm_slice_eco,bench_cycles,14270
 aqm_slice_eco,bench_deq_per_kcycle,900
 aqm_slice_eco,bench_enq_per_kcycle,900
@@ -35,25 +35,25 @@ aqm_slice_eco,setup_slack_ns,0.049375
 aqm_slice_eco,synth_cells,10786
 aqm_slice_eco,timed_endpoints,14124
 aqm_slice_eco,wire_length_um,113366
-aqm_top,bench_cycles,14270
+aqm_top,bench_cycles,14250
 aqm_top,bench_deq_per_kcycle,900
 aqm_top,bench_enq_per_kcycle,900
-aqm_top,bench_traffic_end_ns,15547
-aqm_top,bench_traffic_start_ns,1277
-aqm_top,cell_area_um2,3068.1
+aqm_top,bench_traffic_end_ns,14191
+aqm_top,bench_traffic_start_ns,1223
+aqm_top,cell_area_um2,2861.46
 aqm_top,core_area_um2,82161.9
 aqm_top,die_area_um2,82544.5
 aqm_top,excepted_endpoints,712
 aqm_top,exceptions,20
-aqm_top,hold_slack_ns,0.003733
-aqm_top,max_delays_ns,1
+aqm_top,hold_slack_ns,0.008922
+aqm_top,max_delays_ns,0.909
 aqm_top,multicycles,19
-aqm_top,period_ns,1
-aqm_top,power_mw,249.454
-aqm_top,setup_slack_ns,0.038144
-aqm_top,synth_cells,9102
-aqm_top,timed_endpoints,19128
-aqm_top,wire_length_um,185672
+aqm_top,period_ns,0.909
+aqm_top,power_mw,260.414
+aqm_top,setup_slack_ns,0.045856
+aqm_top,synth_cells,8358
+aqm_top,timed_endpoints,18332
+aqm_top,wire_length_um,176214
 aqm_top_eco,bench_cycles,14270
 aqm_top_eco,bench_deq_per_kcycle,900
 aqm_top_eco,bench_enq_per_kcycle,900
