@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by reading only. Each finding is a concrete case that the plan as first written got wrong, worked through step by step. The table gives its severity, the change made to the plan or the reason that none was needed, and the bench run or flow run that covers it. Every serious finding has a test or a run. Rows DR-20 to DR-24 were found in a later reading of the plan, and their fixes are in *Interface and registers*. Rows DR-25 and DR-26 were found in a review of the first routed pass, rows DR-27 to DR-35 in a hand-off review of release 1.1, and rows DR-41 to DR-47 in a review of how the metal-only ECO stage of release 1.2 is held to its rules.
+The plan was reviewed against the requirements before any design work, by reading only. Each finding is a concrete case that the plan as first written got wrong, worked through step by step. The table gives its severity, the change made to the plan or the reason that none was needed, and the bench run or flow run that covers it. Every serious finding has a test or a run. Rows DR-20 to DR-24 were found in a later reading of the plan, and their fixes are in *Interface and registers*. Rows DR-25 and DR-26 were found in a review of the first routed pass, rows DR-27 to DR-35 in a hand-off review of release 1.1, rows DR-36 to DR-40 in a review of the plan for the 1.1 GHz grade of release 2.0, and rows DR-41 to DR-47 in a review of how the metal-only ECO stage of release 1.2 is held to its rules.
 
 Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-off's bench check at both levels in run ``release_04`` (commit ``8f269bd``), and each serious finding with an RTL fix has a planted fault in ``tests/faults`` that the bench catches (sign-off's ``faults`` check). Each bench check was also seen to fail when the reference model was given the fault that the finding describes (L of 7 or 9, a changed LFSR tap, the unrounded average, no empty-queue rule, no epoch, the 31-slot rule at 30 or 32). The layout runs name their records in ``runs/``.
 
@@ -225,6 +225,36 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-o
      - The picture is drawn from the top's merged GDS, with the slices' own layout in place.
      - ``scripts/gds_image.py`` (``make gds-image``)
      - done
+   * - DR-36
+     - A register added after the pool's class select shifts bytes into the next class's cycle, because no class number travels with the occupancy, which equals the time's low bits. With class 0 over its threshold and class 1 empty, class 1 packets would get class 0's term and be dropped. A plain lag is no fault, since the specification allows 64 cycles.
+     - serious
+     - The pool's new stage registers the selected class term together with its class number (``part_class``), so the term leaves with the class it was selected for, and the total compare runs on a round of the class sums ahead of the select. The lag stays well within 64 cycles.
+     - test=limits, which prefills every class but one with standing bytes over their limits and leaves class 6 empty; fault ``dr36_pool_stage_after_select``
+     - passes
+   * - DR-37
+     - The listed fixes would add about 133 um2 of padded cells to the slice, against the 120 um2 of synthesized cells that the locked 9,025 um2 leaves at 54%, so the first synthesis would break the utilization target or the outline.
+     - serious
+     - Each fix was chosen for its area and counted in the plan's *Speed grade 1.1 GHz*. The merge takes the cheaper form, a select in E3 and a two-way select in E4 with a carry-select on the upper byte half, and removes 134 flops, so the slice's synthesized cells fell from 1,744.7 to 1,704.8 um2. The slice keeps release 1.2's outline at 53.82% starting utilization, and the top keeps its formula and die.
+     - the floorplan check of starting utilization (``make check-floorplan``) and sign-off's die-area goal at both levels in run ``release_08``
+     - passes
+   * - DR-38
+     - Forwarding "the sum with the forwarded delta" gives wrong records when one queue is updated back to back: two dequeues with s = 200 on an average of 100 with k = 1 give 200 instead of 175, a clear followed by a drop gives 501 instead of 1, and three enqueues of 100 bytes from 1,000 give 1,200 instead of 1,300.
+     - serious
+     - The merge forwards the newest results in the window (n-1, n-2 and n-3), never deltas, and forms the whole update on the candidate it picks. The clears act after the select (the plan's *Collision merge and the accumulate loop*).
+     - test=collide and test=workload; fault ``dr38_forwarded_delta``, which the bench catches in 9 of its 11 runs; ``make check-lockstep``, with collisions at distances 1, 2 and 3 in both pipes and with clearing captures, against release 1.2's RTL
+     - passes
+   * - DR-39
+     - A reset value of 8,800 for ``PI_PERIOD`` makes the first tick 800 cycles later than the locked model expects, so a queue above its target keeps its old p for 800 cycles and verdicts differ.
+     - serious
+     - The reset value stays 8,000. The integration notes say that the 1.1 GHz grade writes 8,800 for the 8 us sweep and scales targets given in cycles by 1.1 (*Integration notes*, Software).
+     - test=sweep and test=first_access; fault ``dr39_period_reset_8800``
+     - passes
+   * - DR-40
+     - An early tick compare registered from the current ``PI_PERIOD`` ticks at 7,999 after a write of 8,800 that lands at count 7,998, where release 1.2 ticks 800 cycles later, and a write that lands at the new period less 2 loses a tick. A deeper PI that reads alpha or beta a cycle later takes a write that release 1.2 did not.
+     - moderate
+     - The early compare is made on the next count and the next ``PI_PERIOD``, a write in flight included. The PI still samples the target in S4, alpha and beta in S5 and ``P_MAX`` in S6, as release 1.2 does, and carries them down its pipeline. The locked bench never writes a class register while a sweep runs, so it cannot see a late sample, and the lockstep check covers that part.
+     - test=config and test=short_period; fault ``dr40_tick_from_current_period``; ``make check-lockstep``, with ``PI_PERIOD`` written at count ``PI_PERIOD - 2`` and at the new period less 2 and class registers written in the PI's sampling cycles, against release 1.2's RTL, which catches fault ``dr40_pi_parameters_late`` (case ``lockstep_dr40``) where the locked bench misses it
+     - passes; the locked bench alone misses a late sample of alpha or beta
    * - DR-41
      - The ECO stage could route nets that the edit did not touch. After a stop for a pin without access it routed again every net that the error text named, and it never compared wiring, so in release 1.2 the router's move of ``_04222_`` and ``_04234_`` by 36 to 54 nm went unreported. Router violations were counted but did not fail the stage.
      - moderate

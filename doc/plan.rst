@@ -1,9 +1,9 @@
 Design plan
 ===========
 
-Fulnek-AQM tracks the occupancy and sojourn time of every queue in a 4.8 Tb/s switch and gives each enqueued packet a verdict to admit, drop or ECN-mark it. The switch has eight 600 Gb/s egress pipes. Each pipe is served by its own copy of the hardened partition ``aqm_slice``, and the eight copies sit in two rows on either side of a spine that holds the top logic of ``aqm_top``. The design is built on ASAP7 for a 1.0 GHz core clock, with 80 SRAM macros. It was first estimated at about 204,000 placed cells (eight slices of 24,000 and 12,000 in the top), and is about half of that as built (see Sizes at first synthesis).
+Fulnek-AQM tracks the occupancy and sojourn time of every queue in a 4.8 Tb/s switch and gives each enqueued packet a verdict to admit, drop or ECN-mark it. The switch has eight 600 Gb/s egress pipes. Each pipe is served by its own copy of the hardened partition ``aqm_slice``, and the eight copies sit in two rows on either side of a spine that holds the top logic of ``aqm_top``. The design is built on ASAP7 for a 1.1 GHz core clock (909 ps), which also serves the 1.0 GHz part, with 80 SRAM macros. It was first estimated at about 204,000 placed cells (eight slices of 24,000 and 12,000 in the top), and is about half of that as built (see Sizes at first synthesis).
 
-A pipe of 600 Gb/s carries at most 893 million minimum frames a second (84 bytes on the wire). A slice accepts a descriptor in nine cycles of ten and keeps the tenth for the PI sweep, so at 1.0 GHz each of its two descriptor ports takes 900 million a second.
+A pipe of 600 Gb/s carries at most 893 million minimum frames a second (84 bytes on the wire). A slice accepts a descriptor in nine cycles of ten and keeps the tenth for the PI sweep, so each of its two descriptor ports takes 990 million a second at 1.1 GHz and 900 million at 1.0 GHz.
 
 What you see at the ports and in the registers is specified in *Interface and registers*, and this plan does not repeat its field layouts. The plan gives the structure behind that behaviour, with the floorplan, the clock and power plans, and the budgets. Figures that rest on the SRAM's typical-only timing and power model are marked as estimates.
 
@@ -94,17 +94,17 @@ The enqueue pipeline has four stages after the cycle ``c`` in which a descriptor
      - The descriptor is registered, the queue number is checked against ``QUEUES``, and row q[9:2] of drop-probability bank q[1] is read.
    * - E2
      - c + 2
-     - The drop-probability word is registered and the half for q[0] is selected. The LFSR gives its draw. The arrival record is read from bank q[1:0].
+     - The drop-probability word is registered and the half for q[0] is selected. The LFSR gives its draw, and the pool term T of the class is folded into two bounds on p, draw - T for congestion and the mark limit less T for marking. The arrival record is read from bank q[1:0].
    * - E3
      - c + 3
-     - p_eff = min(p + T, 0xFFFF) is formed with the pool term T of the class and compared with the draw, and the verdict code is chosen. The arrival record arrives, is merged with the updates ahead of it, and is registered.
+     - p is compared with the two bounds, which gives exactly the verdict of p_eff = min(p + T, 0xFFFF) against the draw and the mark limit with no adder ahead of the compare, and the verdict code is chosen. The arrival record arrives, is merged with the updates ahead of it, and is registered.
    * - E4
      - c + 4
      - The verdict register drives ``vrd_valid`` and ``vrd_data``. The accumulate stage adds the verdict's deltas to the record and writes it back. The class occupancy gains the length of an admitted or marked packet.
 
 The verdict therefore comes exactly four cycles after acceptance, within the eight that the requirements allow, and verdicts leave in the order of acceptance.
 
-The LFSR is 32 bits and advances 16 steps for every accepted descriptor through a leap-forward network, so that two successive draws share no bit. Its seed is a slice register, and software must give each slice a seed of its own. A packet that meets congestion is marked instead of dropped when its ECN field is not 0 and p_eff is at or below the mark limit of its class. A queue number at or above ``QUEUES`` gets a drop, changes no record, and is counted as a range error. The LFSR still advances for it.
+The LFSR is 32 bits and advances 16 steps for every accepted descriptor through a leap-forward network, so that two successive draws share no bit. Each bit of the next state is one XOR tree over the state bits that 16 steps make it depend on, and a constant function works the taps out. Its seed is a slice register, and software must give each slice a seed of its own. A packet that meets congestion is marked instead of dropped when its ECN field is not 0 and p_eff is at or below the mark limit of its class. A queue number at or above ``QUEUES`` gets a drop, changes no record, and is counted as a range error. The LFSR still advances for it.
 
 Dequeue pipeline
 ~~~~~~~~~~~~~~~~
@@ -147,7 +147,7 @@ For the 909 ps grade the merge moved from a four-way select in E4 to this form. 
 Class occupancy
 ~~~~~~~~~~~~~~~
 
-The slice keeps a 28-bit byte count for each of the 8 classes. An admitted or marked packet adds its length and a dequeue subtracts its length, and both apply when they fall in the same cycle. The count saturates at zero, which sets the sticky ``ERROR_FLAGS[0]``, and at 2^28 - 1. The slice presents the count of class ``tb_time[2:0]`` on ``pool_occ_bytes`` in every cycle, so all eight slices present the same class together and no class number needs to travel with it.
+The slice keeps a 28-bit byte count for each of the 8 classes. An admitted or marked packet adds its length and a dequeue subtracts its length, and both apply when they fall in the same cycle. The enqueue pipeline sends the class already decoded from a register of its own, and each length is zero unless its update is valid, so the adders start from registers. The count saturates at zero, which sets the sticky ``ERROR_FLAGS[0]``, and at 2^28 - 1. The slice presents the count of class ``tb_time[2:0]`` on ``pool_occ_bytes`` in every cycle, so all eight slices present the same class together and no class number needs to travel with it.
 
 PI sweep
 ~~~~~~~~
@@ -179,9 +179,9 @@ The new p is written a fixed L = 8 cycles after the sweep slot. For a sweep slot
    * - s + 6
      - The sum is scaled and registered.
    * - s + 7
-     - p + delta is clamped to [0, p_max] and registered as the write word.
+     - p + delta is formed and registered with its sign and its bits above 16, and p_max, sampled in s + 6, is carried beside it.
    * - s + 8
-     - The drop-probability word is written at the edge that ends the cycle.
+     - The sum is clamped to [0, p_max] on its way to the write port, and the drop-probability word is written at the edge that ends the cycle.
 
 A descriptor accepted in cycle c reads its drop-probability word at the edge that ends c + 1. The descriptor accepted in cycle s + 7 reads on the same edge as the write and still gets the old p, and the one accepted in s + 8 reads one edge later and gets the new p. So the new p holds from acceptance cycle s + 8 on, which is the L that the specification and the reference model use.
 
@@ -240,7 +240,7 @@ Configuration path
 Pool and time base
 ~~~~~~~~~~~~~~~~~~
 
-``aqm_pool`` adds the eight occupancy words of the current class in a pipelined tree and compares the sum with the class threshold, and the total over the classes with the pool threshold. It broadcasts the resulting term with its class number. ``aqm_time_base`` counts time from 0 after each core reset and raises the tick. Time, tick, epoch, pool term and the slices' reset reach every slice through the same number of register stages, so every slice sees the same time in the same cycle.
+``aqm_pool`` adds the eight occupancy words of the current class in a pipelined tree and compares the sum with the class threshold. The total over the classes is formed on the way, as the class sums of one round of classes 0 to 7 pass, and compared with the pool threshold at the start of the next round, so no adder starts at the gated class-sum registers. The selected class term is registered together with its class number and broadcast with it, so a term always leaves with the class it was selected for (review finding DR-36). The class term lags occupancy by about 20 cycles and the pool's total term by about 34, within the 64 that the specification allows. ``aqm_time_base`` counts time from 0 after each core reset and raises the tick. The tick's compare is registered a cycle early from the next count and the next ``PI_PERIOD``, a write in flight included, so it starts at ungated registers and ticks in exactly the cycles of a compare made in place (review finding DR-40). Time, tick, epoch, pool term and the slices' reset reach every slice through the same number of register stages, so every slice sees the same time in the same cycle.
 
 Resets and the epoch
 ~~~~~~~~~~~~~~~~~~~~
@@ -437,7 +437,7 @@ A group takes 2.32 um2. The logic spares and the tie net are dont_touch, so that
 
 The final stage of each level and the ECO stage check every spare against the plan, and fail on any spare that is missing or not in the plan, whose master is not the one that the mix puts at its index, or that is not dont_touch. A spare's inputs must be on its group's tie net (the flop's clock on the clock tree of ``core_clk``) and its outputs must be open. Only the spares that the ECO stage lists as used by its patch may be connected otherwise.
 
-The slice has 13 groups (286 cells, 30.2 um2, about 2% of its 14,000 routed cells and 1.4% of its 2,200 um2 of placed cells). A change of the enqueue verdict rule reaches the code, the record deltas and the class occupancy, which are about twenty registers whose next state the verdict decides. Five groups therefore surround the centroid of those registers (the verdict, ``e4_length_add``, ``e4_count_add``, ``e4_drop_add``, ``e3_ecn`` and ``e3_in_range``), at 5 um spacing in the verdict region, which gives 20 AND2 gates, 10 AND4 and 20 NAND and NOR gates within about 10 um of them. The change of release 1.2 needed the comparator's inputs rather than those registers, so three more groups surround the registers that feed the verdict's comparator (``e3_draw``, ``e3_term`` and ``e3_mark_limit``), at 5 um spacing, enough for one 16-bit compare with a constant or 12 gated bits. One group each sits at the centroid of the dequeue pipeline, the class occupancy, the PI datapath, the register block and the west arrival channel. The top has eight groups (176 cells, 18.6 um2), one at each eighth of the spine's length on its center line, so every column of slices has two within reach.
+The slice has 13 groups (286 cells, 30.2 um2, about 2% of its 14,000 routed cells and 1.4% of its 2,200 um2 of placed cells). A change of the enqueue verdict rule reaches the code, the record deltas and the class occupancy, which are about twenty registers whose next state the verdict decides. Five groups therefore surround the centroid of those registers (the verdict, ``e4_length_add``, ``e4_count_add``, ``e4_drop_add``, ``e3_ecn`` and ``e3_in_range``), at 5 um spacing in the verdict region, which gives 20 AND2 gates, 10 AND4 and 20 NAND and NOR gates within about 10 um of them. The change of release 1.2 needed the comparator's inputs rather than those registers, so three more groups surround the registers that feed the verdict's comparator (``e3_draw_bound`` and ``e3_mark_bound``), at 5 um spacing, enough for one 16-bit compare with a constant or 12 gated bits. One group each sits at the centroid of the dequeue pipeline, the class occupancy, the PI datapath, the register block and the west arrival channel. The top has eight groups (176 cells, 18.6 um2), one at each eighth of the spine's length on its center line, so every column of slices has two within reach.
 
 Release 1.2's change took 17 cells of the enqueue groups: the inverter ``spare_enq1_0``, the OR gate ``spare_enq3_11`` and 15 of the 16 AND2 gates of ``spare_enq0`` to ``spare_enq3``. On its layout the five groups had left 5 of their 20 AND2 gates, 4 of 5 OR2, 9 of 10 inverters and every other cell, and the other groups were untouched. Release 2.0 is a new base layout with the L4S rule in its RTL, so all of its spares are free.
 
@@ -549,7 +549,7 @@ The analysis feeds M9 at the chip's bump sites, one bump of each rail every 40 u
 
 The 3% static drop per rail is split into 0.6% inside a slice and 2.4% from the bumps to the slice pins, because the two drops add. The top gets the larger share since all the current of the 80 macros and the slices' logic runs through M9, M8 and M7 to the slice pins, while a slice's own path is short and dense. The block draws about 250 mW (80 macros at 2 mW and about 90 mW of logic) on 0.102 mm2, about 2.5 W/mm2, and the plan expects about 1.5 to 2.0% at the top and 0.3 to 0.4% in a slice. These are estimates.
 
-Each macro's two clock pins are gated by their port enables, since each bank is used about one cycle in four. The macro's Liberty gives 1.345 pJ per edge on each clock pin, about 5.4 mW when both run freely at 1 GHz and about a quarter of that when gated (estimate). The drop analysis counts every macro at no less than the 2 mW that the requirements assume, and adds the difference with the ``macro_mw`` setting where Liberty's own figure is lower.
+Each macro's two clock pins are gated by their port enables, since each bank is used about one cycle in four. The macro's Liberty gives 1.345 pJ per edge on each clock pin, about 5.4 mW when both run freely at 1 GHz (5.9 mW at 1.1 GHz) and about a quarter of that when gated (estimate). The drop analysis counts every macro at no less than the 2 mW that the requirements assume, and adds the difference with the ``macro_mw`` setting where Liberty's own figure is lower.
 
 Manufacturability rules
 -----------------------
@@ -641,23 +641,23 @@ Budgets
      - Budget
      - Derivation
    * - Core cycle at SS, 0.63 V, 100 C
-     - 1,000 ps
-     - 30 ps setup and 8 ps hold uncertainty, 5% OCV early and late
+     - 909 ps (1.1 GHz grade)
+     - 30 ps setup and 8 ps hold uncertainty, 5% OCV early and late; release 1.2 and earlier were closed at 1,000 ps
    * - Throughput
      - 900 descriptors in 1,000 cycles
-     - nine slots in ten, against 893 million minimum frames a second
+     - nine slots in ten, 990 million a second at 1.1 GHz and 900 million at 1.0 GHz, against 893 million minimum frames a second
    * - Verdict latency
      - 4 cycles
      - E1 to E4, at most 8 allowed
    * - Outer slice ports
      - 510 ps in, 460 ps out for the verdict, 510 ps out for the two ready outputs
-     - the block's 450 ps (descriptors) and 400 ps (verdict), plus 60 ps for the top's port buffer (35 to 45 ps) and the short stub over the slice pins
+     - the block's 450 ps (descriptors) and 400 ps (verdict), plus 60 ps for the top's port buffer (35 to 45 ps) and the short stub over the slice pins. At 909 ps the block keeps 459 ps on the input side and 509 ps on the verdict side, and the slice 399 ps and 449 ps
    * - Spine slice ports
      - 500 ps each way
-     - registered on both sides, which leaves the slice 470 ps after uncertainty
+     - registered on both sides, which leaves the slice 409 ps at 909 ps, 379 ps after uncertainty
    * - Accumulate stage
      - about 450 ps of logic and wire (estimate)
-     - 1,000 less 30 uncertainty, 55 macro setup (the Liberty's 50 ps with the 10% derate for a typical-only view), about 45 skew and about 50 clock-to-output leaves about 820 ps, and the 5% late derate takes about 25 ps more
+     - 909 less 30 uncertainty, 55 macro setup (the Liberty's 50 ps with the 10% derate for a typical-only view), about 45 skew and about 50 clock-to-output leaves about 730 ps, and the 5% late derate takes about 25 ps more
    * - Macro read
      - 240 ps clock to data (estimate)
      - the Liberty's 218 ps with the 10% derate, followed by the merge mux into the read register
@@ -680,7 +680,7 @@ Budgets
      - at most 28% of instances
      - LVT is mapped first and SLVT used only where repair needs it
 
-The accumulate stage has about 345 ps of margin on paper. The real risk there is wire, not logic depth. The forwarding register and the adders must sit in the quad channel, close to the pins of all four macros, and the padding and the hold buffers raise the density in exactly that place.
+The accumulate stage has about 255 ps of margin on paper at 909 ps. The real risk there is wire, not logic depth. The forwarding register and the adders must sit in the quad channel, close to the pins of all four macros, and the padding and the hold buffers raise the density in exactly that place.
 
 The hold-buffer count depends on how the write nets are drawn. A slice has about 800 driven macro input pins (80 on each record macro, and 82 on each drop-probability macro, whose mask is two nets). Buffered one pin at a time they would take 3,200 to 4,000 cells. Buffered once on each common net of a quad (about 256 nets) they would take 1,000 to 1,300. The budget of 2,000 to 2,800 cells lies between the two and is checked at the first placement. The buffers go into the quad channels.
 
@@ -784,9 +784,62 @@ In release 1.1 the repairs took out 121 synthesized cells in the slice and 73 in
 
 The floorplan follows from these counts. At 54% starting utilization, 1,846 um2 of cells and 2,809 um2 of macros need a slice core of about 8,600 um2, drawn as 124.3 x 72.6 um (72.6 um holds two stacked macros of 33.6 um, a few rows under them and the margins). The top is then four slices, three 8 um channels and 2 um margins across (about 525 um), and two slice rows, the 12 um spine and 2 um margins down (about 161 um), so the block is about 3.3:1 against the first estimate's 568 x 180 um. The clock-gating freeze then narrowed the slice to 121.0 um and the block to 511.9 um.
 
+Speed grade 1.1 GHz
+-------------------
+
+Release 2.0 closes the block at 1.1 GHz, a core period of 909 ps, as a drop-in replacement for release 1.2 with a new base layout. The ports, the cycle behaviour at every port, the register reset values, the outline, the pins, the floorplan, the clock and power plans, the budgets in picoseconds and the spare cells stay as they were. Only the core clock's period changes in the constraints.
+
+Where the time came from
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's own layout, timed at 909 ps with no change, is 41.7 ps short at the slice (the dequeue merge), and 61.1 ps short at the top and flat (the tick compare), with 57 failing endpoints in nine cones at the slice and 35 in nine cones at the top (run ``grade_timing_01``). The same RTL laid out afresh against 909 ps closes with about 40 ps to spare at every level, because that layout's repair and clock trees are made for the shorter period (run ``grade_signoff_01``). The RTL fixes below were made at the cause of each cone all the same, for margin and area. Placement slack on the arithmetic cones moves by 30 ps or more between netlists that differ in nothing logical, so the figures below give the cone's worst slack at placement with ideal clocks and, where it was measured, over three netlists and after routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 14 30
+
+   * - Cone
+     - Fix
+     - Cells (um2)
+     - Worst slack, before and after
+   * - Collision merge, ``u_deq.u_merge`` and ``u_enq.u_merge``
+     - the results two and three updates ahead are selected in E3, so E4 has a two-way select and forms the whole update on the word it picked; carry-select on the upper byte half (DR-38)
+     - -43.8
+     - dequeue +50.9 to +70.9 ps, enqueue +81.7 to +188.0 ps at placement
+   * - PI step, ``u_pi``
+     - the five-operand sum is registered in S7 and clamped in S8, against ``P_MAX`` sampled in S6; the class registers are sampled in their old cycles (DR-40)
+     - +1.7
+     - 58.5/52.2/35.2 to 33.7/35.7/43.7 ps at placement, 42.0/48.5/56.7 to 45.6/55.7/85.6 ps routed; the unit alone reaches 567 ps against 678
+   * - Class occupancy, ``u_occupancy``
+     - the class arrives decoded from a register of its own
+     - +3.1
+     - 83.9/48.6/92.3 to 47.2/61.7/54.8 ps at placement, 53.8/41.6/69.7 to 66.2/65.0/96.6 ps routed
+   * - Verdict and record delta, ``u_enq.e4_length_add``
+     - E2 folds the pool term into two bounds on p, so E3 compares with no adder in front
+     - +2.5
+     - 96.5/89.5/107.7 to 150.7/91.0/106.9 ps at placement; the cone alone reaches 463 ps against 753
+   * - LFSR, ``u_enq.u_lfsr``
+     - one XOR tree a bit in place of 16 steps in series
+     - +2.4
+     - 178.8/72.3/47.3 to 238.4/266.7/234.4 ps at placement
+   * - Tick compare, ``u_time_base``
+     - registered a cycle early from the next count and the next ``PI_PERIOD``, a write in flight included, from ungated registers (DR-40)
+     - -13.1
+     - +75.5 to +227.6 ps at placement
+   * - Pool, ``u_pool``
+     - the class sums are totalled in rounds as they pass, and the class term is registered with its class number (DR-36)
+     - -131.2
+     - total +56.6 to +123.8 ps, term +65.4 to +159.2 ps at placement
+
+The slice's synthesized cells went from 1,744.7 um2 (release 1.2's RTL with the L4S rule) to 1,704.8 um2, and the top's from 1,717.0 to 1,572.7 um2. The slice therefore keeps release 1.2's outline, whose core of 8,387 um2 holds the cells and the macros at a starting utilization of 53.82%, within the floorplan check's 0.5 points of 54%, and the top keeps its formula and its die (review finding DR-37). Of the roughly 120 um2 that the locked 9,025 um2 would have left at 54%, none was needed.
+
+On release 1.2's worst flat paths the launch clock arrived late behind a clock gate: the tick compare launched from the threshold register behind the period's gate, and the pool's pair sums from the class-sum registers behind their gates, whose ICG added 126 ps. Both now start at ungated registers, which removes the cause rather than skewing the tree. No useful skew is set, and the flow's clock-tree settings are those of release 1.2. SLVT is left to the repair, which uses it only where a path still needs it.
+
+Each change keeps release 1.2's behaviour at every port. The locked bench, its coverage and the mutants pass on it, and the lockstep check (``make check-lockstep``) drives the retimed slice and time base beside release 1.2's RTL with constrained-random traffic, collisions at every distance in the window, class-register and ``PI_PERIOD`` writes in mid-sweep and resets, and compares every output in every cycle.
+
 RTL freeze
 ----------
 
-The RTL of both levels was first frozen at commit ``52eabc0``, after a full pass in which the routed timing, the sign-off reports and the tests called for no RTL change. Review finding DR-25 then asked for the register banks to be clock gated, and the RTL is frozen again as it stands at commit ``8a3eeb9``, which names that finding. An RTL change needs a reason from a report, a review or a failing test, given in its commit, and the bench's coverage runs in CI at every landing.
+The RTL of both levels was first frozen at commit ``52eabc0``, after a full pass in which the routed timing, the sign-off reports and the tests called for no RTL change. Review finding DR-25 then asked for the register banks to be clock gated, and the RTL is frozen again as it stands at commit ``8a3eeb9``, which names that finding. An RTL change needs a reason from a report, a review or a failing test, given in its commit, and the bench's coverage runs in CI at every landing. The RTL of release 2.0 is frozen at commit ``09503fb``, after the fixes for the 909 ps grade above, with placed timing at SS within 5% of the period at both levels (slice +37.8 ps, top +82.5 ps with ideal clocks); the same rule holds from there.
 
 At the first freeze the slice was 124.254 x 72.630 um (9,024 um2), its core sized from the first synthesis at the 54% starting utilization (1,844 um2 of cells and 2,809 um2 of macros over 8,620 um2 of core). The clock gating removed 124 um2 of enable muxes, which left that core at 52.54%, so the slice core is sized again from the netlist of commit ``8a3eeb9``. Its 1,720 um2 of cells and 2,809 um2 of macros fill a core of 2,204 sites (119.016 x 70.470 um) to 54.00%, and the slice is 120.960 x 72.630 um (8,785 um2), with the height still set by two stacked macros. The top is sized from its slices at 511.872 x 161.260 um (82,544 um2): four slices, three 8 um channels and 2 um margins across, rounded up to the 192 nm grid, and two slice rows, the 12 um spine and 2 um margins down, so every channel and the spine stay within 12 um. Both outlines lie within the die-area goals set at the first freeze (at most 9,025 um2 and 84,681 um2). Run ``make_signoff_03`` records the change.
