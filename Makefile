@@ -84,7 +84,7 @@ $(1)/$(7): $(1)/$(5).hash
 	$$(call pnr_stage,$(1),$(2),$(3),$(4),$(5)) > /dev/null || { tail -40 $(abspath $(1))/$(5).log; exit 1; }
 endef
 
-$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),floorplan_slice,$(SLICE)/aqm_slice.v,1_floorplan.odb,$(SLICE_FLOW_COMMON) flow/reserve_tracks.tcl))
+$(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),floorplan_slice,$(SLICE)/aqm_slice.v,1_floorplan.odb,$(SLICE_FLOW_COMMON) flow/reserve_tracks.tcl flow/pin_table.tcl flow/pins_slice.txt))
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),pdn_slice,$(SLICE)/1_floorplan.odb,2_pdn.odb,$(SLICE_FLOW_COMMON) flow/bundles.tcl))
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),scan_swap,$(SLICE)/2_pdn.odb,3_scan_swap.odb,$(SLICE_FLOW_COMMON)))
 $(eval $(call stage_rule,$(SLICE),slice,aqm_slice,$(SLICE_SDC),global_place,$(SLICE)/3_scan_swap.odb,4_global_place.odb,$(SLICE_FLOW_COMMON)))
@@ -194,7 +194,7 @@ $(TOP)/aqm_top_counts.txt: $(TOP)/aqm_top.v $(TOP_MACROS)
 	    $(PNR_RUN) -log counts.log $(CURDIR)/flow/counts.tcl > /dev/null
 	@cat $@
 
-$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),floorplan_top,$(TOP)/aqm_top.v $(TOP_MACROS),1_floorplan.odb,$(TOP_FLOW_COMMON) flow/reserve_tracks.tcl))
+$(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),floorplan_top,$(TOP)/aqm_top.v $(TOP_MACROS),1_floorplan.odb,$(TOP_FLOW_COMMON) flow/reserve_tracks.tcl flow/pin_table.tcl flow/pins_top.txt))
 $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),pdn_top,$(TOP)/1_floorplan.odb,2_pdn.odb,$(TOP_FLOW_COMMON) flow/bundles.tcl))
 $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),scan_swap,$(TOP)/2_pdn.odb,3_scan_swap.odb,$(TOP_FLOW_COMMON)))
 $(eval $(call stage_rule,$(TOP),top,aqm_top,$(TOP_SDC),global_place,$(TOP)/3_scan_swap.odb,4_global_place.odb,$(TOP_FLOW_COMMON)))
@@ -324,7 +324,7 @@ signoff_flat_inputs = SLICE_NETLIST=$(abspath $(BUILD))/signoff/$(1)/layout/fina
     TOP_SPEF_SS=$(abspath $(BUILD))/signoff/$(2)/parasitics/SS.spef TOP_SPEF_FF=$(abspath $(BUILD))/signoff/$(2)/parasitics/FF.spef
 
 checks-final: $(SLICE)/final.odb $(TOP)/final.odb
-	$(MAKE) --no-print-directory -k check-scan check-reset check-lockstep check-floorplan check-audit check-flat check-boundary check-slvt check-bumps \
+	$(MAKE) --no-print-directory -k check-scan check-reset check-lockstep check-pins check-floorplan check-audit check-flat check-boundary check-slvt check-bumps \
 	    SLVT_INPUTS="$(TOP)/final.v $(SLICE)/final.v" \
 	    SCAN_LAYOUTS="$(SLICE)/final.odb $(SLICE)/scan_chains.txt $(TOP)/final.odb $(TOP)/scan_chains.txt" \
 	    FLAT_INPUTS="$(call signoff_flat_inputs,aqm_slice,aqm_top) SLICE_VIEWS=$(abspath $(SLICE))/signoff_views"
@@ -423,6 +423,13 @@ check-boundary:
 	mkdir -p $(CHECKS)/boundary
 	cd $(CHECKS)/boundary && env $(FLAT_INPUTS) $(PNR_RUN) -log boundary.log $(CURDIR)/scripts/boundary_slack.tcl
 
+# Signal pins of both final layouts against the pin tables of release 1.2, which release 2.0 replaces
+check-pins: $(SLICE)/final.def $(TOP)/final.def
+	status=0; \
+	python3 scripts/pin_table.py $(SLICE)/final.def flow/pins_slice.txt || status=1; \
+	python3 scripts/pin_table.py $(TOP)/final.def flow/pins_top.txt || status=1; \
+	exit $$status
+
 # Bump feed points of the top's drop analysis against the bump plan
 check-bumps: $(SLICE)/1_floorplan.odb
 	python3 scripts/bump_sources.py --check --slice $(SLICE)/1_floorplan.def signoff/aqm_top.toml
@@ -433,7 +440,7 @@ test-script-cases: $(SLICE)/6_detail_place.odb
 
 checks: check-scan check-reset check-lockstep check-slvt check-floorplan check-bumps test-script-cases
 
-.PHONY: check-scan check-reset check-lockstep check-slvt check-floorplan check-audit check-flat check-boundary check-bumps test-script-cases checks
+.PHONY: check-pins check-scan check-reset check-lockstep check-slvt check-floorplan check-audit check-flat check-boundary check-bumps test-script-cases checks
 
 clean:
 	rm -rf $(SLICE) $(TOP) $(BUILD)/handoff

@@ -113,24 +113,12 @@ tapcell -distance $tap_distance \
     -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins, outer edge south and spine edge north
+# Pins, outer edge south and spine edge north, where release 1.2 placed them, so that the slice stays a
+# drop-in replacement. The clock pin goes on the M5 track nearest the centre, inside the die edge.
 set die_cx [expr {$die_width / 2}]
-set spine_lx [expr {$die_cx - $spine_pin_span / 2}]
-set spine_ux [expr {$die_cx + $spine_pin_span / 2}]
-set outer_west {enq_valid enq_ready enq_data[*] vrd_valid vrd_data[*]}
-set outer_east {deq_valid deq_ready deq_data[*]}
-set spine_pins {core_rst_n cfg_req_* cfg_rsp_* pool_* tb_* scan_en scan_in[*] scan_out[*]}
-
-proc port_names {patterns} {
-    return [lmap port [get_ports $patterns] {get_full_name $port}]
-}
-
-# Put the clock pin on the M5 track nearest the centre, inside the die edge
 set clock_x [expr {0.012 + round(($die_cx - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name core_clk -layer M5 -location [list $clock_x [expr {$die_height - 0.042}]] -pin_size {0.024 0.084}
-set_io_pin_constraint -pin_names [port_names $outer_west] -region "bottom:$core_lx-[expr {$die_cx - 1}]"
-set_io_pin_constraint -pin_names [port_names $outer_east] -region "bottom:[expr {$die_cx + 1}]-$core_ux"
-set_io_pin_constraint -pin_names [port_names $spine_pins] -region "top:$spine_lx-$spine_ux"
-place_pins -hor_layers M4 -ver_layers M5
+source $flow_dir/pin_table.tcl
+place_pin_table $flow_dir/pins_slice.txt
 
 save_stage 1_floorplan 1

@@ -80,17 +80,14 @@ set spine_uy $north_y
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set trunk_y [expr {floor(($spine_ly + $spine_uy) / 2 / $row_height) * $row_height + $row_height / 2}]
 set core_clk_y [expr {round(($trunk_y - $m6_offset) / $m6_pitch) * $m6_pitch + $m6_offset}]
-set excluded {}
 foreach {port y} [list core_clk $core_clk_y mgmt_clk [expr {$core_clk_y - $clock_pin_step}]] {
     place_pin -pin_name $port -layer $clock_pin_layer -location [list 0 $y] -force_to_die_boundary
-    lappend excluded -exclude [format "left:%.3f-%.3f" [expr {$y - $clock_pin_clearance}] [expr {$y + $clock_pin_clearance}]]
     puts "floorplan: $port on $clock_pin_layer at [format %.3f $y] um"
 }
 
-# Resets, management and scan on the west edge at the spine
-set west_pins [lmap port [get_ports {core_rst_n mgmt_rst_n mgmt_* scan_*}] {get_full_name $port}]
-set west_pins [lsearch -all -inline -not -exact $west_pins mgmt_clk]
-set_io_pin_constraint -pin_names $west_pins -region "left:$spine_ly-$spine_uy"
-place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 1 -min_distance_in_tracks {*}$excluded
+# Resets, management and scan on the west edge at the spine, where release 1.2 placed them, so that the
+# block stays a drop-in replacement
+source $flow_dir/pin_table.tcl
+place_pin_table $flow_dir/pins_top.txt
 
 save_stage 1_floorplan 1

@@ -17,7 +17,6 @@ set quad_channel 16.0
 set dp_position 0.40
 set macro_halo 1.0
 set macro_stack_gap 0.096
-set spine_pin_span 56.0
 set tap_distance 25
 
 # Routing layers and the reserved track

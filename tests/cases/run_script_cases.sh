@@ -182,6 +182,23 @@ command=(bash -c "cd '$work' && env HOLD_LEVEL=slice HOLD_SLICE_NETLIST='$work/n
     $PNR_RUN -log hold_missing.log '$root/scripts/hold_scaled_rc.tcl'")
 expect_failure hold_missing "input missing" "hold: FAIL"
 
+# Pin table: a pin moved by one track, and a missing DEF
+cat > "$work/pins_moved.def" <<'DEF'
+VERSION 5.8 ;
+UNITS DISTANCE MICRONS 1000 ;
+PINS 1 ;
+    - enq_valid + NET enq_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + PLACED ( 10212 42 ) N ;
+END PINS
+DEF
+printf '# name layer x1 y1 x2 y2 (um)\nenq_valid M5 10.152 0.000 10.176 0.084\n' > "$work/pins_table.txt"
+command=(python3 "$root/scripts/pin_table.py" "$work/pins_moved.def" "$work/pins_table.txt")
+expect_failure pins_moved "1 of 1 pins differ" "pins: FAIL"
+command=(python3 "$root/scripts/pin_table.py" "$work/none.def" "$root/flow/pins_slice.txt")
+expect_failure pins_no_def "no DEF" "pins: FAIL"
+
 # Endpoint cones with no slice netlist
 command=(bash -c "cd '$work' && env CONES_LEVEL=slice SLICE_NETLIST='$work/none.v' SLICE_SPEF_SS='$cases/spef_truncated.spef' \
     $PNR_RUN -log cones_missing.log '$root/scripts/endpoint_cones.tcl'")
