@@ -693,3 +693,23 @@ nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` 
      - 0 judged markers; 12 of 12 windows of rerouted nets
      - 8785
      - ``eco_stage_01.rst``
+   * - grade_signoff_01
+     - both
+     - release 1.2's RTL with the L4S rule laid out afresh at 909 ps (840b007) and signed off: every check but record passed at both levels, every project script passing
+     - +42.1 (flat)
+     - 0
+     - +7.2 (flat, FF)
+     - 0 route edges
+     - 0 judged markers
+     - 82544
+     - ``grade_signoff_01.rst``
+   * - release_08
+     - both
+     - clean make signoff with the release bars on cb5891a, stopped during the slice's sign-off because the retimed netlist had moved the pins
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 82544
+     - ``release_08.rst``

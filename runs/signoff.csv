@@ -4,19 +4,19 @@ aqm_slice,bench_deq_per_kcycle,900
 aqm_slice,bench_enq_per_kcycle,900
 aqm_slice,bench_traffic_end_ns,14191
 aqm_slice,bench_traffic_start_ns,1223
-aqm_slice,cell_area_um2,2195.89
+aqm_slice,cell_area_um2,2197.12
 aqm_slice,core_area_um2,8387.06
 aqm_slice,die_area_um2,8785.32
 aqm_slice,excepted_endpoints,16
 aqm_slice,exceptions,6
-aqm_slice,hold_slack_ns,0.008436
+aqm_slice,hold_slack_ns,0.008438
 aqm_slice,multicycles,19
 aqm_slice,period_ns,0.909
-aqm_slice,power_mw,31.8502
-aqm_slice,setup_slack_ns,0.059451
+aqm_slice,power_mw,31.8166
+aqm_slice,setup_slack_ns,0.046483
 aqm_slice,synth_cells,10627
 aqm_slice,timed_endpoints,13628
-aqm_slice,wire_length_um,110383
+aqm_slice,wire_length_um,106021
 aqm_slice_eco,bench_cycles,14270
 aqm_slice_eco,bench_deq_per_kcycle,900
 aqm_slice_eco,bench_enq_per_kcycle,900
@@ -40,20 +40,20 @@ aqm_top,bench_deq_per_kcycle,900
 aqm_top,bench_enq_per_kcycle,900
 aqm_top,bench_traffic_end_ns,14191
 aqm_top,bench_traffic_start_ns,1223
-aqm_top,cell_area_um2,2861.46
+aqm_top,cell_area_um2,2870.86
 aqm_top,core_area_um2,82161.9
 aqm_top,die_area_um2,82544.5
 aqm_top,excepted_endpoints,712
 aqm_top,exceptions,20
-aqm_top,hold_slack_ns,0.008922
+aqm_top,hold_slack_ns,0.00964
 aqm_top,max_delays_ns,0.909
 aqm_top,multicycles,19
 aqm_top,period_ns,0.909
-aqm_top,power_mw,260.414
-aqm_top,setup_slack_ns,0.045856
+aqm_top,power_mw,260.197
+aqm_top,setup_slack_ns,0.045072
 aqm_top,synth_cells,8358
 aqm_top,timed_endpoints,18332
-aqm_top,wire_length_um,176214
+aqm_top,wire_length_um,175332
 aqm_top_eco,bench_cycles,14270
 aqm_top_eco,bench_deq_per_kcycle,900
 aqm_top_eco,bench_enq_per_kcycle,900
