@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by reading only. Each finding is a concrete case that the plan as first written got wrong, worked through step by step. The table gives its severity, the change made to the plan or the reason that none was needed, and the bench run or flow run that covers it. Every serious finding has a test or a run. Rows DR-20 to DR-24 were found in a later reading of the plan, and their fixes are in *Interface and registers*. Rows DR-25 and DR-26 were found in a review of the first routed pass, rows DR-27 to DR-35 in a hand-off review of release 1.1, rows DR-36 to DR-40 in a review of the plan for the 1.1 GHz grade of release 2.0, and rows DR-41 to DR-47 in a review of how the metal-only ECO stage of release 1.2 is held to its rules.
 
-Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-off's bench check at both levels in run ``release_04`` (commit ``8f269bd``), and each serious finding with an RTL fix has a planted fault in ``tests/faults`` that the bench catches (sign-off's ``faults`` check). Each bench check was also seen to fail when the reference model was given the fault that the finding describes (L of 7 or 9, a changed LFSR tap, the unrounded average, no empty-queue rule, no epoch, the 31-slot rule at 30 or 32). The layout runs name their records in ``runs/``.
+Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-off's bench check at both levels in run ``release_09`` (commit ``3e90802``), as it did in ``release_04`` (commit ``8f269bd``), and each serious finding with an RTL fix has a planted fault in ``tests/faults`` that the bench catches (sign-off's ``faults`` check). Each bench check was also seen to fail when the reference model was given the fault that the finding describes (L of 7 or 9, a changed LFSR tap, the unrounded average, no empty-queue rule, no epoch, the 31-slot rule at 30 or 32). The layout runs name their records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -80,19 +80,19 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-o
      - serious
      - M6 and M7 straps are bundles of minimum-width wires, and wide straps go on M5, M8 and M9. Each bump feeds the straps under its pad, macro clocks are gated by port enable, and the split is 0.6% in a slice and 2.4% at the top.
      - sign-off ir at both levels
-     - passes: slice VDD 0.20%, VSS 0.24%; top VDD 0.67%, VSS 0.80% with the slices at their own 30.40 mW, after the slice's pins were given as pieces and the top's M7 bundles and M8 straps halved their pitch (run release_04; top_ir_01 and top_signoff_02 for the earlier 18.7% and 22.0%)
+     - passes: slice VDD 0.22%, VSS 0.25%; top VDD 0.70%, VSS 0.84% with the slices at their own 31.82 mW at 1.1 GHz (run release_09), after the slice's pins were given as pieces and the top's M7 bundles and M8 straps halved their pitch (top_ir_01 and top_signoff_02 for the earlier 18.7% and 22.0%)
    * - DR-12
      - A 50 ps slice skew budget left out gated branches. A trunk built by hand, with the tree builder run only below its taps, leaves them unbalanced by more than the slice's share, and the total passes 100 ps.
      - serious
      - The tree builder builds the slice tree with the gates inside it, with the nets from pin to cluster drivers held to M5 and M6. The skew budget is 15 + 45 + 20 = 80 ps.
      - the insertion and skew script across both levels
-     - passes: skew 69.5 ps across both levels with the gated branches (release_04; 39.5 ps before DR-25 in top_route_04)
+     - passes: skew 82.5 ps across both levels with the gated branches (release_09; 69.5 ps in release_04, 39.5 ps before DR-25 in top_route_04)
    * - DR-13
      - Macro inputs need about 45 ps of added delay at FF, which is four or five buffers each rather than two, or 2,000 to 2,800 cells a slice.
      - minor
      - Counted in the cell and channel budgets.
      - sign-off timing of the slice, hold at FF
-     - passes: hold +8.6 ps at FF in the slice (release_04)
+     - passes: hold +8.4 ps at FF in the slice (release_09)
    * - DR-14
      - The locked cell count was read as the estimate. The locked figure is 48,000 for the slice and the size check allows 1.5 times it, so this was not a fault.
      - minor
@@ -110,13 +110,13 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-o
      - serious
      - LVT is named first, so the clock buffers are LVT, about 230 ps at the top and about 557 ps in all with the derate.
      - the insertion and skew script across both levels
-     - passes: insertion 475.5 ps across both levels (release_04)
+     - passes: insertion 484.6 ps across both levels (release_09)
    * - DR-17
      - At the cut between the first two columns the 12 um spine had to carry about 440 nets (request bus, six 33-bit responses, pool words with class numbers, time and scan) against about 330 usable tracks on M4 and M6, before the H-tree and the top's own cells.
      - serious
      - Responses return a byte at a time, the occupancy words carry no class number because it equals the time's low bits, and long runs take a register at the spine's center. The cut comes to about 270 nets.
      - the top's global route, with no overflow in the spine
-     - passes: no global-route overflow in the spine (release_04)
+     - passes: no global-route overflow in the spine, nor anywhere in the top (release_09)
    * - DR-18
      - Outer slice budgets of 470 ps in and 420 ps out left the top 20 ps, less than the port buffer (35 to 45 ps) that sign-off requires.
      - minor
@@ -164,7 +164,7 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-o
      - serious
      - Every bank of eight flops or more that loads under one enable is gated through ``aqm_clock_gate`` at both levels and in both domains, with its reset ORed into the enable: 71 new gates in the slice and 81 at the top (commit ``8a3eeb9``). The tree builder balances the gated branches.
      - all bench runs, test=core_reset and the four-state reset simulation for the reset through the gates, coverage and mutants, the flat timing script for insertion and skew
-     - passes: bench, coverage, mutants and faults at both levels, insertion 475.5 ps and skew 69.5 ps in flat timing (release_04), register clock slew 44.2 ps at TT (gating_01)
+     - passes: bench, coverage, mutants and faults at both levels, insertion 484.6 ps and skew 82.5 ps in flat timing (release_09), register clock slew 44.2 ps at TT (gating_01)
    * - DR-26
      - The epoch is one bit. A descriptor that the traffic manager holds across two quick core resets carries the current epoch again, and its dequeue is applied to the cleared records: bytes and sojourn go to a queue that never admitted them, and the class occupancy can underflow.
      - serious
@@ -175,13 +175,13 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-o
      - No record named the flat worst path, and flat setup (+29.5 ps in release 1.1) lay well below the top's sign-off (+41.4 ps). The worst path lies in the top, and the gap comes from the flow's parasitics and timer. On paths across a slice boundary the top timed by the slice's views was kinder than flat by up to 3.5 ps at setup and 10.9 ps at hold, because flat port budgets counted from a register inside a slice and the views lump each boundary net's inner part into a pin.
      - moderate
      - Flat timing counts the port budgets from the top's own registers, as the top's sign-off does, and reads sign-off's parasitics. The views carry a 1 ps guard on every boundary check and clock-to-output arc, and those that the top's sign-off reads are written from the slice sign-off's own parasitics, since views from the flow's extraction were still up to 1.7 ps kinder. The README gives the flat figure as the block's.
-     - ``scripts/boundary_slack.tcl`` in every sign-off run, with the ten worst flat setup and hold paths and their slice and top parts, and its case of a kinder view (runs ``flat_paths_01`` and ``release_07``)
+     - ``scripts/boundary_slack.tcl`` in every sign-off run, with the ten worst flat setup and hold paths and their slice and top parts, and its case of a kinder view (runs ``flat_paths_01``, ``release_07`` and ``release_09``)
      - passes
    * - DR-28
      - The top's repair on its routed database took the double-spacing rule off ``core_clk`` and ``mgmt_clk`` (release 1.1), whose pins sat on M4, and the 31 trunk nets that the clock script builds by hand never had the rule. With the spare cells in the base, the router also took trunk nets through M4 and M5 for one-track jogs where the spine's signals filled M6.
      - moderate
      - Clock pins on M6 with the edge around them kept free, the tree's rule on the hand-built trunk, lower M6 capacity for global routing in the spine's middle, stray trunk nets routed again ahead of the others, and a repair stage that stops instead of dropping a rule.
-     - the route audit's trunk-rule check and its case ``route_audit_trunk_rule`` (runs ``trunk_rule_01`` and ``release_07``)
+     - the route audit's trunk-rule check and its case ``route_audit_trunk_rule`` (runs ``trunk_rule_01``, ``release_07`` and ``release_09``)
      - passes
    * - DR-29
      - The README named releases by tags, which the landed repository does not hold, and said that only documents changed after ``8f269bd``, where the Makefile, ``.ci/run``, ``scripts/drc_windows.py`` and ``tests/cases`` had changed as well.
@@ -204,8 +204,8 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-o
    * - DR-32
      - Hold at FF is timed on the one extraction that serves every corner, so a die whose wires have less resistance and capacitance was never timed.
      - moderate
-     - No change needed: with every wire's R and C 10% lower, hold passes at the slice, the top and flat (+8.7, +11.3 and +8.7 ps on release 1.1). The analysis is repeated on each release.
-     - runs ``hold_rc_01`` and ``release_07``, ``make analysis-hold-rc``
+     - No change needed: with every wire's R and C 10% lower, hold passes at the slice, the top and flat (+8.7, +11.3 and +8.7 ps on release 1.1, and +8.6, +9.7 and +8.6 ps on release 2.0, whose layout was repaired afresh at FF). The analysis is repeated on each release.
+     - runs ``hold_rc_01``, ``release_07`` and ``release_09``, ``make analysis-hold-rc``
      - passes
    * - DR-33
      - Two mutants survive sign-off's mutants check: ``clear_done`` high in the first reset cycle (slice mutant 8) and class 7's occupancy gate open in idle cycles (top control mutant 103). Neither changes a port.
@@ -235,7 +235,7 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-o
      - The listed fixes would add about 133 um2 of padded cells to the slice, against the 120 um2 of synthesized cells that the locked 9,025 um2 leaves at 54%, so the first synthesis would break the utilization target or the outline.
      - serious
      - Each fix was chosen for its area and counted in the plan's *Speed grade 1.1 GHz*. The merge takes the cheaper form, a select in E3 and a two-way select in E4 with a carry-select on the upper byte half, and removes 134 flops, so the slice's synthesized cells fell from 1,744.7 to 1,704.8 um2. The slice keeps release 1.2's outline at 53.82% starting utilization, and the top keeps its formula and die.
-     - the floorplan check of starting utilization (``make check-floorplan``) and sign-off's die-area goal at both levels in run ``release_08``
+     - the floorplan check of starting utilization (``make check-floorplan``) and sign-off's die-area goal at both levels in run ``release_09``
      - passes
    * - DR-38
      - Forwarding "the sum with the forwarded delta" gives wrong records when one queue is updated back to back: two dequeues with s = 200 on an average of 100 with k = 1 give 200 instead of 175, a clear followed by a drop gives 501 instead of 1, and three enqueues of 100 bytes from 1,000 give 1,200 instead of 1,300.

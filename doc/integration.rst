@@ -3,7 +3,7 @@ Integration notes
 
 ``aqm_top`` is a hard block of 511.872 x 161.26 um that serves the eight egress pipes of the switch. Pipe i connects to the slice ``u_slice<i>`` through the ``p<i>_`` ports on the block edge that faces it. The clocks, resets, management ports and scan ports are on the west edge at the spine. This page gives what the block needs from the chip and its neighbours, and what you receive at hand-off. The behaviour at every port is specified in *Interface and registers*.
 
-The figures on this page are those of release 1.2. They were taken from the build of run ``release_07`` (commit ``1bc633f``) and from the views that ``make handoff-eco`` wrote on the same build.
+The figures on this page are those of release 2.0. They come from the build of commit ``3e90802``, whose layouts are those of run ``release_09``, and from the views that ``make handoff`` wrote on that build.
 
 Pins
 ----
@@ -114,7 +114,7 @@ Each budget is the part of the cycle that the logic and wires outside the block 
      - out
      - 2.0 ns
 
-The budgets are the same in both modes. In the functional mode the scan ports also get the shift period of ten core cycles as a multicycle, since they carry data only while ``scan_en`` is high. ``core_rst_n`` and ``mgmt_rst_n`` have no budget, because they are asynchronous. Inside the block each runs straight to its synchronizer, on a wire held to one core period.
+At the 909 ps core period the budgets leave the block 459 ps for the descriptor inputs and the ready outputs, and 509 ps for the verdict outputs. The budgets are the same in both modes. In the functional mode the scan ports also get ten core cycles (9.09 ns) as a multicycle, within the 10 ns shift period, because they carry data only while ``scan_en`` is high. ``core_rst_n`` and ``mgmt_rst_n`` have no budget, because they are asynchronous. Inside the block each runs straight to its synchronizer, on a wire held to one functional core period (909 ps).
 
 Every pipe port passes through a port buffer in the top straight to its slice, and all eight pipes have the same timing.
 
@@ -129,7 +129,7 @@ Clocks
      - Period
      - Use
    * - ``core_clk``
-     - 1.0 ns
+     - 909 ps (1.1 GHz)
      - the slices and the spine logic
    * - ``mgmt_clk``
      - 4.0 ns
@@ -137,6 +137,8 @@ Clocks
    * - both, in the shift mode
      - 10 ns
      - while ``scan_en`` is high
+
+Inside the block every path between the two clocks is held to one functional core period (909 ps), with no hold check.
 
 The hand-off Liberty of the top carries the insertion of both trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin. The table gives those values for a rising edge at 0 ps input transition, and the registers' mean clock arrival, which the session that wrote each view printed. All figures are in ps.
 
@@ -152,28 +154,28 @@ The hand-off Liberty of the top carries the insertion of both trees as ``min_clo
      - ``mgmt_clk`` max
      - ``mgmt_clk`` mean
    * - SS, 0.63 V, 100 C
-     - 361.5
-     - 467.6
-     - 409.2
-     - 202.6
-     - 234.6
-     - 217.1
+     - 351.6
+     - 443.3
+     - 395.0
+     - 134.0
+     - 172.1
+     - 152.2
    * - TT, 0.70 V, 25 C
-     - 271.4
-     - 347.9
-     - 309.2
-     - 146.0
-     - 170.7
-     - 158.5
+     - 263.1
+     - 325.4
+     - 297.1
+     - 100.3
+     - 125.1
+     - 111.3
    * - FF, 0.77 V, 0 C
-     - 215.5
-     - 279.9
-     - 253.0
-     - 112.7
-     - 135.1
-     - 125.3
+     - 213.1
+     - 271.3
+     - 242.3
+     - 80.5
+     - 100.4
+     - 88.1
 
-The port budgets count from the mean arrival, and the traffic-manager blocks and the management host balance their trees to it. Their registers on these ports must see each edge one mean arrival after it reaches the block's clock pin, which is 409.2 ps for ``core_clk`` at SS. Drive the block's pin that much ahead of the neighbours' registers in the chip tree, or carry the difference into the chip timing, because the budgets above assume balanced edges.
+The port budgets count from the mean arrival, and the traffic-manager blocks and the management host balance their trees to it. Their registers on these ports must see each edge one mean arrival after it reaches the block's clock pin, which is 395.0 ps for ``core_clk`` at SS. Drive the block's pin that much ahead of the neighbours' registers in the chip tree, or carry the difference into the chip timing, because the budgets above assume balanced edges.
 
 Resets
 ------
@@ -221,11 +223,11 @@ Because the epoch is one bit, it tells apart only the current epoch and the one 
 Traffic manager
 ---------------
 
-``p<i>_enq_ready`` and ``p<i>_deq_ready`` are equal and follow a fixed pattern. They are low through a core reset and the clear that follows it, and then high in every cycle except one in ten, which is kept for the PI sweep. Nothing else lowers them, so each port takes exactly 900 descriptors in 1,000 cycles when you offer them, which covers the 893 million minimum frames a second of a 600 Gb/s pipe.
+``p<i>_enq_ready`` and ``p<i>_deq_ready`` are equal and follow a fixed pattern. They are low through a core reset and the clear that follows it, and then high in every cycle except one in ten, which is kept for the PI sweep. Nothing else lowers them, so each port takes exactly 900 descriptors in 1,000 cycles when you offer them. At 1.1 GHz that is 990 million descriptors a second, which covers the 893 million minimum frames a second of a 600 Gb/s pipe.
 
 A verdict comes exactly four cycles after its descriptor was accepted, with ``vrd_valid`` high for that one cycle. The verdict port has no ready, so the traffic manager must take every verdict in the cycle it is valid.
 
-Release 1.2 changes the verdict for packets whose ECN field has bit 0 set (ECT(1) and CE, the L4S identifier). Such a packet that meets congestion is marked while p_eff is below 0xFFFF, whatever the MARK_LIMIT of its class, and dropped only at p_eff = 0xFFFF (*Interface and registers*, Enqueue step 4). Release 1.1 and the base layout of release 1.2 drop it above MARK_LIMIT, as they do an ECT(0) packet.
+Packets whose ECN field has bit 0 set (ECT(1) and CE, the L4S identifier) have a verdict rule of their own. Such a packet that meets congestion is marked while p_eff is below 0xFFFF, whatever the MARK_LIMIT of its class, and dropped only at p_eff = 0xFFFF (*Interface and registers*, Enqueue step 4). Release 2.0 has this rule in its RTL, as release 1.2 had it by a metal-only change. Release 1.1 drops such a packet above MARK_LIMIT, as it does an ECT(0) packet.
 
 Queue q of a pipe is numbered port x 8 + class, which makes its class q[2:0]. The block serves queues 0 to 511 (``QUEUES``). A higher queue number is dropped and counted as an error.
 
@@ -276,17 +278,21 @@ The block has 36 scan chains. ``scan_en`` high shifts every chain by one bit a c
    * - 4i to 4i + 3
      - slice i (``u_slice<i>``), its chains 0 to 3
      - ``core_clk``
-     - 747
-   * - 32 to 34
+     - 716
+   * - 32 and 33
      - top
      - ``core_clk``
-     - 1,032
+     - 966
+   * - 34
+     - top
+     - ``core_clk``
+     - 965
    * - 35
      - top
      - ``mgmt_clk``
      - 823
 
-The longest chain takes 1,032 shift cycles, 10.32 us at the shift rate. The spare flops of both levels join no chain. The scan flops are ASAP7's SDFH cells, whose output is QN, so every flop inverts the bit it passes on. A chain of 747 or 823 flops therefore gives out the complement of what went in, and a chain of 1,032 flops gives it out as it went in. You must allow for that in every shift pattern.
+The longest chain takes 966 shift cycles, 9.66 us at the shift rate. The spare flops of both levels join no chain. The scan flops are ASAP7's SDFH cells, whose output is QN, so every flop inverts the bit it passes on. A chain of 965 or 823 flops (chains 34 and 35) therefore gives out the complement of what went in, and a chain of 716 or 966 flops gives it out as it went in. You must allow for that in every shift pattern.
 
 Power
 -----
@@ -334,7 +340,7 @@ The static drop analysis assumes one bump of each rail every 40 um, with a 16 um
 
 The VSS row at 80.63 um lies on the middle of the block's height, in the spine, and the VDD rows sit half a bump pitch off, so the pads stay apart. The 819 feed points stand in the ``[power]`` table of the top's sign-off configuration, generated by ``scripts/bump_sources.py`` from this bump plan, and ``make check-bumps`` fails when they differ from it. If the chip places its bumps otherwise, change the plan in that script, rewrite the points with ``--write``, and run the drop analysis again, because the drop figures hold only for the plan they were computed with.
 
-The static drop is held to 3% per rail in all. A slice takes 0.6% of it inside its grid, and the top takes 2.4% from the bumps to the slice pins. The drop in the chip's package and bumps is outside that budget. The sign-off of the changed slice and of the top that holds it (run ``release_07``) measured VDD 0.24% in a slice and 0.67% at the top, and VSS 0.24% and 0.80%, so 0.92% and 1.05% in all. The drop was computed at the power of the sign-off workload at TT, 30.45 mW in each slice and 249.63 mW for the whole block.
+The static drop is held to 3% per rail in all. A slice takes 0.6% of it inside its grid, and the top takes 2.4% from the bumps to the slice pins. The drop in the chip's package and bumps is outside that budget. The sign-off of release 2.0 (run ``release_09``) measured VDD 0.22% in a slice and 0.70% at the top, and VSS 0.25% and 0.84%, so 0.92% and 1.09% in all. The drop was computed at the power of the sign-off workload at TT with the core clock at 1.1 GHz, 31.82 mW in each slice and 260.20 mW for the whole block.
 
 Routing over the block
 ----------------------
@@ -390,18 +396,18 @@ The hand-off audits both routed databases against the project's manufacturabilit
      - Reserved tracks
      - Padding
    * - ``aqm_top``
-     - 201 trunk nets of ``core_clk`` and ``mgmt_clk``, 2,942.8 um, every piece on M6 or M7 or at a pin, and every net with the tree's double-spacing rule (64 nm on M6 and M7, twice the layers' own)
+     - 108 trunk nets of ``core_clk`` and ``mgmt_clk``, 2,769.7 um, every piece on M6 or M7 or at a pin, and every net with the tree's double-spacing rule (64 nm on M6 and M7, twice the layers' own)
      - no signal shape on the 1,999 reserved M7 tracks
-     - a free site on both sides of all 6,390 pin-dense instances
+     - a free site on both sides of all 5,829 pin-dense instances
    * - ``aqm_slice``
-     - 33 trunk nets of ``core_clk``, 1,451.4 um, every piece on M5 or M6 or at a pin
+     - 39 trunk nets of ``core_clk``, 1,332.2 um, every piece on M5 or M6 or at a pin
      - no signal shape on the 283 reserved M6 tracks
-     - a free site on both sides of all 6,197 pin-dense instances
+     - a free site on both sides of all 6,139 pin-dense instances
 
 Hand-off views
 --------------
 
-The slice of release 1.2 is the base layout with a metal-only change of the enqueue verdict. Its LEF, its cells and their places are those of the base, and only its wiring differs. ``make handoff-eco`` writes the views of release 1.2 into ``build/handoff_eco/``, in the folders ``aqm_top`` and ``aqm_slice``, from the changed slice and the base top, whose GDS is streamed again with the changed slice in place. Take the views from that folder, and never from ``build/handoff/``, which ``make handoff`` fills from the base slice with the verdict rule of release 1.1. ``MANIFEST.txt`` beside them lists every file with the stage that made it and its SHA-256, and the target fails if either folder holds a file that the list does not name. None of the views is committed, since they are built. The target builds no view other than these.
+``make handoff`` writes the views of both levels into ``build/handoff/``, in the folders ``aqm_top`` and ``aqm_slice``, from the routed slice and the routed top. ``MANIFEST.txt`` beside the two folders lists every file with the stage that made it and its SHA-256, and the target fails if either folder holds a file that the list does not name. It also fails when the manufacturability audit of either level fails, and when the slice's abstract, written again with the reserved tracks closed, differs from the one that the top was built with. None of the views is committed, since they are built. The target builds no view other than these.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +428,7 @@ The slice of release 1.2 is the base layout with a metal-only change of the enqu
    * - Liberty
      - ``aqm_top_ss.lib``, ``aqm_top_tt.lib``, ``aqm_top_ff.lib``
      - ``aqm_slice_ss.lib``, ``aqm_slice_tt.lib``, ``aqm_slice_ff.lib``
-     - port timing and clock insertion in the functional mode with ``scan_en`` low, one corner a file. The slice's views make every boundary check and clock-to-output arc 1 ps worse than the layout gives
+     - port timing and clock insertion in the functional mode with ``scan_en`` low, one corner a file. The slice's views are timed with sign-off's parasitics, the ones that the top's sign-off read, and make every boundary check and clock-to-output arc 1 ps worse than the layout gives. Each view of the top is timed with the slice's view of the same corner
    * - Netlist
      - ``aqm_top.v``
      - ``aqm_slice.v``
@@ -446,4 +452,4 @@ The slice of release 1.2 is the base layout with a metal-only change of the enqu
 
 The committed constraints place the port budgets at the registers' mean clock arrival with a procedure of the sign-off installation. The hand-off SDC files are those constraints resolved on the routed layout and written as plain SDC, so each budget names its reference register clock pin (``-reference_pin``) and any timer can read them.
 
-Both levels carry spare cell groups for later metal-only changes, ten in each slice and eight along the spine (*Design plan*, Spare cells). The change of release 1.2 uses 17 of the slice's spare gates and none of the spine's.
+Both levels carry spare cell groups for later metal-only changes (*Design plan*, Spare cells). Each slice has 13 groups (286 cells). Five of them surround the registers whose next state the enqueue verdict decides, three surround the registers that feed the verdict's comparator, and one each sits at the dequeue pipeline, the class occupancy, the PI datapath, the register block and the west arrival channel. The top has eight groups (176 cells) along the spine. Release 2.0 is a new base layout and uses none of them.

@@ -360,11 +360,11 @@ The macros are placed on the 54 nm site grid, which makes each quad channel 15.9
    :width: 640
    :alt: aqm_slice after routing
 
-The picture shows the routed slice of run ``make_signoff_03`` in the south-row orientation, with the supply wiring hidden: the arrival quad at the west, the two drop-probability macros in the middle and the departure quad at the east, each quad's channel between its two stacks.
+The picture shows the routed slice of release 2.0 (commit ``3e90802``, the layout of run ``release_09``) in the south-row orientation, with the supply wiring hidden: the arrival quad at the west, the two drop-probability macros in the middle and the departure quad at the east, each quad's channel between its two stacks.
 
 Macros use R0 and MY only, because their signal pins are on M4 along one vertical edge. In each quad the west stack is MY and the east stack R0, so both pin edges face the channel. The hold buffers and the padded scan flops and adders of the accumulate stage also go into the channels, and the 16 um width leaves room for them.
 
-Enqueue and verdict pins are on the outer edge under the west half, and dequeue pins under the east half. The spine-edge pins (``cfg_``, ``pool_``, ``tb_``, scan and reset) are grouped in about 56 um at the middle of the north edge, with ``core_clk`` at its center. The spine port registers sit below those pins, in the verdict and sweep regions.
+Enqueue and verdict pins are on the outer edge under the west half, and dequeue pins under the east half. The spine-edge pins (``cfg_``, ``pool_``, ``tb_``, scan and reset) are grouped in about 56 um at the middle of the north edge, with ``core_clk`` at its center. The spine port registers sit below those pins, in the verdict and sweep regions. The pin placer chose each pin's place within its edge span for release 1.2's netlist. From release 2.0 on, the floorplan places every pin that it does not compute from the pin table written from release 1.2's layout (``flow/pins_slice.txt``), since the placer would follow a changed netlist and move them, and ``make check-pins`` holds the final layout to that table.
 
 Top
 ~~~
@@ -394,7 +394,7 @@ Top
    * - Height
      - 161.3
 
-The block is 511.9 x 161.3 um, 3.2:1, once its width is rounded up to the 192 nm grid on which the slices sit. The south row (pipes 0 to 3, west to east) is placed R0 and the north row (pipes 4 to 7) MX, so every slice has its outer edge on the block edge that faces its pipe, and its spine edge on the spine. Each pipe's block pins sit directly over its slice's pins. ``core_clk``, ``mgmt_clk``, both resets, the management ports and the scan ports are on the west edge around the spine. The 8 um channels hold the top's power connections between slices, and every channel, the spine included, stays within the 12 um limit.
+The block is 511.9 x 161.3 um, 3.2:1, once its width is rounded up to the 192 nm grid on which the slices sit. The south row (pipes 0 to 3, west to east) is placed R0 and the north row (pipes 4 to 7) MX, so every slice has its outer edge on the block edge that faces its pipe, and its spine edge on the spine. Each pipe's block pins sit directly over its slice's pins. ``core_clk``, ``mgmt_clk``, both resets, the management ports and the scan ports are on the west edge around the spine. The west pins keep the places of release 1.2 through the pin table ``flow/pins_top.txt``, as the slice's do. The 8 um channels hold the top's power connections between slices, and every channel, the spine included, stays within the 12 um limit.
 
 Spare cells
 ~~~~~~~~~~~
@@ -831,6 +831,8 @@ Release 1.2's own layout, timed at 909 ps with no change, is 41.7 ps short at th
      - -131.2
      - total +56.6 to +123.8 ps, term +65.4 to +159.2 ps at placement
 
+With every pin held where release 1.2 has it, the release ends at +46.5 ps of setup in the slice's sign-off and +38.6 ps flat, against +49.7 ps and +42.1 ps for release 1.2's RTL laid out with its pins placed afresh, so the pins cost about as much as the fixes gained at the slice, while the top gained 6.7 ps and lost 134 um2 of cells (run ``release_09``).
+
 The slice's synthesized cells went from 1,744.7 um2 (release 1.2's RTL with the L4S rule) to 1,704.8 um2, and the top's from 1,717.0 to 1,572.7 um2. The slice therefore keeps release 1.2's outline, whose core of 8,387 um2 holds the cells and the macros at a starting utilization of 53.82%, within the floorplan check's 0.5 points of 54%, and the top keeps its formula and its die (review finding DR-37). Of the roughly 120 um2 that the locked 9,025 um2 would have left at 54%, none was needed.
 
 On release 1.2's worst flat paths the launch clock arrived late behind a clock gate: the tick compare launched from the threshold register behind the period's gate, and the pool's pair sums from the class-sum registers behind their gates, whose ICG added 126 ps. Both now start at ungated registers, which removes the cause rather than skewing the tree. No useful skew is set, and the flow's clock-tree settings are those of release 1.2. SLVT is left to the repair, which uses it only where a path still needs it.
@@ -840,6 +842,6 @@ Each change keeps release 1.2's behaviour at every port. The locked bench, its c
 RTL freeze
 ----------
 
-The RTL of both levels was first frozen at commit ``52eabc0``, after a full pass in which the routed timing, the sign-off reports and the tests called for no RTL change. Review finding DR-25 then asked for the register banks to be clock gated, and the RTL is frozen again as it stands at commit ``8a3eeb9``, which names that finding. An RTL change needs a reason from a report, a review or a failing test, given in its commit, and the bench's coverage runs in CI at every landing. The RTL of release 2.0 is frozen at commit ``09503fb``, after the fixes for the 909 ps grade above, with placed timing at SS within 5% of the period at both levels (slice +37.8 ps, top +82.5 ps with ideal clocks); the same rule holds from there.
+The RTL of both levels was first frozen at commit ``52eabc0``, after a full pass in which the routed timing, the sign-off reports and the tests called for no RTL change. Review finding DR-25 then asked for the register banks to be clock gated, and the RTL is frozen again as it stands at commit ``8a3eeb9``, which names that finding. An RTL change needs a reason from a report, a review or a failing test, given in its commit, and the bench's coverage runs in CI at every landing. The RTL of release 2.0 is frozen at commit ``09503fb``, after the fixes for the 909 ps grade above, with placed timing at SS within 5% of the period at both levels (slice +27.5 ps, top +63.7 ps with ideal clocks, with the pins of release 1.2); the same rule holds from there.
 
 At the first freeze the slice was 124.254 x 72.630 um (9,024 um2), its core sized from the first synthesis at the 54% starting utilization (1,844 um2 of cells and 2,809 um2 of macros over 8,620 um2 of core). The clock gating removed 124 um2 of enable muxes, which left that core at 52.54%, so the slice core is sized again from the netlist of commit ``8a3eeb9``. Its 1,720 um2 of cells and 2,809 um2 of macros fill a core of 2,204 sites (119.016 x 70.470 um) to 54.00%, and the slice is 120.960 x 72.630 um (8,785 um2), with the height still set by two stacked macros. The top is sized from its slices at 511.872 x 161.260 um (82,544 um2): four slices, three 8 um channels and 2 um margins across, rounded up to the 192 nm grid, and two slice rows, the 12 um spine and 2 um margins down, so every channel and the spine stay within 12 um. Both outlines lie within the die-area goals set at the first freeze (at most 9,025 um2 and 84,681 um2). Run ``make_signoff_03`` records the change.

@@ -18,7 +18,7 @@ and extracted parasitics: the worst slack over both modes at SS and FF, and the 
 Area is the placed design area, macros and hardened slices included, except in the sign-off rows from
 ``slice_signoff_02`` and ``top_signoff_02`` on, the ``make_signoff``, ``release``, ``gating_01`` and
 ``drc_draws`` rows, and ``top_ir_01``, where it is the die area. The runs that time
-nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` to ``drc_draws_04``) show n/a for timing.
+nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` to ``drc_draws_06``) show n/a for timing.
 
 .. list-table::
    :header-rows: 1
@@ -713,3 +713,23 @@ nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` 
      - not run
      - 82544
      - ``release_08.rst``
+   * - drc_draws_06
+     - both
+     - DRC alone on release 2.0's layouts (5a0c405), 17 draws of slice windows and 7 of top windows, with seeds chosen from stopped probes to reach windows not yet drawn, coverage counted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers in every draw; 104 of 104 slice windows, 574 of 884 top windows
+     - 8785 / 82544
+     - ``drc_draws_06.rst``
+   * - release_09
+     - both
+     - clean make signoff with the release bars on 3e90802: SIGNOFF PASS for aqm_slice and aqm_top at 909 ps, every project script passing, pins as in release 1.2
+     - +38.6 (flat)
+     - 0
+     - +8.4 (slice, FF)
+     - 0 route edges
+     - 0 judged markers
+     - 82544
+     - ``release_09.rst``
