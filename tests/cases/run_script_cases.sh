@@ -35,7 +35,7 @@ expect_failure() {
 
 # Scan shift: a chain report one flop longer than the stitched chain
 command=(env CHECK_WORK="$work" python3 scripts/scan_shift.py build/slice/6_detail_place.odb "$cases/scan_chains_wrong_length.txt")
-expect_failure scan_wrong_length "chain 2 on core_clk: 748 flops in the report, but the netlist has 747" "scan: FAIL"
+expect_failure scan_wrong_length "chain 2 on core_clk: 717 flops in the report, but the netlist has 716" "scan: FAIL"
 
 # Reset: a valid output without a reset
 command=(env CHECK_WORK="$work" python3 scripts/reset_sim.py tests/cases/reset_unknown.json)
