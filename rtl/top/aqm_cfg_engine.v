@@ -1,6 +1,8 @@
 // Configuration engine
 
-module aqm_cfg_engine (
+module aqm_cfg_engine #(
+    parameter QUEUES = 512
+) (
     input  wire        core_clk,
     input  wire        core_reset,
     input  wire        power_up,
@@ -25,7 +27,6 @@ module aqm_cfg_engine (
 );
 
     localparam ID_VALUE = 32'h41514D01;
-    localparam QUEUES   = 32'd512;
 
     localparam IDLE       = 4'd0;
     localparam HEADER     = 4'd1;

@@ -1,6 +1,8 @@
 // Fulnek-AQM top level
 
-module aqm_top (
+module aqm_top #(
+    parameter QUEUES = 512
+) (
     input  wire        core_clk,
     input  wire        mgmt_clk,
     input  wire        core_rst_n,
@@ -201,7 +203,9 @@ module aqm_top (
     );
 
     // Packet decode and register access
-    aqm_cfg_engine u_cfg_engine (
+    aqm_cfg_engine #(
+        .QUEUES (QUEUES)
+    ) u_cfg_engine (
         .core_clk       (core_clk),
         .core_reset     (core_reset),
         .power_up       (power_up),
