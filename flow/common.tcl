@@ -4,7 +4,9 @@ set level $::env(LEVEL)
 set design $::env(DESIGN)
 set flow_dir $::env(FLOW_DIR)
 set platform_dir $::env(PLATFORM_DIR)
-source $flow_dir/settings_$level.tcl
+# A derivative product's settings add to the released level's
+set product [expr {[info exists ::env(PRODUCT)] ? $::env(PRODUCT) : ""}]
+source $flow_dir/settings_$level[expr {$product eq "" ? "" : "_$product"}].tcl
 
 set_thread_count $::env(THREADS)
 
