@@ -36,11 +36,28 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 
-# Two macros stacked, with a band of full rows under them for the port logic and taps
-set core_rows [expr {int(ceil((2 * $macro_height + $macro_free_band) / $row_height))}]
-set core_height [expr {$core_rows * $row_height}]
-set sized_sites [expr {int(ceil($core_area / $core_height / $site_width))}]
-set core_sites $frozen_core_sites
+if {[info exists block_aspect]} {
+    # Give the die the shape that makes the block of eight slices block_aspect to one. With the top's
+    # channels and margins that is a die width of die_width_ratio times its height plus die_width_offset.
+    set margin_x [expr {2 * $die_margin_x}]
+    set margin_y [expr {2 * $die_margin_y}]
+    set linear [expr {$die_width_ratio * $margin_y + $die_width_offset - $margin_x}]
+    set sized_height [expr {(-$linear + sqrt($linear * $linear + 4 * $die_width_ratio * $core_area)) / (2 * $die_width_ratio)}]
+    set core_rows [expr {int(round($sized_height / $row_height))}]
+    set core_height [expr {$core_rows * $row_height}]
+    set sized_sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+    set core_sites [expr {[info exists frozen_core_sites] ? $frozen_core_sites : $sized_sites}]
+    if {[info exists frozen_core_rows]} {
+        set core_rows $frozen_core_rows
+        set core_height [expr {$core_rows * $row_height}]
+    }
+} else {
+    # Two macros stacked, with a band of full rows under them for the port logic and taps
+    set core_rows [expr {int(ceil((2 * $macro_height + $macro_free_band) / $row_height))}]
+    set core_height [expr {$core_rows * $row_height}]
+    set sized_sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+    set core_sites $frozen_core_sites
+}
 set core_width [expr {$core_sites * $site_width}]
 puts "floorplan: the netlist asks for $sized_sites sites at [expr {round(100 * $core_utilization)}]%, the frozen outline has $core_sites"
 puts "floorplan: starting utilization [format %.2f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%"
@@ -83,26 +100,30 @@ proc place_stack {insts x orient} {
     }
 }
 
-set arrival [find_macros {u_arr\d}]
-set departure [find_macros {u_dep\d}]
-set drop [find_macros {u_dp\d}]
-if {[llength $arrival] != 4 || [llength $departure] != 4 || [llength $drop] != 2} {
-    error "expected 4 arrival, 4 departure and 2 drop-probability macros, found [llength $arrival], [llength $departure], [llength $drop]"
+if {[info exists macro_columns]} {
+    source $flow_dir/$macro_columns
+} else {
+    set arrival [find_macros {u_arr\d}]
+    set departure [find_macros {u_dep\d}]
+    set drop [find_macros {u_dp\d}]
+    if {[llength $arrival] != 4 || [llength $departure] != 4 || [llength $drop] != 2} {
+        error "expected 4 arrival, 4 departure and 2 drop-probability macros, found [llength $arrival], [llength $departure], [llength $drop]"
+    }
+
+    # Mirror the west stack of each quad, so that both stacks face the channel between them
+    set quad_width [expr {2 * $macro_width + $quad_channel}]
+    set west_x $core_lx
+    set east_x [expr {$core_ux - $quad_width}]
+    place_stack [lrange $arrival 0 1] $west_x MY
+    place_stack [lrange $arrival 2 3] [expr {$west_x + $macro_width + $quad_channel}] R0
+    place_stack [lrange $departure 0 1] $east_x MY
+    place_stack [lrange $departure 2 3] [expr {$east_x + $macro_width + $quad_channel}] R0
+
+    # Drop-probability stack between the quads, pins facing west to the verdict logic
+    set gap_lx [expr {$west_x + $quad_width}]
+    set gap_ux [expr {$east_x - $macro_width}]
+    place_stack $drop [expr {$gap_lx + $dp_position * ($gap_ux - $gap_lx)}] R0
 }
-
-# Mirror the west stack of each quad, so that both stacks face the channel between them
-set quad_width [expr {2 * $macro_width + $quad_channel}]
-set west_x $core_lx
-set east_x [expr {$core_ux - $quad_width}]
-place_stack [lrange $arrival 0 1] $west_x MY
-place_stack [lrange $arrival 2 3] [expr {$west_x + $macro_width + $quad_channel}] R0
-place_stack [lrange $departure 0 1] $east_x MY
-place_stack [lrange $departure 2 3] [expr {$east_x + $macro_width + $quad_channel}] R0
-
-# Drop-probability stack between the quads, pins facing west to the verdict logic
-set gap_lx [expr {$west_x + $quad_width}]
-set gap_ux [expr {$east_x - $macro_width}]
-place_stack $drop [expr {$gap_lx + $dp_position * ($gap_ux - $gap_lx)}] R0
 
 foreach inst [concat $arrival $departure $drop] {
     $inst setPlacementStatus FIRM
@@ -119,6 +140,6 @@ set die_cx [expr {$die_width / 2}]
 set clock_x [expr {0.012 + round(($die_cx - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name core_clk -layer M5 -location [list $clock_x [expr {$die_height - 0.042}]] -pin_size {0.024 0.084}
 source $flow_dir/pin_table.tcl
-place_pin_table $flow_dir/pins_slice.txt
+place_pin_table $flow_dir/$pin_table
 
 save_stage 1_floorplan 1

@@ -18,6 +18,7 @@ set dp_position 0.40
 set macro_halo 1.0
 set macro_stack_gap 0.096
 set tap_distance 25
+set pin_table pins_slice.txt
 
 # Routing layers and the reserved track
 set signal_layers M2-M6
