@@ -9,7 +9,7 @@ source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set slice_master [[ord::get_db] findMaster aqm_slice]
+set slice_master [[ord::get_db] findMaster $slice_design]
 set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 
@@ -88,6 +88,6 @@ foreach {port y} [list core_clk $core_clk_y mgmt_clk [expr {$core_clk_y - $clock
 # Resets, management and scan on the west edge at the spine, where release 1.2 placed them, so that the
 # block stays a drop-in replacement
 source $flow_dir/pin_table.tcl
-place_pin_table $flow_dir/pins_top.txt
+place_pin_table $flow_dir/$pin_table
 
 save_stage 1_floorplan 1

@@ -35,7 +35,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
     -pitch $strap_pitch -offset [track_offset $strap_layer 1.0]
 add_pdn_stripe -grid core -layer $spine_layer -width $spine_strap_width -spacing 1.0 -pitch 5.4 \
-    -offset [track_offset $spine_layer 1.0]
+    -offset [track_offset $spine_layer $spine_strap_offset]
 
 # Each bundle is three minimum-width wires on the free tracks between two reserved ones
 set bundle_grid [$block findTrackGrid [$tech findLayer $bundle_layer]]
@@ -60,7 +60,7 @@ add_pdn_connect -grid core -layers [list $bundle_layer M8] -cut_pitch {0.078 0.0
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The slices' supply pins are their M6 bundles, joined from the M7 bundles above
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells aqm_slice -halo {0 0 0 0}
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_design -halo {0 0 0 0}
 add_pdn_connect -grid slices -layers [list M6 $bundle_layer] -cut_pitch {0.078 0.078}
 
 pdngen

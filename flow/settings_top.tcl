@@ -1,10 +1,14 @@
 # Top settings by stage
 
-set block_lefs [list $::env(SLICE_VIEWS)/aqm_slice.lef]
-set block_libs [list $::env(SLICE_VIEWS)/aqm_slice_ss.lib]
+# The hardened slice, which a derivative's settings name before they read these
+if {![info exists slice_design]} {
+    set slice_design aqm_slice
+}
+set block_lefs [list $::env(SLICE_VIEWS)/$slice_design.lef]
+set block_libs [list $::env(SLICE_VIEWS)/${slice_design}_ss.lib]
 
 # The slow view stands in at the fast corner until the slice has a fast view
-set block_libs_ff [list $::env(SLICE_VIEWS)/aqm_slice_ff.lib]
+set block_libs_ff [list $::env(SLICE_VIEWS)/${slice_design}_ff.lib]
 if {![file exists [lindex $block_libs_ff 0]]} {
     puts "settings: no fast view of the slice, timing its fast corner by the slow view"
     set block_libs_ff $block_libs
@@ -20,6 +24,7 @@ set core_margin_y 0.27
 set macro_halo 0.27
 set macro_halo_x 4.5
 set tap_distance 25
+set pin_table pins_top.txt
 
 # Routing layers and the reserved track
 set signal_layers M2-M7
@@ -44,6 +49,8 @@ set strap_width 0.216
 set strap_pitch 5.376
 set spine_layer M6
 set spine_strap_width 0.288
+# Distance from the core edge to the first M6 strap pair, at or before the next track
+set spine_strap_offset 1.0
 set bundle_layer M7
 set bundle_pitch 5.12
 set upper_width 1.6

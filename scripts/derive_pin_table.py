@@ -4,8 +4,9 @@
 
 Each pin keeps its edge, layer and order. On the slice, a pin on the outer or spine edge keeps its share
 of the die's width, on the nearest M5 track, and moves with its edge. On the top, the pins of the west edge
-at the spine move with the spine. The top's pipe pins are left out, because the floorplan puts each of them
-over the slice pin that it feeds, and the slice's own table holds those.
+at the spine move with the spine. The top's pipe and clock pins are left out, because the floorplan puts each
+pipe pin over the slice pin that it feeds, which the slice's own table holds, and the clock pins on the
+trunk's row.
 """
 
 import argparse
@@ -17,6 +18,8 @@ M5_PITCH = 0.048
 M5_OFFSET = 0.012
 # Moves of the west edge keep both the M4 (48 nm) and the M6 (64 nm) track grids
 SPINE_STEP = 0.192
+# The top's floorplan puts its clock pins on the trunk's row itself
+CLOCK_PINS = ("core_clk", "mgmt_clk")
 
 
 def fail(message):
@@ -58,7 +61,7 @@ def slice_rows(rows, width, height, new_width, new_height):
 def top_rows(rows, shift):
     out = []
     for name, layer, (x1, y1, x2, y2) in rows:
-        if re.match(r"p\d+_", name):
+        if re.match(r"p\d+_", name) or name in CLOCK_PINS:
             continue
         if x1 > 1e-6:
             fail(f"{name} is not on the west edge")
