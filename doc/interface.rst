@@ -385,7 +385,7 @@ Top registers (target 8)
    * - 0x0003
      - ``QUEUES``
      - RO
-     - 512
+     - 512 (768 in ``aqm_top_q768``)
      - queues per slice
    * - 0x0004
      - ``MALFORMED``
@@ -536,6 +536,47 @@ A read of word 0 or word 7 of queue q captures both of the queue's records and i
      - [15:0] p, [31:16] last delay
 
 A capture of a queue at or above ``QUEUES`` returns 0 and clears the holding register, without a slot. Captures wait until the clear after reset has finished. While the sweep is idle a capture takes the next sweep slot, and while it runs the capture takes the slot after every 31 sweep slots (see PI sweep). Writes to record words are ignored.
+
+The derivative of 768 queues
+----------------------------
+
+The derivative ``aqm_top_q768``, with eight ``aqm_slice_q768`` partitions, has the ports, widths, clocks, modes, registers and timing of ``aqm_top`` and ``aqm_slice``. ``QUEUES`` is 768 instead of 512, and everything that this document states in terms of ``QUEUES`` follows from that. The differences that you can see are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - ``aqm_top`` (512)
+     - ``aqm_top_q768`` (768)
+   * - ``QUEUES`` register (top 0x0003)
+     - 512
+     - 768
+   * - Queue numbers that are errors (enqueue, dequeue, capture)
+     - 512 to 1023
+     - 768 to 1023
+   * - Sweep slots of one sweep, at most
+     - 528
+     - 792
+   * - Last p of a sweep written, cycles after its tick, at most
+     - 5,298
+     - 7,938
+   * - Capture slots in one ``PI_PERIOD`` of 8,000 with captures waiting
+     - 288
+     - 32
+   * - Capture slots in one ``PI_PERIOD`` of 8,800 with captures waiting
+     - 368
+     - 112
+   * - Full readout of every queue of a slice at 8,000
+     - 2 periods, 16,000 cycles
+     - 24 periods, 192,000 cycles (175 us at 909 ps)
+   * - Full readout of every queue of a slice at 8,800
+     - 2 periods, 17,600 cycles
+     - 7 periods, 61,600 cycles (56 us at 909 ps)
+
+The sweep ends inside ``PI_PERIOD`` at both 8,000 and 8,800, so no tick is counted in ``SWEEP_OVERRUNS`` at either period, with or without captures waiting. A sweep of 768 queues takes at most 792 sweep slots because a waiting capture takes one slot after every 31 (24 in all), and the first sweep slot comes at most 10 cycles after the tick, so the last sweep slot is at most 7,930 cycles after the tick and its p is written 8 cycles later. The capture slots of a period are the 24 within the sweep and the sweep slots after it ends (8 at 8,000 and 88 at 8,800). A readout counts one capture for each queue. The readout times assume that the host keeps a capture waiting in every sweep slot.
+
+Queue q of a derivative slice, for q from 512 to 767, is kept in the second macro of bank q[1:0], at row q[8:2]. Queues q and q + 512 share a bank and a row but not a macro, so updates to them never merge, at any distance. Updates to the same queue merge as *Same-queue updates* states, on queues 512 to 767 as on the others.
 
 Scan
 ----
