@@ -43,9 +43,9 @@ define equiv_job
 	    -e 's|@THREADS@|$(THREADS)|' $(1) > $(2)/job.yaml
 endef
 
-# equiv_reference(folder, top, rtl files, libs)
+# equiv_reference(folder, top, rtl files, libs, black boxes)
 define equiv_reference
-	$(EQUIV_REF) --top $(2) $(addprefix --lib ,$(4)) --remove-port scan_out -o $(1)/in/ref.v \
+	$(EQUIV_REF) --top $(2) $(addprefix --lib ,$(4)) $(addprefix --blackbox ,$(5)) --remove-port scan_out -o $(1)/in/ref.v \
 	    --findings $(1)/in/findings.txt $(3) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 endef
 
