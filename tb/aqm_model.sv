@@ -4,7 +4,12 @@
 
 package aqm_model_pkg;
 
+    // Queues a slice: the 768-queue derivative, or the released 512
+`ifdef AQM_Q768
+    localparam int QUEUES      = 768;
+`else
     localparam int QUEUES      = 512;
+`endif
     localparam int PIPES       = 8;
     localparam int CLASSES     = 8;
     localparam int SWEEP_DELAY = 8;
@@ -13,6 +18,9 @@ package aqm_model_pkg;
     localparam bit [31:0] ID_VALUE       = 32'h41514D01;
     localparam int        PERIOD_DEFAULT = 8000;
     localparam int        OCC_MAX        = (1 << 28) - 1;
+
+    // Longest sweep, with a capture in every slot after 31 sweep slots
+    localparam int SWEEP_SLOTS_MAX = QUEUES + QUEUES / 32;
 
     // Field functions
     function automatic bit [19:0] stamp_of(int cycle);
@@ -89,6 +97,9 @@ package aqm_model_pkg;
         bit [31:0] sweep_overruns;
         bit        underflow;
         bit [31:0] sweep_count;
+
+        // overruns and sweep ends so far, to tell reads that straddle one
+        int        sweep_events = 0;
 
         // sweep state
         bit sweep_exact;
@@ -290,12 +301,14 @@ package aqm_model_pkg;
             c      = data[2:0];
             length = data[23:10];
 
-            if (q >= QUEUES) begin
-                deq_range_errors++;
-                return;
-            end
-            if (data[44] != epoch) begin
-                deq_stale++;
+            // A dequeue out of range and of the old epoch counts in both counters
+            if (q >= QUEUES || data[44] != epoch) begin
+                if (q >= QUEUES) begin
+                    deq_range_errors++;
+                end
+                if (data[44] != epoch) begin
+                    deq_stale++;
+                end
                 return;
             end
             if (class_busy[c]) begin
@@ -338,6 +351,7 @@ package aqm_model_pkg;
             end
             if (sweep_running) begin
                 sweep_overruns++;
+                sweep_events++;
                 if (sweep_shifted) begin
                     count_unknown = 1;
                 end
@@ -373,6 +387,7 @@ package aqm_model_pkg;
                 sweep_running = 0;
                 sweep_shifted = 0;
                 sweep_count++;
+                sweep_events++;
             end
         endfunction
 
@@ -554,6 +569,24 @@ package aqm_model_pkg;
             return 0;
         endfunction
 
+        // A capture taken in the sweep slot of exactly this cycle
+        function bit snapshot_matches(int q, int cycle, bit [31:0] got [7]);
+            if (!history.exists(q)) begin
+                return 0;
+            end
+            foreach (history[q][i]) begin
+                if (history[q][i].cycle == cycle) begin
+                    for (int w = 0; w < 7; w++) begin
+                        if (((history[q][i].words[w] ^ got[w]) & word_mask(q, w)) != 0) begin
+                            return 0;
+                        end
+                    end
+                    return 1;
+                end
+            end
+            return 0;
+        endfunction
+
         function void unwatch(int q);
             if (history.exists(q)) begin
                 history.delete(q);
@@ -706,15 +739,10 @@ package aqm_model_pkg;
             return sum;
         endfunction
 
-        function bit [15:0] compute_term(int c);
-            longint total;
-            int     term;
-            total = 0;
-            for (int k = 0; k < CLASSES; k++) begin
-                total += class_sum(k);
-            end
+        function bit [15:0] compute_term(longint sum, longint total, int c);
+            int term;
             term = 0;
-            if (class_sum(c) > class_limit[c]) begin
+            if (sum > class_limit[c]) begin
                 term += class_term[c];
             end
             if (total > total_limit) begin
@@ -723,11 +751,19 @@ package aqm_model_pkg;
             return (term > 16'hFFFF) ? 16'hFFFF : 16'(term);
         endfunction
 
-        // Track the pool term each cycle and hand it to the slices
+        // Track the pool term each cycle and hand it to the slices. The class sums are taken once a cycle,
+        // since this runs in every cycle of every run.
         function void update_pool(int cycle);
             bit [15:0] term;
+            longint    sums [CLASSES];
+            longint    total;
+            total = 0;
             for (int c = 0; c < CLASSES; c++) begin
-                term = compute_term(c);
+                sums[c] = class_sum(c);
+                total  += sums[c];
+            end
+            for (int c = 0; c < CLASSES; c++) begin
+                term = compute_term(sums[c], total, c);
                 if (term != term_now[c]) begin
                     term_now[c]     = term;
                     term_changed[c] = cycle;
@@ -804,6 +840,7 @@ package aqm_model_pkg;
         int        sent_cycle;
         int        done_cycle;
         int        response_count;
+        int        sweep_events;
         bit [7:0]  status;
         bit [31:0] data [$];
 

@@ -31,6 +31,22 @@ package aqm_bench_pkg;
 
     import aqm_model_pkg::*;
 
+    // Timing that depends on the product. Class registers are written only while CLASS_WRITE_LEAD cycles
+    // are left before the next tick. At 768 queues the sweep leaves about 310 idle cycles of the default
+    // period, and a write of 16 words was seen to take up to 220 cycles. The workload reads records
+    // between the first sweep and the next tick, from READS_RESUME to READS_STOP.
+`ifdef AQM_Q768
+    localparam int CLASS_WRITE_LEAD = 260;
+    localparam int READS_RESUME     = 15700;
+    localparam int READS_STOP       = 15850;
+    localparam int LIMITS_DROPS     = 600;
+`else
+    localparam int CLASS_WRITE_LEAD = 600;
+    localparam int READS_RESUME     = 13300;
+    localparam int READS_STOP       = 15400;
+    localparam int LIMITS_DROPS     = 65540;
+`endif
+
     typedef struct {
         int        due;
         bit [23:0] data;
@@ -165,7 +181,7 @@ package aqm_bench_pkg;
             end else if (r < 99) begin
                 q = $urandom_range(QUEUES - 1);
             end else begin
-                q = QUEUES + $urandom_range(QUEUES - 1);
+                q = QUEUES + $urandom_range(1023 - QUEUES);
             end
             if (q == reserved_queue) begin
                 q = reserved_queue - 1;
@@ -195,7 +211,7 @@ package aqm_bench_pkg;
             if ($urandom_range(1) == 1) begin
                 return {3'($urandom), !model.epoch, 20'($urandom), 14'($urandom), 10'($urandom_range(QUEUES - 1))};
             end
-            return {3'($urandom), model.epoch, 20'($urandom), 14'($urandom), 10'(QUEUES + $urandom_range(QUEUES - 1))};
+            return {3'($urandom), model.epoch, 20'($urandom), 14'($urandom), 10'(QUEUES + $urandom_range(1023 - QUEUES))};
         endfunction
 
         function void fetch(int p);
@@ -451,6 +467,9 @@ package aqm_bench_pkg;
         function int host_send(bit [31:0] words [$]);
             mgmt_request r;
             r = new(next_id, words);
+            if (r.target < 8) begin
+                r.sweep_events = model.slices[r.target].sweep_events;
+            end
             next_id++;
             requests[r.id] = r;
             outstanding.push_back(r);
@@ -776,6 +795,10 @@ package aqm_bench_pkg;
                 if (!quiet && volatile_register(r.target, r.address + i)) begin
                     exact = 0;
                 end
+                if (r.target < 8 && r.sweep_events != model.slices[r.target].sweep_events
+                        && (r.address + i == 5 || r.address + i == 7)) begin
+                    exact = 0;
+                end
                 if (exact && r.data[i] !== expected) begin
                     fail($sformatf("target %0d address %04h: read %08h, expected %08h",
                                    r.target, r.address + i, r.data[i], expected));
@@ -842,7 +865,7 @@ package aqm_bench_pkg;
                 busy = 0;
                 foreach (model.slices[i]) begin
                     if (model.slices[i].sweep_exact && (model.slices[i].sweep_running
-                            || model.period - cyc % model.period < 600)) begin
+                            || model.period - cyc % model.period < CLASS_WRITE_LEAD)) begin
                         busy = 1;
                     end
                 end
@@ -1118,11 +1141,11 @@ package aqm_bench_pkg;
             wait_until(9000);
             check_status(3);
 
-            wait_until(13300);
+            wait_until(READS_RESUME);
             note("sweep over, record reads under traffic");
             round = 0;
-            while (cyc < 15400) begin
-                for (int s = 0; s < PIPES && cyc < 15400; s++) begin
+            while (cyc < READS_STOP) begin
+                for (int s = 0; s < PIPES && cyc < READS_STOP; s++) begin
                     check_record(s, hot_queue[s][round % 16], round % 2);
                 end
                 round++;
@@ -1166,12 +1189,48 @@ package aqm_bench_pkg;
             end
         endtask
 
+        // Enqueue, then dequeue and enqueue, one queue per pipe at spacings of 1 to 5 cycles
+        task collide_spacings(int offset);
+            int start;
+            int a;
+            int b;
+
+            note("enqueue and dequeue one queue at spacings of 1 to 5 cycles");
+            b = ((cyc / 10) + 3) * 10;
+            for (int p = 0; p < PIPES; p++) begin
+                a     = offset + 8 * p + 1 + p % 3;
+                start = b;
+                for (int spacing = 1; spacing <= 5; spacing++) begin
+                    for (int i = 0; i < 12; i++) begin
+                        push_enq(p, enq_descriptor(a, 64 + 16 * i, i % 4), start);
+                        start = start + spacing;
+                        if (start % 10 == 9) begin
+                            start++;
+                        end
+                    end
+                end
+            end
+            drain();
+            b = ((cyc / 10) + 3) * 10;
+            for (int p = 0; p < PIPES; p++) begin
+                a     = offset + 8 * p + 1 + p % 3;
+                start = b;
+                for (int spacing = 1; spacing <= 5; spacing++) begin
+                    for (int i = 0; i < 6; i++) begin
+                        push_deq_sojourn(p, a, 10 + i, start, 3 * i + spacing);
+                        push_enq(p, enq_descriptor(a, 100 + i, 1), start);
+                        start = start + spacing;
+                        if (start % 10 == 9) begin
+                            start++;
+                        end
+                    end
+                end
+            end
+            drain();
+        endtask
+
         // Same-queue collisions on the enqueue, dequeue and capture paths
         task test_collide();
-            int        start;
-            int        a;
-            int        b;
-
             note("configure marks, averages and seeds");
             seed_slices(32'hC0111DE0);
             for (int c = 0; c < CLASSES; c++) begin
@@ -1187,39 +1246,7 @@ package aqm_bench_pkg;
             end
             wait_cycles(120);
 
-            // directed spacing patterns on one queue per pipe
-            note("enqueue and dequeue one queue at spacings of 1 to 5 cycles");
-            b = ((cyc / 10) + 3) * 10;
-            for (int p = 0; p < PIPES; p++) begin
-                a     = 8 * p + 1 + p % 3;
-                start = b;
-                for (int spacing = 1; spacing <= 5; spacing++) begin
-                    for (int i = 0; i < 12; i++) begin
-                        push_enq(p, enq_descriptor(a, 64 + 16 * i, i % 4), start);
-                        start = start + spacing;
-                        if (start % 10 == 9) begin
-                            start++;
-                        end
-                    end
-                end
-            end
-            drain();
-            b = ((cyc / 10) + 3) * 10;
-            for (int p = 0; p < PIPES; p++) begin
-                a     = 8 * p + 1 + p % 3;
-                start = b;
-                for (int spacing = 1; spacing <= 5; spacing++) begin
-                    for (int i = 0; i < 6; i++) begin
-                        push_deq_sojourn(p, a, 10 + i, start, 3 * i + spacing);
-                        push_enq(p, enq_descriptor(a, 100 + i, 1), start);
-                        start = start + spacing;
-                        if (start % 10 == 9) begin
-                            start++;
-                        end
-                    end
-                end
-            end
-            drain();
+            collide_spacings(0);
 
             // random traffic on small queue sets, with captures of the busy queues
             for (int phase = 0; phase < 3; phase++) begin
@@ -1532,11 +1559,11 @@ package aqm_bench_pkg;
             // captures above QUEUES return zero and clear the holding register
             note("captures of queues at and above QUEUES");
             check_record(2, 10);
-            read_words(2, 16'h8000 + 8 * 600, 1, r);
-            if (r.data[0] != 0) fail($sformatf("capture of queue 600 reads %08h", r.data[0]));
+            read_words(2, 16'h8000 + 8 * (QUEUES + 88), 1, r);
+            if (r.data[0] != 0) fail($sformatf("capture of queue %0d reads %08h", QUEUES + 88, r.data[0]));
             read_words(2, 16'h8000 + 8 * 10 + 1, 6, r);
             foreach (r.data[i]) begin
-                if (r.data[i] != 0) fail($sformatf("holding word %0d after a capture of queue 600 reads %08h", i + 1, r.data[i]));
+                if (r.data[i] != 0) fail($sformatf("holding word %0d after a capture of queue %0d reads %08h", i + 1, QUEUES + 88, r.data[i]));
             end
             check_record(3, 4095);
             check_record(4, QUEUES, 1);
@@ -1568,12 +1595,18 @@ package aqm_bench_pkg;
             check_registers(3, 16'h0016 + 8 * 7, 1);
             check_registers(3, 16'h0006, 1);
 
-            // the dropped count saturates, and word 7 restarts it
+            // The dropped count saturates, and word 7 restarts it. At 768 queues LIMITS_DROPS stops short of
+            // saturation, which takes 73,000 cycles, to keep the runs within their time. The saturating add
+            // is the same RTL in both products.
+`ifdef AQM_Q768
+            note("600 drops to queue 13 (class 5, term 0xFFFF), short of saturation");
+`else
             note("65,540 drops to queue 13 (class 5, term 0xFFFF)");
+`endif
             write_one(8, 16'h0021, 16'h2000);
             wait_cycles(120);
             for (int p = 0; p < PIPES; p++) begin
-                for (int i = 0; i < 65540; i++) begin
+                for (int i = 0; i < LIMITS_DROPS; i++) begin
                     push_enq(p, enq_descriptor(13, 64));
                 end
             end
@@ -1612,6 +1645,13 @@ package aqm_bench_pkg;
             if (r.data[0] + 16 < id || r.data[0] > cyc + 64) begin
                 fail($sformatf("TIME reads %08h, read between cycles %0d and %0d", r.data[0], id, cyc));
             end
+
+`ifdef AQM_Q768
+            // Stop the ticks while every class is still idle, so that the model keeps every p. The sweep of
+            // 768 queues leaves too few idle cycles in the default period for this test's class writes.
+            note("tick period 0xFFFFFF, so that class registers can be written at any time");
+            write_one(8, 16'h0001, 32'hFFFFFF);
+`endif
 
             note("random backpressure on responses from here on");
             out_ready_mode = 1;
@@ -2249,6 +2289,16 @@ package aqm_bench_pkg;
             check_record(1, 509);
         endtask
 
+        // Cycles in which some sweep must end after a period is written: at 768 queues the longest tick
+        // interval and a sweep after it, or one sweep of back-to-back sweeps
+        function int sweep_window(int period);
+`ifdef AQM_Q768
+            return (period > 5000) ? 13500 : 8500;
+`else
+            return 12000;
+`endif
+        endfunction
+
         // Short tick periods must not starve record reads
         task test_short_period();
             int          start;
@@ -2277,7 +2327,7 @@ package aqm_bench_pkg;
                         end
                     end
                 end
-                wait_until(first + 12000);
+                wait_until(first + sweep_window(periods[k]));
                 read_words(0, 16'h0005, 3, r);
                 note($sformatf("slice 0: %0d overruns, %0d sweeps", r.data[0], r.data[2]));
                 if (r.data[2] == 0) fail("no sweep completed");
@@ -2341,7 +2391,7 @@ package aqm_bench_pkg;
                         busy = 1;
                     end
                 end
-                if (busy && cyc - start > 6000) begin
+                if (busy && cyc - start > 720 + 10 * SWEEP_SLOTS_MAX) begin
                     fail($sformatf("a slice still sweeps %0d cycles after the ticks stopped", cyc - start));
                     return;
                 end
@@ -2357,7 +2407,7 @@ package aqm_bench_pkg;
             int packets;
             for (int p = 0; p < PIPES; p++) begin
                 for (int i = 0; i <= p; i++) begin
-                    push_enq(p, enq_descriptor(QUEUES + 37 * p + i, 64));
+                    push_enq(p, enq_descriptor(QUEUES + (37 * p + i) % (1024 - QUEUES), 64));
                 end
                 for (int i = 0; i < p + 2; i++) begin
                     push_deq(p, deq_descriptor(QUEUES + 5 * p + i, 64, 0, model.epoch));
@@ -2647,6 +2697,266 @@ package aqm_bench_pkg;
             note($sformatf("verdicts: %0d admitted, %0d marked, %0d dropped", code_count[0], code_count[1], code_count[2]));
         endtask
 
+`ifdef AQM_Q768
+        // Sweep slot of queue q after the tick at 8000. Slice 0 keeps a capture waiting, which takes every
+        // 32nd slot.
+        function int upper_slot(int p, int q);
+            return 8009 + 10 * q + ((p == 0) ? 10 * (q / 31) : 0);
+        endfunction
+
+        // Queue q of pipe p and queue q + 512 share bank and row, one in each macro of the bank
+        function int pair_queue(int p);
+            return 136 + p;
+        endfunction
+
+        // Queues 512 to 767 and the numbers above them, the sweep of 768 queues, and a core reset
+        task test_upper();
+            int          at;
+            int          start;
+            int          slot;
+            int          base;
+            int          partner;
+            int          distance;
+            int          capture_cycle;
+            bit [15:0]   p_max      [8] = '{16'hFFFF, 16'h8000, 16'h4000, 16'hC000, 16'hFFFF, 16'h2000, 16'h6000, 16'hFFFF};
+            bit [15:0]   mark_limit [8] = '{16'h0000, 16'hFFFF, 16'h4000, 16'h6000, 16'h0000, 16'hFFFF, 16'h0000, 16'h8000};
+            int          shift      [8] = '{0, 1, 15, 3, 4, 2, 8, 0};
+            int          upper      [$];
+            int          waiting_queues [$];
+            int          waiting_ids [$];
+            bit [31:0]   got [7];
+            mgmt_request r;
+
+            note("configure seeds and classes: ALPHA 4095, TARGET 0, P_MAX and MARK_LIMIT per class");
+            seed_slices(32'h07680768);
+            for (int c = 0; c < CLASSES; c++) begin
+                write_class(15, c, 4095, 0, 0, p_max[c], mark_limit[c], shift[c]);
+            end
+
+            note("prefill queues 760 to 767, one for each class");
+            prefill(QUEUES - 8, 10, 16000);
+
+            // Queues from 768 alias queues 256 to 511 in bank and row when q[9] is left out
+            note("queues 767 to 1023 back to back on both pipelines, with stale dequeues");
+            at = ((cyc / 10) + 3) * 10;
+            for (int p = 0; p < PIPES; p++) begin
+                push_enq(p, enq_descriptor(767, 100 + p, 0), at);
+                push_enq(p, enq_descriptor(768, 200, 1), at);
+                push_enq(p, enq_descriptor(256, 300 + p, 2), at);
+                push_enq(p, enq_descriptor(1023, 400, 3), at);
+                push_enq(p, enq_descriptor(511, 500 + p, 0), at);
+                push_enq(p, enq_descriptor(768 + $urandom_range(1, 254), 600, 1), at);
+                push_enq(p, enq_descriptor(767, 700, 2), at);
+                push_deq_sojourn(p, 767, 100, at, 40 + p);
+                push_deq_sojourn(p, 768, 100, at, 5);
+                push_deq_sojourn(p, 256, 100, at, 7);
+                push_deq_sojourn(p, 1023, 100, at, 9);
+                push_deq(p, deq_descriptor(1000, 100, 0, !model.epoch), at);
+                push_deq(p, deq_descriptor(511, 64, 0, !model.epoch), at);
+                push_deq_sojourn(p, 511, 100, at, 11);
+            end
+            drain();
+            for (int s = 0; s < PIPES; s++) begin
+                check_registers(s, 16'h0002, 3);
+            end
+
+            note("captures at and above 768 return zero and clear the holding register");
+            for (int s = 2; s < PIPES; s += 3) begin
+                check_record(s, 767);
+                read_words(s, 16'h8000 + 8 * 768, 1, r);
+                if (r.data[0] != 0) fail($sformatf("capture of queue 768 on slice %0d reads %08h", s, r.data[0]));
+                read_words(s, 16'h8000 + 8 * 767 + 1, 6, r);
+                foreach (r.data[i]) begin
+                    if (r.data[i] != 0) fail($sformatf("holding word %0d of slice %0d after a capture of queue 768 reads %08h",
+                                                        i + 1, s, r.data[i]));
+                end
+                check_record(s, 1023, 1);
+                check_record(s, 256);
+                check_record(s, 511);
+            end
+
+            // Queues 512 to 515 reach the second macro of each record bank and both halves of the second
+            // drop-probability macros, in their first rows, and 764 to 767 in their last used rows.
+            note("second macros: queues 512 to 519 and 760 to 767, three packets and one departure each");
+            for (int q = 512; q < 520; q++) begin
+                upper.push_back(q);
+            end
+            for (int q = 760; q < 768; q++) begin
+                upper.push_back(q);
+            end
+            for (int p = 0; p < PIPES; p++) begin
+                for (int i = 0; i < 3; i++) begin
+                    foreach (upper[k]) begin
+                        push_enq(p, enq_descriptor(upper[k], 64 + upper[k] % 64 + 16 * i, i));
+                    end
+                end
+            end
+            drain();
+            at = ((cyc / 10) + 3) * 10;
+            for (int p = 0; p < PIPES; p++) begin
+                foreach (upper[k]) begin
+                    push_deq_sojourn(p, upper[k], 64 + upper[k] % 64, at, 100 + 13 * k + p);
+                end
+            end
+            drain();
+            for (int s = 0; s < PIPES; s++) begin
+                check_record(s, 512 + s, s % 2);
+                check_record(s, 760 + s, (s + 1) % 2);
+            end
+
+            note("same-queue collisions on queues 577 to 640");
+            collide_spacings(576);
+            for (int s = 0; s < PIPES; s++) begin
+                check_record(s, 576 + 8 * s + 1 + s % 3);
+            end
+
+            note("queues q and q + 512 at distances 1 to 4 in both orders, then alternating, on both pipelines");
+            at = ((cyc / 10) + 3) * 10;
+            for (int p = 0; p < PIPES; p++) begin
+                base  = pair_queue(p);
+                start = at;
+                for (distance = 1; distance <= 4; distance++) begin
+                    push_enq(p, enq_descriptor(base, 100 + distance, distance % 4), start);
+                    push_enq(p, enq_descriptor(base + 512, 200 + distance, distance % 4), start + distance);
+                    push_deq_sojourn(p, base + 512, 50, start, 20 + distance);
+                    push_deq_sojourn(p, base, 60, start + distance, 30 + distance);
+                    start += 10;
+                end
+                for (int i = 0; i < 6; i++) begin
+                    push_enq(p, enq_descriptor(base + 512 * (i % 2), 70 + i, 1), start + i);
+                    push_deq_sojourn(p, base + 512 * ((i + 1) % 2), 40, start + i, 10 + i);
+                end
+            end
+            drain();
+            if (cyc > 7500) begin
+                fail("test error: set-up ran past cycle 7500, so the sweep at 8000 may miss it");
+            end
+
+            // Queue q comes just ahead of the sweep slot of q + 512, and q + 512 just behind that of q: pipe 0
+            // at distances 1 to 3 with queues 136, 144 and 152, the other pipes at distance 1 + p % 3.
+            note("collisions around the sweep slots of queues q and q + 512, and around the captures of slice 0");
+            for (int p = 0; p < PIPES; p++) begin
+                for (int k = 0; k < ((p == 0) ? 3 : 1); k++) begin
+                    base     = pair_queue(p) + 8 * k;
+                    distance = (p == 0) ? 1 + k : 1 + p % 3;
+                    slot     = upper_slot(p, base);
+                    push_enq(p, enq_descriptor(base + 512, 90, 2), slot + distance);
+                    push_deq_sojourn(p, base + 512, 30, slot + distance, 25);
+                    slot = upper_slot(p, base + 512);
+                    push_enq(p, enq_descriptor(base, 80, 1), slot - distance);
+                    push_deq_sojourn(p, base, 30, slot - distance, 15);
+                end
+            end
+
+            // Slice 0 reads a record in every slot lent to a capture, with the partner queue updated just
+            // ahead of and behind it. Reads 0 to 19 take pairs from queue 16 up, and reads 20 to 25 the
+            // three pairs that met the sweep.
+            for (int i = 0; i < 26; i++) begin
+                if (i < 20) begin
+                    waiting_queues.push_back(16 + 8 * (i / 2) + 512 * ((i + 1) % 2));
+                end else begin
+                    waiting_queues.push_back(pair_queue(0) + 8 * ((i - 20) % 3) + ((i < 23) ? 512 : 0));
+                end
+                partner = waiting_queues[i] ^ 512;
+                if (i < 24) begin
+                    capture_cycle = 8009 + 10 * (31 + 32 * i);
+                    distance      = 1 + i % 3;
+                    push_enq(0, enq_descriptor(partner, 120 + i, i % 4), capture_cycle - distance);
+                    push_deq_sojourn(0, partner, 20, capture_cycle - distance, 5 + i);
+                    push_enq(0, enq_descriptor(partner, 130 + i, i % 4), capture_cycle + distance);
+                    push_deq_sojourn(0, partner, 20, capture_cycle + distance, 6 + i);
+                end
+            end
+
+            // The last queue's new p holds from 8 cycles after its slot, before the next tick
+            note("queue 767 enqueued around its sweep slot, 7,919 cycles after the tick on slice 0");
+            for (int p = 0; p < PIPES; p++) begin
+                slot = upper_slot(p, 767);
+                for (int c = slot - 20; c <= slot + 30; c++) begin
+                    if (ready_cycle(c)) push_enq(p, enq_descriptor(767, 64, c % 4), c);
+                end
+                enq_script[p].sort(item) with (item.not_before);
+                deq_script[p].sort(item) with (item.not_before);
+            end
+
+            wait_until(8100);
+            note("slice 0: 26 record reads queued, one always waiting through the sweep");
+            model.slices[0].captures_waiting = 1;
+            foreach (waiting_queues[i]) begin
+                model.slices[0].watch(waiting_queues[i]);
+                waiting_ids.push_back(send_read(0, 16'h8000 + 8 * waiting_queues[i], 7));
+            end
+            foreach (waiting_ids[i]) begin
+                host_wait(waiting_ids[i]);
+                r = requests[waiting_ids[i]];
+                for (int w = 0; w < 7; w++) begin
+                    got[w] = r.data[w];
+                end
+                capture_cycle = 8009 + 10 * (31 + 32 * i);
+                if (r.status == 0 && i < 24 && !model.slices[0].snapshot_matches(waiting_queues[i], capture_cycle, got)) begin
+                    fail($sformatf("record read %0d of queue %0d is not the record of the sweep slot in cycle %0d",
+                                   i, waiting_queues[i], capture_cycle));
+                end
+                if (r.status != 0 || !model.slices[0].resolve_capture(waiting_queues[i], 0, got, 8100, r.done_cycle, slot)) begin
+                    fail($sformatf("record read %0d of queue %0d during the sweep matches no snapshot", i, waiting_queues[i]));
+                end
+            end
+            model.slices[0].captures_waiting = 0;
+            drain();
+
+            wait_until(16100);
+            note("after the tick at 16000: no overrun and one sweep on every slice");
+            for (int s = 0; s < PIPES; s++) begin
+                check_registers(s, 16'h0005, 3);
+            end
+            check_status(3);
+
+            // Each such read waits for a slot lent to a capture, so three slices, one for each distance, suffice
+            note("records of queue q + 512 on slices 1 to 3, during the second sweep");
+            for (int s = 1; s < 4; s++) begin
+                check_record(s, pair_queue(s) + 512, 1);
+            end
+
+            // Queues 8 to 23 were swept before the first capture of this sweep, so the model still knows their p
+            note("traffic on queues 8 to 23 and above 768, and a core reset in mid-traffic");
+            for (int p = 0; p < PIPES; p++) begin
+                queue_set[p].delete();
+                for (int q = 8; q < 24; q++) begin
+                    queue_set[p].push_back(q);
+                end
+                queue_set[p].push_back(QUEUES + 17 * p + 1);
+            end
+            backlog        = 8;
+            length_limit   = 1500;
+            random_traffic = 1;
+            wait_cycles(300);
+            core_reset_cleared(3.2);
+
+            note("traffic on queues 512 to 767 after the reset");
+            for (int p = 0; p < PIPES; p++) begin
+                queue_set[p].delete();
+                queue_set[p].push_back(512 + p);
+                queue_set[p].push_back(600 + 3 * p);
+                queue_set[p].push_back(767);
+                queue_set[p].push_back(pair_queue(p) + 512);
+                queue_set[p].push_back(1000);
+            end
+            wait_cycles(400);
+            stop_traffic();
+            for (int p = 0; p < PIPES; p++) begin
+                queue_set[p].delete();
+            end
+
+            note("counters, STATUS and records of queues 512 to 767 after the reset");
+            for (int s = 0; s < PIPES; s++) begin
+                check_registers(s, 16'h0002, 6);
+                check_status(s);
+                check_record(s, (s % 2) ? 767 : 512 + s, s % 4 == 1);
+            end
+            note($sformatf("verdicts: %0d admitted, %0d marked, %0d dropped", code_count[0], code_count[1], code_count[2]));
+        endtask
+`endif
+
         function new(virtual aqm_pins pins, real core_period, string test_name);
             this.pins        = pins;
             this.core_period = core_period;
@@ -2684,6 +2994,9 @@ package aqm_bench_pkg;
                 "first_access": test_first_access();
                 "short_period": test_short_period();
                 "ecn":          test_ecn();
+`ifdef AQM_Q768
+                "upper":        test_upper();
+`endif
                 default:        fail($sformatf("unknown test %s", test_name));
             endcase
             drain();
@@ -2732,7 +3045,11 @@ module aqm_tb;
     logic [35:0] scan_in = 0;
     wire  [35:0] scan_out;
 
+`ifdef AQM_Q768
+    aqm_top_q768 dut (
+`else
     aqm_top dut (
+`endif
         .core_clk       (pins.core_clk),
         .mgmt_clk       (pins.mgmt_clk),
         .core_rst_n     (pins.core_rst_n),
