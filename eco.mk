@@ -132,7 +132,8 @@ patch-eco: $(ECO_SLICE)/patch.txt
 route-eco: $(ECO_SLICE)/final.odb
 views-eco: $(ECO_SLICE)/aqm_slice.lef $(ECO_SLICE)/final.gds
 gds-eco: $(ECO_TOP)/final.gds
-eco: synth-eco route-eco views-eco gds-eco
+# The ECO stage names release 2.0's slice, so it takes no PRODUCT
+eco: release-product synth-eco route-eco views-eco gds-eco
 
 .PHONY: patch-eco route-eco views-eco gds-eco eco handoff-eco
 

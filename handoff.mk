@@ -167,11 +167,12 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES)
 	    grep -q "^$$file |" MANIFEST.txt || { echo "$$file is in no entry of the manifest"; exit 1; }; \
 	done
 
-handoff: $(HANDOFF)/MANIFEST.txt
+# The hand-off names release 2.0's levels, so it takes no PRODUCT
+handoff: release-product $(HANDOFF)/MANIFEST.txt
 	@echo "hand-off views in $(HANDOFF)"
 
 # The top's own views, which only the hand-off uses
-views-top: $(HANDOFF_TOP)/aqm_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/aqm_top_$(corner).lib \
+views-top: release-product $(HANDOFF_TOP)/aqm_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/aqm_top_$(corner).lib \
     $(HANDOFF_TOP)/aqm_top_$(corner).spef) $(TOP)/final.gds
 
 .PHONY: handoff views-top

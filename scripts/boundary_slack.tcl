@@ -6,7 +6,8 @@
 #
 # Inputs, from the environment as for scripts/flat_timing.tcl, each defaulting to the build:
 #   SLICE_NETLIST, TOP_NETLIST, SLICE_SPEF_SS, SLICE_SPEF_FF, TOP_SPEF_SS, TOP_SPEF_FF, FLAT_SDC, PNR_LIBS_SS
-#   SLICE_VIEWS           folder with aqm_slice_ss.lib and aqm_slice_ff.lib (default build/slice)
+#   SLICE_VIEWS           folder with the slice's SS and FF views (default build/slice, or build/PRODUCT/slice)
+#   SLICE_DESIGN, TOP_DESIGN, PRODUCT   the product's level names and build folder (default release 2.0's)
 #   BOUNDARY_TOLERANCE    in ps, default 0.5
 #   BOUNDARY_REPORT       the report, default boundary_slack.rpt; a table of every item goes beside it (.tsv)
 #   BOUNDARY_FLAT_BUDGETS "top" (default) or "all": with "all" the flat side's port budgets count from every
@@ -40,16 +41,18 @@ proc setting {name default} {
     }
     return [file join $::root $default]
 }
-set slice_design aqm_slice
-set top_design aqm_top
+# Level names and build folder of the product
+set slice_design [expr {[info exists ::env(SLICE_DESIGN)] ? $::env(SLICE_DESIGN) : "aqm_slice"}]
+set top_design [expr {[info exists ::env(TOP_DESIGN)] ? $::env(TOP_DESIGN) : "aqm_top"}]
+set levels [expr {[info exists ::env(PRODUCT)] && $::env(PRODUCT) ne "" ? "build/$::env(PRODUCT)" : "build"}]
 set clock core_clk
-set slice_netlist [setting SLICE_NETLIST build/slice/final.v]
-set top_netlist [setting TOP_NETLIST build/top/final.v]
+set slice_netlist [setting SLICE_NETLIST $levels/slice/final.v]
+set top_netlist [setting TOP_NETLIST $levels/top/final.v]
 set sdc [setting FLAT_SDC constraints/aqm_top_func.sdc]
-set views [setting SLICE_VIEWS build/slice]
+set views [setting SLICE_VIEWS $levels/slice]
 set spefs [dict create \
-    ss [list [setting SLICE_SPEF_SS build/slice/final_ss.spef] [setting TOP_SPEF_SS build/top/final_ss.spef]] \
-    ff [list [setting SLICE_SPEF_FF build/slice/final_ff.spef] [setting TOP_SPEF_FF build/top/final_ff.spef]]]
+    ss [list [setting SLICE_SPEF_SS $levels/slice/final_ss.spef] [setting TOP_SPEF_SS $levels/top/final_ss.spef]] \
+    ff [list [setting SLICE_SPEF_FF $levels/slice/final_ff.spef] [setting TOP_SPEF_FF $levels/top/final_ff.spef]]]
 set tolerance [expr {[info exists ::env(BOUNDARY_TOLERANCE)] ? $::env(BOUNDARY_TOLERANCE) : 0.5}]
 set report [expr {[info exists ::env(BOUNDARY_REPORT)] ? $::env(BOUNDARY_REPORT) : "boundary_slack.rpt"}]
 set part [expr {[info exists ::env(BOUNDARY_PART)] ? $::env(BOUNDARY_PART) : ""}]

@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 from pathlib import Path
@@ -35,14 +36,16 @@ def um(value):
     return text + "0" if text.endswith(".") else text
 
 
-def tcl_settings(path):
-    if not path.is_file():
-        fail(f"no settings file {path}")
+# Numeric settings of the given files, a later file's over an earlier one's
+def tcl_settings(paths):
     settings = {}
-    for line in path.read_text().splitlines():
-        match = re.match(r"\s*set\s+(\w+)\s+(-?[\d.]+)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        if not path.is_file():
+            fail(f"no settings file {path}")
+        for line in path.read_text().splitlines():
+            match = re.match(r"\s*set\s+(\w+)\s+(-?[\d.]+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -194,12 +197,20 @@ def main():
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--write", action="store_true", help="rewrite the block between the marker lines")
     action.add_argument("--check", action="store_true", help="exit 1 if the block differs from the bump plan")
-    parser.add_argument("--settings", type=Path, default=ROOT / "flow/settings_top.tcl")
+    parser.add_argument("--settings", type=Path, action="append",
+                        help="top settings, repeated for a product's over the released ones (default by PRODUCT)")
     parser.add_argument("--pdn", type=Path, default=ROOT / "flow/pdn_top.tcl", help="grid script with the M9 straps")
     parser.add_argument("--slice", type=Path, help="slice LEF (SIZE) or floorplan DEF (DIEAREA)")
     parser.add_argument("--die", nargs=2, metavar=("WIDTH", "HEIGHT"), help="top die in um, in place of the derived one")
-    parser.add_argument("config", type=Path, nargs="?", default=ROOT / "signoff/aqm_top.toml")
+    parser.add_argument("config", type=Path, nargs="?", help="default: the product's top configuration")
     args = parser.parse_args()
+    product = os.environ.get("PRODUCT", "")
+    suffix = f"_{product}" if product else ""
+    if not args.settings:
+        args.settings = [ROOT / "flow/settings_top.tcl"] + ([ROOT / f"flow/settings_top{suffix}.tcl"] if product else [])
+    if args.config is None:
+        args.config = ROOT / f"signoff/aqm_top{suffix}.toml"
+    settings_names = ", ".join(map(str, args.settings))
 
     # Find the die
     settings = tcl_settings(args.settings)
@@ -209,16 +220,17 @@ def main():
     else:
         outline = args.slice
         if outline is None:
-            candidates = [ROOT / "build/slice/aqm_slice.lef", ROOT / "build/slice/1_floorplan.def"]
+            levels = ROOT / "build" / product if product else ROOT / "build"
+            candidates = [levels / f"slice/aqm_slice{suffix}.lef", levels / "slice/1_floorplan.def"]
             outline = next((path for path in candidates if path.is_file()), candidates[0])
         slice_width, slice_height = slice_outline(outline)
-        die_width, die_height = top_die(settings, args.settings, slice_width, slice_height)
+        die_width, die_height = top_die(settings, settings_names, slice_width, slice_height)
         print(f"bumps: slice {um(slice_width)} x {um(slice_height)} um from {outline}")
         print(f"bumps: die {um(die_width)} x {um(die_height)} um")
 
     # Lay the bumps over the M9 straps
-    core_margin = setting(settings, "core_margin_x", args.settings)
-    strap_pitch = setting(settings, "upper_pitch", args.settings)
+    core_margin = setting(settings, "core_margin_x", settings_names)
+    strap_pitch = setting(settings, "upper_pitch", settings_names)
     if 2 * strap_pitch != BUMP_PITCH:
         fail(f"the M9 strap pitch of {um(strap_pitch)} um does not put a strap of each rail under every bump")
     strap_start = core_margin + strap_offset(args.pdn, SOURCE_LAYER)

@@ -22,9 +22,9 @@ proc setting {name {default ""}} {
 set level [setting CONES_LEVEL slice]
 set corner [string toupper [setting CONES_CORNER SS]]
 set tag [setting CONES_TAG "${level}_[string tolower $corner]"]
-set macro_masters [setting CONES_MACROS "fakeregfile_128x64 aqm_slice"]
-set slice_design aqm_slice
-set top_design aqm_top
+set slice_design [setting SLICE_DESIGN aqm_slice]
+set top_design [setting TOP_DESIGN aqm_top]
+set macro_masters [setting CONES_MACROS "fakeregfile_128x64 $slice_design"]
 
 switch -- $corner {
     SS { set side max; set check setup; set libraries_name PNR_LIBS_SS }
@@ -39,8 +39,8 @@ set top_netlist [setting TOP_NETLIST]
 set slice_spef [setting SLICE_SPEF_$corner]
 set top_spef [setting TOP_SPEF_$corner]
 set views [setting SLICE_VIEWS]
-set slice_view [file join $views aqm_slice_[string tolower $corner].lib]
-set slice_lef [file join $views aqm_slice.lef]
+set slice_view [file join $views ${slice_design}_[string tolower $corner].lib]
+set slice_lef [file join $views $slice_design.lef]
 
 switch -- $level {
     slice {

@@ -18,15 +18,17 @@ proc setting {name default} {
     }
     return [file join $::root $default]
 }
-set slice_design aqm_slice
-set top_design aqm_top
+# Level names and build folder of the product
+set slice_design [expr {[info exists ::env(SLICE_DESIGN)] ? $::env(SLICE_DESIGN) : "aqm_slice"}]
+set top_design [expr {[info exists ::env(TOP_DESIGN)] ? $::env(TOP_DESIGN) : "aqm_top"}]
+set levels [expr {[info exists ::env(PRODUCT)] && $::env(PRODUCT) ne "" ? "build/$::env(PRODUCT)" : "build"}]
 set clock core_clk
-set slice_netlist [setting SLICE_NETLIST build/slice/final.v]
-set top_netlist [setting TOP_NETLIST build/top/final.v]
+set slice_netlist [setting SLICE_NETLIST $levels/slice/final.v]
+set top_netlist [setting TOP_NETLIST $levels/top/final.v]
 set sdc [setting FLAT_SDC constraints/aqm_top_func.sdc]
 set spefs [dict create \
-    ss [list [setting SLICE_SPEF_SS build/slice/final_ss.spef] [setting TOP_SPEF_SS build/top/final_ss.spef]] \
-    ff [list [setting SLICE_SPEF_FF build/slice/final_ff.spef] [setting TOP_SPEF_FF build/top/final_ff.spef]]]
+    ss [list [setting SLICE_SPEF_SS $levels/slice/final_ss.spef] [setting TOP_SPEF_SS $levels/top/final_ss.spef]] \
+    ff [list [setting SLICE_SPEF_FF $levels/slice/final_ff.spef] [setting TOP_SPEF_FF $levels/top/final_ff.spef]]]
 
 # Core clock targets in ps, for insertion from the block pin to every flop and macro clock pin and for its spread
 set insertion_limit 600.0

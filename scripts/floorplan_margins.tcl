@@ -18,7 +18,9 @@ foreach name {LEVEL FLOW_DIR CHECK_LAYOUT TECH_LEF CELL_LEFS SRAM_LEF SLICE_VIEW
 set level $::env(LEVEL)
 set flow_dir $::env(FLOW_DIR)
 set layout $::env(CHECK_LAYOUT)
-source $flow_dir/settings_$level.tcl
+set product [expr {[info exists ::env(PRODUCT)] ? $::env(PRODUCT) : ""}]
+set settings settings_$level[expr {$product eq "" ? "" : "_$product"}].tcl
+source $flow_dir/$settings
 
 # Read the layout, with the views that a DEF needs
 if {![file exists $layout] || [file size $layout] == 0} {
@@ -139,6 +141,6 @@ if {[info exists max_channel]} {
 }
 
 if {$checked == 0} {
-    finish 1 "settings_$level.tcl sets neither a utilization target nor a channel limit"
+    finish 1 "$settings sets neither a utilization target nor a channel limit"
 }
 finish $failures "$failures failed"

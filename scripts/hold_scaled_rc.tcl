@@ -24,24 +24,26 @@ set tag [setting HOLD_TAG $level]
 set slice_netlist [setting HOLD_SLICE_NETLIST]
 set slice_spef [setting HOLD_SLICE_SPEF]
 set slice_view [setting HOLD_SLICE_VIEW]
-set slice_lef [setting HOLD_SLICE_LEF [file join [file dirname $slice_view] aqm_slice.lef]]
+set slice_design [setting SLICE_DESIGN aqm_slice]
+set top_design [setting TOP_DESIGN aqm_top]
+set slice_lef [setting HOLD_SLICE_LEF [file join [file dirname $slice_view] $slice_design.lef]]
 set top_netlist [setting HOLD_TOP_NETLIST]
 set top_spef [setting HOLD_TOP_SPEF]
 set paths_reported [setting HOLD_PATHS 10]
 
 switch -- $level {
     slice {
-        set design aqm_slice
+        set design $slice_design
         set sdc [setting HOLD_SDC $root/constraints/aqm_slice_func.sdc]
         set inputs [list $slice_netlist $slice_spef $sdc]
     }
     top {
-        set design aqm_top
+        set design $top_design
         set sdc [setting HOLD_SDC $root/constraints/aqm_top_func.sdc]
         set inputs [list $top_netlist $top_spef $slice_view $slice_lef $sdc]
     }
     flat {
-        set design aqm_top
+        set design $top_design
         set sdc [setting HOLD_SDC $root/constraints/aqm_top_func.sdc]
         set inputs [list $slice_netlist $slice_spef $top_netlist $top_spef $sdc]
     }
@@ -98,14 +100,14 @@ if {[catch {
 set copies {}
 if {$level eq "flat"} {
     foreach inst [get_cells *] {
-        if {[get_property $inst ref_name] eq "aqm_slice"} {
+        if {[get_property $inst ref_name] eq $slice_design} {
             lappend copies [get_full_name $inst]
         }
     }
     if {![llength $copies]} {
-        finish 1 "$design has no instance of aqm_slice"
+        finish 1 "$design has no instance of $slice_design"
     }
-    puts "hold: [llength $copies] copies of aqm_slice: [join $copies { }]"
+    puts "hold: [llength $copies] copies of $slice_design: [join $copies { }]"
 }
 proc read_parasitics {} {
     foreach copy $::copies {

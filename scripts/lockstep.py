@@ -12,16 +12,19 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-REFERENCE = "840b007"
+RELEASE_12 = "840b007"
+RELEASE_20 = "3e90802"
 PREFIX = "ref_"
 MODELS = ["models/ICGx1_ASAP7_75t_L.v", "models/fakeregfile_128x64.v"]
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
 
-# Each unit: its RTL under test and in the reference, its bench, and its run length
+# Each unit: its RTL under test and in the reference, its bench, and its run length. A unit may name the
+# module under test apart from the reference's top, and give the bench macros and parameters.
 UNITS = {
     "slice": {
         "sources": ["rtl/lib/*.v", "rtl/slice/*.v"],
         "top": "aqm_slice",
+        "reference": RELEASE_12,
         "bench": "tests/lockstep/aqm_slice_lockstep_tb.sv",
         "bench_top": "aqm_slice_lockstep_tb",
         "cycles": 200000,
@@ -30,10 +33,24 @@ UNITS = {
     "time_base": {
         "sources": ["rtl/lib/*.v", "rtl/top/aqm_time_base.v"],
         "top": "aqm_time_base",
+        "reference": RELEASE_12,
         "bench": "tests/lockstep/aqm_time_base_lockstep_tb.sv",
         "bench_top": "aqm_time_base_lockstep_tb",
         "cycles": 200000,
         "timeout": 600,
+    },
+    # The derivative's slice against release 2.0's, which the bench sets to 768 queues
+    "slice_q768": {
+        "sources": ["rtl/lib/*.v", "rtl/slice/*.v"],
+        "top": "aqm_slice",
+        "under_test": "aqm_slice_q768",
+        "reference": RELEASE_20,
+        "bench": "tests/lockstep/aqm_slice_lockstep_tb.sv",
+        "bench_top": "aqm_slice_lockstep_tb",
+        "defines": {"SLICE_UNDER_TEST": "aqm_slice_q768", "REFERENCE_RETIMED": 1},
+        "parameters": {"QUEUES": 768},
+        "cycles": 200000,
+        "timeout": 1200,
     },
 }
 
@@ -122,6 +139,8 @@ def verilator_build(unit, files, work):
     command = ["verilator", "--binary", "--timing", "-j", "4", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--x-initial", "0", "--x-assign", "0", "--top-module", config["bench_top"],
                "-f", str(files), "--Mdir", str(folder)]
+    command += [f"-D{name}={value}" for name, value in config.get("defines", {}).items()]
+    command += [f"-G{name}={value}" for name, value in config.get("parameters", {}).items()]
     print(f"lockstep: building {unit} with Verilator")
     log = work / "verilator_build.log"
     try:
@@ -164,6 +183,9 @@ def run_seed(command, unit, work, seed, cycles, timeout):
             print("\n".join(output.splitlines()[-12:]))
         reason = f": {error}" if error else ""
         return False, f"seed {seed}: the simulator exited with {result.returncode}{reason} (log {log})", seconds
+    hole = next((line for line in result.stdout.splitlines() if line.startswith("lockstep: coverage:")), None)
+    if hole:
+        return False, f"seed {seed}: {hole[len('lockstep: coverage:'):].strip()} (log {log})", seconds
     if "LOCKSTEP PASS" not in result.stdout:
         return False, f"seed {seed}: the bench did not finish (log {log})", seconds
     return True, f"seed {seed} pass", seconds
@@ -176,15 +198,19 @@ def run_unit(unit, args, sim, work_root):
         shutil.rmtree(work)
     work.mkdir(parents=True)
 
-    commit = reference_commit(args.reference)
-    print(f"lockstep: {unit} against {args.reference} ({commit[:12]})")
+    name = args.reference or config["reference"]
+    commit = reference_commit(name)
+    print(f"lockstep: {unit} against {name} ({commit[:12]})")
     reference, modules = reference_sources(commit, config["sources"], work / "reference")
     if config["top"] not in modules:
-        raise Failure(f"the reference files of {args.reference} define no {config['top']}")
+        raise Failure(f"the reference files of {name} define no {config['top']}")
     print(f"lockstep: {len(reference)} reference files, {len(modules)} modules renamed {PREFIX}*")
 
     rtl_root = patched_copy(args.patch, work / "under_test") if args.patch else ROOT
     current = current_sources(rtl_root, config["sources"])
+    under_test = config.get("under_test", config["top"])
+    if not any(re.search(rf"^\s*module\s+{under_test}\b", path.read_text(), re.M) for path in current):
+        raise Failure(f"no file of {' '.join(config['sources'])} defines {under_test}")
     bench = ROOT / config["bench"]
     if not bench.exists():
         raise Failure(f"missing bench {config['bench']}")
@@ -199,6 +225,9 @@ def run_unit(unit, args, sim, work_root):
         command = verilator_build(unit, files, work)
     else:
         command = shlex.split(sim) + ["--timescale", "1ns/1ps", "-f", str(files), "--top", config["bench_top"]]
+        for option, settings in (("-D", config.get("defines", {})), ("-G", config.get("parameters", {}))):
+            for key, value in settings.items():
+                command += [option, f"{key}={value}"]
     cycles = args.cycles or config["cycles"]
     for seed in args.seeds:
         seeded = command if args.verilator else command + ["--seed", str(seed)]
@@ -211,7 +240,7 @@ def run_unit(unit, args, sim, work_root):
 def main():
     parser = argparse.ArgumentParser(description="Compare the RTL with a reference commit's RTL cycle by cycle")
     parser.add_argument("units", nargs="+", choices=sorted(UNITS), help="units to compare")
-    parser.add_argument("--reference", default=REFERENCE, help="commit of the reference RTL")
+    parser.add_argument("--reference", help="commit of the reference RTL, else the unit's own")
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3, 4, 5])
     parser.add_argument("--cycles", type=int, default=0, help="cycles a seed, else the unit's own")
     parser.add_argument("--patch", action="append", default=[], help="patch applied to a copy of rtl/ first")

@@ -9,7 +9,7 @@ foreach lef $::env(CELL_LEFS) { read_lef $lef }
 read_lef $::env(SRAM_LEF)
 foreach lib $libs { read_liberty $lib }
 read_verilog $::env(DERATE_NETLIST)
-link_design aqm_slice
+link_design [expr {[info exists ::env(SLICE_DESIGN)] ? $::env(SLICE_DESIGN) : "aqm_slice"}]
 read_spef $::env(DERATE_SPEF)
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1

@@ -180,7 +180,9 @@ def main():
     if not sim:
         fail("SIM_RUN is not set")
     work = Path(os.environ.get("CHECK_WORK", ROOT / "build" / "checks")) / "reset"
-    designs = sys.argv[1:] or ["design.json", "designs/aqm_slice.json"]
+    product = os.environ.get("PRODUCT", "")
+    released = ["design.json", "designs/aqm_slice.json"]
+    designs = sys.argv[1:] or (released if not product else [f"designs/aqm_top_{product}.json", f"designs/aqm_slice_{product}.json"])
     passed = 0
     for name in designs:
         path = (ROOT / name) if not Path(name).is_absolute() else Path(name)

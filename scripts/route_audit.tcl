@@ -20,7 +20,8 @@ if {![info exists ::env(SLICE_VIEWS)]} {
 }
 set level $::env(LEVEL)
 set layout $::env(CHECK_LAYOUT)
-source $::env(FLOW_DIR)/settings_$level.tcl
+set product [expr {[info exists ::env(PRODUCT)] ? $::env(PRODUCT) : ""}]
+source $::env(FLOW_DIR)/settings_$level[expr {$product eq "" ? "" : "_$product"}].tcl
 
 # Read the layout, with the views that a DEF needs
 if {![file exists $layout] || [file size $layout] == 0} {

@@ -2,6 +2,7 @@
 # SLVT share of a netlist or placed design
 
 import gzip
+import os
 import re
 import sys
 from collections import Counter
@@ -93,14 +94,22 @@ def describe(counts):
             f"({100 * fraction:.1f}%), {counts['other']} macros or blocks")
 
 
+# The strictest limit of the product's level settings, which add to the released levels'
 def slvt_limit():
+    product = os.environ.get("PRODUCT", "")
+    names = [f"settings_{level}.tcl" for level in ("slice", "top")]
+    if product:
+        names += [f"settings_{level}_{product}.tcl" for level in ("slice", "top")]
     limits = []
-    for settings in sorted((ROOT / "flow").glob("settings_*.tcl")):
+    for name in names:
+        settings = ROOT / "flow" / name
+        if not settings.is_file():
+            fail(f"no settings file flow/{name}")
         found = re.search(r"^\s*set\s+slvt_limit\s+([0-9.]+)", settings.read_text(), re.M)
         if found:
             limits.append(float(found.group(1)))
     if not limits:
-        fail("no slvt_limit in flow/settings_*.tcl")
+        fail(f"no slvt_limit in flow/{', flow/'.join(names)}")
     return min(limits)
 
 

@@ -29,7 +29,7 @@ expect_failure() {
             return
         fi
     done
-    echo "script case: $name failed as it must (exit $status): $(grep -m1 -E 'FAIL|but the netlist|is x in|input missing|^Error' "$log")"
+    echo "script case: $name failed as it must (exit $status): $(grep -m1 -E 'FAIL|but the netlist|is x in|input missing|is not what|^Error' "$log")"
     passed=$((passed + 1))
 }
 
@@ -55,6 +55,26 @@ expect_failure lockstep_no_commit "is not in the git history" "lockstep: FAIL"
 command=(env GIT_DIR="$work/none" CHECK_WORK="$work/lockstep_no_history" python3 scripts/lockstep.py slice)
 expect_failure lockstep_no_history "no git history" "lockstep: FAIL"
 
+# Lockstep at 768 queues: a derivative slice built for 640, against release 2.0's slice at 768
+command=(env CHECK_WORK="$work/lockstep_q768_queues_640" python3 scripts/lockstep.py slice_q768 --seeds 1 --cycles 50000 \
+    --patch tests/cases/slice_q768_queues_640.patch)
+expect_failure lockstep_q768_queues_640 "applied slice_q768_queues_640.patch" "mismatch in cycle" "lockstep: FAIL"
+
+# Lockstep at 768 queues: a run too short to reach the queues above 511
+command=(env CHECK_WORK="$work/lockstep_q768_short" python3 scripts/lockstep.py slice_q768 --seeds 1 --cycles 60)
+expect_failure lockstep_q768_short "without an enqueue or a dequeue" "lockstep: FAIL"
+
+# Derived levels: the released slice edited after its derivative was written
+stale=$work/derived_stale
+rm -rf "$stale" && mkdir -p "$stale/scripts" "$stale/rtl/slice" "$stale/rtl/top"
+cp scripts/derive_q768.py "$stale/scripts/"
+cp rtl/slice/aqm_slice.v rtl/slice/aqm_slice_q768.v "$stale/rtl/slice/"
+cp rtl/top/aqm_top.v rtl/top/aqm_top_q768.v "$stale/rtl/top/"
+echo "// edited after the derivative was written" >> "$stale/rtl/slice/aqm_slice.v"
+command=(python3 "$stale/scripts/derive_q768.py" --check)
+expect_failure derived_stale "rtl/slice/aqm_slice_q768.v is not what rtl/slice/aqm_slice.v gives" \
+    "rtl/top/aqm_top_q768.v matches rtl/top/aqm_top.v"
+
 # Lockstep: the unchanged RTL, one short seed of each unit; it must pass
 echo "script case: lockstep_current"
 if env CHECK_WORK="$work/lockstep_current" python3 scripts/lockstep.py slice time_base --seeds 1 --cycles 50000 \
@@ -63,6 +83,23 @@ if env CHECK_WORK="$work/lockstep_current" python3 scripts/lockstep.py slice tim
     passed=$((passed + 1))
 else
     echo "script case: lockstep_current failed the unchanged RTL"
+    failed=$((failed + 1))
+fi
+
+# Bench counts: the bench without its verdict compare, against release 2.0's bench
+command=(env CHECK_WORK="$work/bench_counts_check_removed" python3 scripts/bench_counts.py --runs test=double_reset \
+    --patch tests/cases/bench_verdict_check_removed.patch)
+expect_failure bench_counts_check_removed "applied bench_verdict_check_removed.patch" "test=double_reset,seed=1: checks:" \
+    "bench counts: FAIL"
+
+# Bench counts: the unchanged bench, one short run; it must pass
+echo "script case: bench_counts_current"
+if env CHECK_WORK="$work/bench_counts_current" python3 scripts/bench_counts.py --runs test=first_access \
+        > "$work/bench_counts_current.log" 2>&1 && grep -q "bench counts: PASS" "$work/bench_counts_current.log"; then
+    echo "script case: bench_counts_current passed as it must: $(grep -m1 'test=first_access,seed=1' "$work/bench_counts_current.log")"
+    passed=$((passed + 1))
+else
+    echo "script case: bench_counts_current failed the unchanged bench"
     failed=$((failed + 1))
 fi
 

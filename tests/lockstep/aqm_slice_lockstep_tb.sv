@@ -2,9 +2,18 @@
 
 `timescale 1ns/1ps
 
-module aqm_slice_lockstep_tb;
+// The slice under test, by default the released one
+`ifndef SLICE_UNDER_TEST
+`define SLICE_UNDER_TEST aqm_slice
+`endif
 
-    localparam int QUEUES = 512;
+// Both slices take QUEUES, the derivative's by its own default and the reference by override
+module aqm_slice_lockstep_tb #(
+    parameter int QUEUES = 512
+);
+
+    // Queue numbers are 10 bits wide, so those from QUEUES to 1023 are out of range
+    localparam int QUEUE_SPACE = 1024;
     localparam int CLEAR_CYCLES = 128;
     localparam int CFG_LIMIT = 4000;
 
@@ -74,7 +83,7 @@ module aqm_slice_lockstep_tb;
     wire [27:0] cur_pool_occ_bytes, ref_pool_occ_bytes;
     wire [3:0]  cur_scan_out, ref_scan_out;
 
-    aqm_slice u_dut (
+    `SLICE_UNDER_TEST u_dut (
         .core_clk        (core_clk),
         .core_rst_n      (core_rst_n),
         .enq_valid       (enq_valid),
@@ -102,7 +111,9 @@ module aqm_slice_lockstep_tb;
         .scan_out        (cur_scan_out)
     );
 
-    ref_aqm_slice u_ref (
+    ref_aqm_slice #(
+        .QUEUES (QUEUES)
+    ) u_ref (
         .core_clk        (core_clk),
         .core_rst_n      (core_rst_n),
         .enq_valid       (enq_valid),
@@ -152,11 +163,23 @@ module aqm_slice_lockstep_tb;
     // verdict and dequeue merge stages, for coverage only
     wire        ref_e3_desc     = u_ref.u_enq.e3_desc;
     wire        ref_e3_in_range = u_ref.u_enq.e3_in_range;
-    wire [15:0] ref_e3_draw     = u_ref.u_enq.e3_draw;
     wire [15:0] ref_e3_p        = u_ref.u_enq.probability;
     wire        ref_d4_write    = u_ref.u_deq.d4_write;
-    wire        ref_d4_oldest   = u_ref.u_deq.u_merge.use_oldest;
     wire [63:0] ref_d4_operand  = u_ref.u_deq.u_merge.operand;
+`ifdef REFERENCE_RETIMED
+    // Release 2.0's retimed verdict keeps no draw at E3, and its merge no flag for the result three ahead,
+    // so register both from the stage before
+    logic [15:0] ref_e3_draw;
+    logic        ref_d4_oldest;
+    always @(posedge core_clk) begin
+        ref_e3_draw   <= u_ref.u_enq.e2_draw;
+        ref_d4_oldest <= !u_ref.u_deq.u_merge.match_newest && !u_ref.u_deq.u_merge.match_older
+                         && u_ref.u_deq.u_merge.match_oldest;
+    end
+`else
+    wire [15:0] ref_e3_draw     = u_ref.u_enq.e3_draw;
+    wire        ref_d4_oldest   = u_ref.u_deq.u_merge.use_oldest;
+`endif
 
     // ---------------------------------------------------------------- random numbers
 
@@ -310,6 +333,10 @@ module aqm_slice_lockstep_tb;
     int draws_full_at_max = 0;
     int enqueues_high = 0;
     int oldest_bit20 = 0;
+    int enq_upper = 0;
+    int enq_upper_out = 0;
+    int deq_upper = 0;
+    int deq_upper_out = 0;
     bit was_running = 1'b0;
 
     // ---------------------------------------------------------------- comparison
@@ -491,7 +518,7 @@ module aqm_slice_lockstep_tb;
         end else if (r < 97) begin
             q = below(QUEUES);
         end else begin
-            q = QUEUES + below(QUEUES);
+            q = QUEUES + below(QUEUE_SPACE - QUEUES);
         end
         if (q < 0) begin
             q = hot_queue();
@@ -828,7 +855,7 @@ module aqm_slice_lockstep_tb;
             5: quiet_tick = window_end;
             7: begin
                 // a sweep this close to its end would complete in the window, so write STATUS instead
-                if (ref_running && ref_sweep_queue > 400) begin
+                if (ref_running && ref_sweep_queue > QUEUES - 112) begin
                     word = 0;
                 end
             end
@@ -1217,6 +1244,10 @@ module aqm_slice_lockstep_tb;
             accepted.push_back(packet);
             if (enq_current[9:0] >= QUEUES) enq_out_of_range++;
             else enq_queue = enq_current[9:0];
+            if (enq_current[9:0] >= 512) begin
+                if (enq_current[9:0] < QUEUES) enq_upper++;
+                else enq_upper_out++;
+            end
             enq_holding = 1'b0;
             if (aim_left > 0) begin
                 aim_left--;
@@ -1226,6 +1257,10 @@ module aqm_slice_lockstep_tb;
         if (deq_take) begin
             deq_accepted++;
             if (deq_current[9:0] >= QUEUES) deq_out_of_range++;
+            if (deq_current[9:0] >= 512) begin
+                if (deq_current[9:0] < QUEUES) deq_upper++;
+                else deq_upper_out++;
+            end
             if (deq_current[44] != tb_epoch) deq_stale++;
             if (deq_current[9:0] < QUEUES && deq_current[44] == tb_epoch) deq_queue = deq_current[9:0];
             deq_holding = 1'b0;
@@ -1282,6 +1317,23 @@ module aqm_slice_lockstep_tb;
         $display("lockstep: ceiling phases %0d, aimed seeds %0d (%0d reached), draws of 0xFFFF %0d (%0d with p above 0xFFDF, %0d at 0xFFFF), enqueues with p above 0xFFDF %0d",
                  ceiling_phases, aimed_seeds, aims_reached, draws_full, draws_full_high, draws_full_at_max, enqueues_high);
         $display("lockstep: dequeue updates on the result three ahead with departed bytes at bit 20 set %0d", oldest_bit20);
+        if (QUEUES > 512) begin
+            $display("lockstep: queues 512 to %0d: enqueues %0d, dequeues %0d; queues %0d to %0d, out of range: enqueues %0d, dequeues %0d",
+                     QUEUES - 1, enq_upper, deq_upper, QUEUES, QUEUE_SPACE - 1, enq_upper_out, deq_upper_out);
+        end
+    endfunction
+
+    // Above 512 queues, the run must have reached the queues that release 2.0 lacks and those out of range
+    function automatic bit upper_reached();
+        if (QUEUES <= 512) begin
+            return 1'b1;
+        end
+        if (enq_upper == 0 || deq_upper == 0 || enq_upper_out == 0 || deq_upper_out == 0) begin
+            $display("lockstep: coverage: the run left queues 512 to %0d or %0d to %0d without an enqueue or a dequeue",
+                     QUEUES - 1, QUEUES, QUEUE_SPACE - 1);
+            return 1'b0;
+        end
+        return 1'b1;
     endfunction
 
     // ---------------------------------------------------------------- run
@@ -1337,7 +1389,11 @@ module aqm_slice_lockstep_tb;
             end
             if (!failed && total_cycles >= run_cycles) begin
                 report();
-                $display("LOCKSTEP PASS");
+                if (upper_reached()) begin
+                    $display("LOCKSTEP PASS");
+                end else begin
+                    $display("LOCKSTEP FAIL");
+                end
                 $finish;
             end
         end
