@@ -443,13 +443,30 @@ ci-early: $(SLICE)/6_detail_place.odb $(TOP)/$(TOP_DESIGN).v
 	signoff run $(SLICE_CONFIG) --early $(SLICE)/6_detail_place.def -j $(SIGNOFF_CORES) --out $(PRODUCT_BUILD)/ci/slice_early
 	signoff run $(TOP_CONFIG) --early $(TOP)/$(TOP_DESIGN).v -D slice_views=$(SLICE) -j $(SIGNOFF_CORES) --out $(PRODUCT_BUILD)/ci/top_early
 
-# Release 2.0's pieces, then the derivative's: its function checks and faults, its slice placed for the early
-# checks, and its lockstep comparison
-ci: release-product ci-function-slice ci-function-top ci-flow equiv-slice test-checks ci-early check-reset check-lockstep \
+# Sign-off's function checks of both products and the derivative's faults, side by side, since they read only
+# the sources and each writes a folder of its own. Each run's log is kept, and the target fails if any run did.
+CI_SIGNOFF_CORES ?= 2
+ci-signoff-runs: release-product
+	mkdir -p $(BUILD)/ci
+	status=0; pids=; \
+	for run in "ci-function-slice" "ci-function-top" "PRODUCT=q768 ci-function-slice" "PRODUCT=q768 ci-function-top" \
+	        "PRODUCT=q768 ci-faults-slice" "PRODUCT=q768 ci-faults-top"; do \
+	    log=$(BUILD)/ci/$$(echo $$run | tr ' =' '__').log; \
+	    $(MAKE) --no-print-directory $$run SIGNOFF_CORES=$(CI_SIGNOFF_CORES) > $$log 2>&1 & pids="$$pids $$!:$$log"; \
+	done; \
+	for entry in $$pids; do \
+	    pid=$${entry%%:*}; log=$${entry#*:}; \
+	    wait $$pid || { status=1; echo "ci: $$log failed"; }; \
+	    grep -E "^(PASS|FAIL|ERROR) |^SIGNOFF" $$log; \
+	done; \
+	exit $$status
+
+# Release 2.0's pieces, then the derivative's: its slice placed for the early checks, and its lockstep comparison
+ci: release-product ci-signoff-runs ci-flow equiv-slice test-checks ci-early check-reset check-lockstep \
     check-bumps test-script-cases check-derived ci-q768
 
 ci-q768:
-	$(MAKE) --no-print-directory PRODUCT=q768 ci-function-slice ci-function-top ci-faults-slice ci-faults-top ci-early check-lockstep
+	$(MAKE) --no-print-directory PRODUCT=q768 ci-early check-lockstep
 
 # Targets that build or check both products, or release 2.0 alone, refuse a PRODUCT
 release-product:
@@ -559,7 +576,7 @@ clean:
 
 .PHONY: synth-slice place-slice abstract-slice check-slice ci-flow equiv-slice synth-top place-top ci-function-slice ci-function-top ci-early \
         cts-slice route-slice final-slice views-slice cts-top route-top final-top views signoff checks-final checks-eco test-checks ci clean \
-        ci-faults-slice ci-faults-top ci-q768 release-product synth-q768 place-q768 final-q768 signoff-q768 release-all check-derived
+        ci-faults-slice ci-faults-top ci-signoff-runs ci-q768 release-product synth-q768 place-q768 final-q768 signoff-q768 release-all check-derived
 
 # Analyses on the sign-off outputs, after make signoff: hold at FF with every wire's R and C scaled by
 # HOLD_RC_FACTOR, and the slice's macro paths with and without the typical-view derate
