@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by reading only. Each finding is a concrete case that the plan as first written got wrong, worked through step by step. The table gives its severity, the change made to the plan or the reason that none was needed, and the bench run or flow run that covers it. Every serious finding has a test or a run. Rows DR-20 to DR-24 were found in a later reading of the plan, and their fixes are in *Interface and registers*. Rows DR-25 and DR-26 were found in a review of the first routed pass, rows DR-27 to DR-35 in a hand-off review of release 1.1, rows DR-36 to DR-40 in a review of the plan for the 1.1 GHz grade of release 2.0, and rows DR-41 to DR-47 in a review of how the metal-only ECO stage of release 1.2 is held to its rules.
+The plan was reviewed against the requirements before any design work, by reading only. Each finding is a concrete case that the plan as first written got wrong, worked through step by step. The table gives its severity, the change made to the plan or the reason that none was needed, and the bench run or flow run that covers it. Every serious finding has a test or a run. Rows DR-20 to DR-24 were found in a later reading of the plan, and their fixes are in *Interface and registers*. Rows DR-25 and DR-26 were found in a review of the first routed pass, rows DR-27 to DR-35 in a hand-off review of release 1.1, rows DR-36 to DR-40 in a review of the plan for the 1.1 GHz grade of release 2.0, rows DR-41 to DR-47 in a review of how the metal-only ECO stage of release 1.2 is held to its rules, and rows DR-48 to DR-51 in two readings of the plan's section on the derivative of 768 queues against the requirements and the released design.
 
 Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-off's bench check at both levels in run ``release_09`` (commit ``3e90802``), as it did in ``release_04`` (commit ``8f269bd``), and each serious finding with an RTL fix has a planted fault in ``tests/faults`` that the bench catches (sign-off's ``faults`` check). Each bench check was also seen to fail when the reference model was given the fault that the finding describes (L of 7 or 9, a changed LFSR tap, the unrounded average, no empty-queue rule, no epoch, the 31-slot rule at 30 or 32). The layout runs name their records in ``runs/``.
 
@@ -297,3 +297,27 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-o
      - Corrected where each stands. The ECO routes its 38 touched nets again, and 40 nets have other wiring with the two that the router moves.
      - the README, the plan's *Metal-only ECO*, runs ``eco_slice_01``, ``eco_signoff_01``, ``l4s_bench_01`` and the runs table
      - done
+   * - DR-48
+     - Every macro's signal pins are on M4 along one long edge, so each column of macros needs a channel facing it and at most two columns share one. Ten columns take 83.6 um of the 145 um core, and four record channels of release 2.0's 16 um already make 147.6 um before the verdict and sweep channels. Each pipeline's write nets also reach eight macros in two channels.
+     - serious
+     - Each bank's two macros stand in one column against the spine edge over a 26.1 um band of rows for the port, register and pipeline logic. Record columns face 9.5 um channels in pairs, and the drop-probability columns face 11.0 um verdict and sweep channels (the plan's Slice floorplan of the derivative). The placement's repair buffers the write nets, and the hold repair adds about as many buffers as in release 2.0, so no buffer is placed by hand.
+     - the derivative's first placement: channel densities of 4.5% to 41.8% against 21.1% to 48.7% in release 2.0's, write address into the macros +348 ps and the write mask +152 ps at SS, 1,336 hold buffers against 1,401 (``scripts/channel_density.tcl``, run ``q768_first_pass_01``)
+     - done
+   * - DR-49
+     - The plan sized a core of 13,700 um2 and then gave 147 by 95 um as the slice die. With release 2.0's core margins that core would be 13,467 um2 and the starting utilization 55.1%, outside the floorplan check's 0.5 points.
+     - minor
+     - The floorplan sizes the core at 54% from the first synthesis and solves the die's shape from the block's 3:1 rule, which gives a core of 13,701 um2 and a die of 148.608 x 95.580 um.
+     - the floorplan check of starting utilization on the derivative's first synthesis (54.00%), run ``q768_first_pass_01``
+     - passes
+   * - DR-50
+     - The top's trunk grows from about 450 to 539 um. At the plan's rate it takes about 276 ps, and with the slice's 300 ps the insertion is 605 ps with the 5% late derate, against 600. Skew had 17.5 ps of margin in release 2.0, with both extremes at top sinks.
+     - serious
+     - A clock budget for the derivative (the plan's Clock of the derivative): the trunk at most 276 ps with 18 ps of skew, the slice from its pin to its sinks at most 290 ps with 45 ps of skew, the top's sinks within 20 ps, 594 ps derated and 83 ps of skew. The slice's first tree was measured against it before the RTL freeze.
+     - the slice's first clock tree (175.4 to 194.4 ps, 19.0 ps of skew), and the project's insertion and skew check across both derivative levels in run ``q768_first_pass_01`` (536.7 ps and 58.5 ps)
+     - passes
+   * - DR-51
+     - The derivative's slice is release 2.0's slice RTL at 768 queues, so a lockstep comparison with it cannot fail on logic that only 768 queues use. Queue 5 followed a cycle later by queue 517 shares bank and row, and a merge keyed on bank and row would forward queue 5's result into 517, which no listed run creates.
+     - moderate
+     - ``test=upper`` at 768 queues collides q with q + 512 at distances 1 to 4 on both pipelines, in both orders, around the sweep slots and the capture slots, and one queue with itself on queues 577 to 640, against the model. The lockstep comparison is kept as a check that the RTL did not drift.
+     - ``test=upper``, and the planted fault ``dr51_merge_keyed_on_bank_row``, which ``test=upper`` catches at cycle 8,319 (sign-off's faults check at ``aqm_slice_q768``), while the same patch passes every run at 512 queues
+     - passes

@@ -687,7 +687,7 @@ The hold-buffer count depends on how the write nets are drawn. A slice has about
 Sizing parameter QUEUES
 -----------------------
 
-The parameter ``QUEUES`` sets the queues per slice. It defaults to 512, and values from 384 to 768 are accepted. Up to 512 one macro serves each bank. Above 512 each bank takes two macros, the second holding the queues from 512 up (q[9] set, row q[8:2]), so a slice has 20. Their stacks of four (134.4 um) do not fit the 82 um slice, so such a derivative needs a floorplan of its own. The floorplan in this plan is drawn for the hardened value of 512. A sweep of 768 queues still fits the 8 us period, as shown under Captures during a sweep.
+The parameter ``QUEUES`` sets the queues per slice. It defaults to 512, and values from 384 to 768 are accepted. Up to 512 one macro serves each bank. Above 512 each bank takes two macros, the second holding the queues from 512 up (q[9] set, row q[8:2]), so a slice has 20. Their stacks of four (134.4 um) do not fit the 72.6 um slice, so such a derivative needs a floorplan of its own. The floorplan above is drawn for the hardened value of 512, and the derivative of 768 queues has its own (see Derivative of 768 queues). A sweep of 768 queues still fits the 8 us period, as shown under Captures during a sweep.
 
 Sizes at first synthesis
 ------------------------
@@ -845,3 +845,184 @@ RTL freeze
 The RTL of both levels was first frozen at commit ``52eabc0``, after a full pass in which the routed timing, the sign-off reports and the tests called for no RTL change. Review finding DR-25 then asked for the register banks to be clock gated, and the RTL is frozen again as it stands at commit ``8a3eeb9``, which names that finding. An RTL change needs a reason from a report, a review or a failing test, given in its commit, and the bench's coverage runs in CI at every landing. The RTL of release 2.0 is frozen at commit ``09503fb``, after the fixes for the 909 ps grade above, with placed timing at SS within 5% of the period at both levels (slice +27.5 ps, top +63.7 ps with ideal clocks, with the pins of release 1.2); the same rule holds from there.
 
 At the first freeze the slice was 124.254 x 72.630 um (9,024 um2), its core sized from the first synthesis at the 54% starting utilization (1,844 um2 of cells and 2,809 um2 of macros over 8,620 um2 of core). The clock gating removed 124 um2 of enable muxes, which left that core at 52.54%, so the slice core is sized again from the netlist of commit ``8a3eeb9``. Its 1,720 um2 of cells and 2,809 um2 of macros fill a core of 2,204 sites (119.016 x 70.470 um) to 54.00%, and the slice is 120.960 x 72.630 um (8,785 um2), with the height still set by two stacked macros. The top is sized from its slices at 511.872 x 161.260 um (82,544 um2): four slices, three 8 um channels and 2 um margins across, rounded up to the 192 nm grid, and two slice rows, the 12 um spine and 2 um margins down, so every channel and the spine stay within 12 um. Both outlines lie within the die-area goals set at the first freeze (at most 9,025 um2 and 84,681 um2). Run ``make_signoff_03`` records the change.
+
+Derivative of 768 queues (release 2.1)
+--------------------------------------
+
+Release 2.1 adds a second product beside release 2.0: the same block with ``QUEUES`` = 768 a slice, the top of the sizing range, for switches with more queues per port. It has its own memories, outline and layouts. Release 2.0's levels, pins, outline and layouts are unchanged, and ``make signoff`` keeps signing them off at the head.
+
+Levels and names
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Partition
+     - ``aqm_slice_q768``, configuration ``signoff/aqm_slice_q768.toml``, design ``designs/aqm_slice_q768.json``
+   * - Top level
+     - ``aqm_top_q768``, configuration ``signoff/aqm_top_q768.toml``, design ``designs/aqm_top_q768.json``
+   * - RTL
+     - ``rtl/slice/aqm_slice_q768.v`` and ``rtl/top/aqm_top_q768.v``, written by ``scripts/derive_q768.py`` from ``aqm_slice.v`` and ``aqm_top.v``
+   * - Build
+     - ``build/q768/slice`` and ``build/q768/top``, made by the ``-q768`` targets of the Makefile
+
+Each level's module carries the level's name, so both products' netlists, views and configurations live side by side. The derivative's modules are the released slice and top with their module names changed and ``QUEUES`` = 768 by default, and ``aqm_top_q768`` places eight ``aqm_slice_q768`` with no parameter override, as sign-off requires of a hardened block. Every unit below them is shared with release 2.0 and takes ``QUEUES`` as a parameter, so the two products cannot drift apart. ``make check-derived`` fails when a derived file is not what the script writes. Clocks, modes, ports, widths, budgets and registers are release 2.0's, and the queue count register reads 768 (see *Interface and registers*, The derivative of 768 queues).
+
+Memories and the read select
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice holds ten banks of two ``fakeregfile_128x64``, 20 macros, 160 in the block. Queue q is kept in bank q[1:0] (q[1] for the drop-probability banks), in the bank's first macro for q below 512 and in its second for q from 512 to 767, at row q[8:2]. The second macros are ``g_upper.g_records[4..7].u_arr`` and ``.u_dep`` and ``g_upper.g_probability[2..3].u_dp``. Each access enables the one macro that holds its queue, and both macros of a bank share the address, write data and mask nets. The read data of the eight arrival, eight departure and four drop-probability macros pass a 64-bit select by the registered macro index, whose result is registered with the word as in release 2.0. The merge compares whole queue numbers, so queues q and q + 512, which share a bank and a row, never merge.
+
+At the first placement at SS the macro read to its register has +325 ps of slack, against +455 ps in release 2.0 at the same stage, so the select costs about 130 ps of the 909 ps period and keeps the path far from critical. No RTL change was needed for it.
+
+First synthesis and outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis at SS, with the registers kept, gave these counts (commit ``50f355c``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Registers
+     - Cell area (um2)
+   * - ``aqm_slice_q768``
+     - 11,419 and 20 macros
+     - 2,891
+     - 1,780.6 (floorplan's count) and 5,617.9 of macros
+   * - ``aqm_top_q768``
+     - 8,388
+     - 3,720
+     - 1,574.3
+
+The slice's core is sized at a starting utilization of 54% of its cells and macros over the core, not the die (review finding DR-49): (1,780.6 + 5,617.9) / 0.54 = 13,701 um2. The block stays about 3:1, in two rows of four slices around the 12 um spine with 8 um channels and 2 um margins, so a slice die of width w and height h gives a block of (4w + 28) by (2h + 16) um, and 3:1 needs w = 1.5h + 5. With release 2.0's core margins (0.972 um across, 1.080 um down) the floorplan solves for the core height, rounds it to 346 rows and takes the width from the area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slice
+     - Top
+   * - Core
+     - 146.664 x 93.420 um (2,716 sites by 346 rows), 13,701 um2, 54.00%
+     -
+   * - Die
+     - 148.608 x 95.580 um, 14,204 um2
+     - 622.464 x 207.160 um, 128,950 um2
+   * - Derivation
+     - core area and the 3:1 rule above
+     - 4 x 148.608 + 3 x 8 + 2 x 2, rounded up to the 192 nm grid, by 2 x 95.580 + 12 + 2 x 2
+   * - Aspect
+     - 1.55:1
+     - 3.00:1
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+Each macro has its signal pins on M4 along one long edge and blocks M1 to M3 over its area, so each column of macros must face a channel of rows with its pin edge, and at most two columns can face one channel. Ten columns with a 16 um channel for every pair would not fit the width (review finding DR-48). The floorplan therefore uses the height: each bank's two macros stand in one column of 67.3 um against the spine edge, the first macro on top, and the rows below the columns form a band 26.1 um high along the outer edge. From west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Region
+     - Width (um)
+     - Content
+   * - Arrival pair 0 and 1
+     - 26.23
+     - banks 0 (MY) and 1 (R0) facing a 9.50 um channel with the enqueue pipeline's read registers and merge
+   * - Arrival pair 2 and 3
+     - 26.23
+     - banks 2 and 3 the same way, 0.98 um after pair 0 and 1, back to back
+   * - Verdict channel
+     - 11.03
+     - E1 to E4 control, LFSR and verdict logic, facing drop-probability bank 0
+   * - Drop probability
+     - 17.70
+     - bank 0 (R0, pins west) and bank 1 (MY, pins east), back to back
+   * - Sweep channel
+     - 11.03
+     - PI datapath and class registers, facing drop-probability bank 1
+   * - Departure pairs
+     - 53.45
+     - banks 0 to 3 as the arrival pairs, with the dequeue pipeline in their channels
+   * - Band under the columns
+     - full width, 26.1 high
+     - port registers, register access, class occupancy and the rest of both pipelines
+
+The arrival pair channels, the verdict channel, the sweep channel and the departure pair channels are the six channels between columns. Their densities after detailed placement, counted by ``scripts/channel_density.tcl`` as standard-cell area over channel area, are 4.5%, 29.7%, 40.1%, 41.8%, 29.9% and 7.2% from west to east, against 21.1%, 48.2%, 48.7% and 23.6% for release 2.0's four regions between stacks at the same stage. No channel is denser than release 2.0's densest, because the band takes most of the logic. The outer pair channels are nearly empty, since the pipelines' merge registers sit in the inner pair channels and the band.
+
+Each pipeline's address and write nets reach eight macros in two pair channels. The placement's repair buffers them, and the write-address paths into the macros have +348 ps of slack at the first placement at SS, the write mask of the drop-probability macros the least at +152 ps. The hold repair after the clock tree added 1,336 buffers in the slice, against 1,401 in release 2.0's slice, so the common nets of each bank are not buffered pin by pin and the 6,000 cells that the review feared do not appear. No buffer is therefore placed by hand on the write nets, and the placement's own buffering stands in the floorplan.
+
+Pins keep release 2.0's sides: enqueue and verdict pins on the outer edge under the west half, dequeue pins under the east half, and the spine-edge pins grouped at the middle of the spine edge with ``core_clk`` at its center. ``scripts/derive_pin_table.py`` writes ``flow/pins_slice_q768.txt`` from release 2.0's table, each pin keeping its order, layer and share of the width on the nearest M5 track. Halos, keep-outs and the grid over the macros are release 2.0's.
+
+Top floorplan, bump plan and grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top follows its formula with the derivative's slices, which gives 622.464 x 207.160 um. Pipe pins sit over the slice pins that they feed, and the west-edge pins at the spine keep release 2.0's order and move up 23.04 um with the spine (``flow/pins_top_q768.txt``). The spine's M6 strap pairs repeat every 5.4 um and are moved up 1.376 um so that they lie about the clock pins as in release 2.0. At 1.088 um one trunk net had to leave M6 and M7 to pass them, and the ECO stage stopped on it. The bump plan is redrawn for the die by ``scripts/bump_sources.py``: 64 VDD and 75 VSS bumps at 40 um, centred on the spine, written into the top's sign-off configuration. The grid's layers and pitches are release 2.0's.
+
+Clock
+~~~~~
+
+The block is about 20% wider, so the trunk from the west pin to the spine's center grows from about 256 to 311 um. The derivative's budget is below. It gives 594 ps with the 5% late derate and 83 ps of skew, against 600 ps and 100 ps across both levels (review finding DR-50).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Segment
+     - Insertion (ps)
+     - Skew (ps)
+   * - Block pin to slice pins (trunk)
+     - at most 276
+     - 18
+   * - Slice pin to sinks
+     - at most 290
+     - 45
+   * - Top sinks against the slice sinks' mean
+     -
+     - 20
+   * - With the 5% late derate
+     - 594
+     - 83
+
+The slice's first clock tree, built at the first pass with release 2.0's settings, reaches its 2,891 flops and 20 macros' clock gates in 175.4 to 194.4 ps from its pin with 19.0 ps of skew by the tree builder's own estimate, within the slice's share. At the first full pass (run ``q768_first_pass_01``) flat timing across both levels measured 536.7 ps of insertion and 58.5 ps of skew, within the budget, and the slice's own sign-off 169.8 ps from its pin with 22.0 ps of skew.
+
+Power, scan and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 3% static drop stays split into 0.6% inside a slice and 2.4% from the bumps to the slice pins, each slice counted at its own power, with every macro at no less than 2 mW. The slice has four scan chains of 722 and 723 flops and the top release 2.0's four, each within 2,000 flops. The spare groups are release 2.0's, placed by the same anchors, 13 in a slice and eight in the top.
+
+Verification of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench and the reference model take ``QUEUES`` as a parameter. At 512 they run exactly release 2.0's checks. At 768 they add the sweep of 768 queues with captures waiting, queue numbers 768 to 1023 as errors on both pipelines and on captures, every bank's second macro, collisions of q with q + 512 at every distance in the merge window on both pipelines, with the sweep and with captures, same-queue collisions on queues 512 to 767, and core resets in mid-traffic, all against the model (review finding DR-51). The lockstep check drives ``aqm_slice_q768`` beside release 2.0's ``aqm_slice`` RTL at ``QUEUES`` = 768 and compares every output in every cycle. Both are the same logic, so it shows only that the RTL did not drift. The model and the runs above are the check of what is new at 768.
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at commit ``50f355c``, which added its two levels. At its first placement both levels met timing at SS with ideal clocks (slice +52.6 ps, top +65.7 ps, within 5% of the period), the macro read and write paths kept their margins without an RTL change, and the slice's first clock tree lay within the slice's share of the clock budget, so no report or test called for a change. Later RTL changes need a reason from a report, a review or a failing test, as for release 2.0.
+
+The outline at the freeze is the one derived above from the first synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Die area (um2)
+   * - ``aqm_slice_q768``
+     - 148.608
+     - 95.580
+     - 14,204
+   * - ``aqm_top_q768``
+     - 622.464
+     - 207.160
+     - 128,950
+
+These die areas are the goals that the derivative's locked limits take at this freeze.

@@ -16,7 +16,7 @@ Sign-off rows (``*_signoff_*``) give sign-off's own figures, also with propagate
 and extracted parasitics: the worst slack over both modes at SS and FF, and the markers of its DRC deck.
 
 Area is the placed design area, macros and hardened slices included, except in the sign-off rows from
-``slice_signoff_02`` and ``top_signoff_02`` on, the ``make_signoff``, ``release``, ``gating_01`` and
+``slice_signoff_02`` and ``top_signoff_02`` on, the ``make_signoff``, ``release``, ``q768_first_pass``, ``gating_01`` and
 ``drc_draws`` rows, and ``top_ir_01``, where it is the die area. The runs that time
 nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` to ``drc_draws_06``) show n/a for timing.
 
@@ -733,3 +733,13 @@ nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` 
      - 0 judged markers
      - 82544
      - ``release_09.rst``
+   * - q768_first_pass_01
+     - both (derivative)
+     - make signoff-q768 on f580f48: first full pass of aqm_slice_q768 and aqm_top_q768 at 909 ps; slice fails record alone, top fails hold at FF (-5.2 ps), levels and record
+     - +46.1 (flat)
+     - 0
+     - -9.9 (flat, FF)
+     - 0 router violations
+     - 0 judged markers
+     - 14204 / 128950
+     - ``q768_first_pass_01.rst``
