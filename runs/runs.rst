@@ -753,3 +753,13 @@ nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` 
      - 0 judged markers
      - 8785 / 82544
      - ``drc_draws_07.rst``
+   * - release20_head_01
+     - both
+     - make signoff on 3a7b627: release 2.0's levels rebuilt at the head, netlists and DEFs byte for byte release 2.0's, SIGNOFF PASS for aqm_slice and aqm_top, every project script passing
+     - +38.6 (flat)
+     - 0
+     - +8.4 (slice, FF)
+     - 0 route edges
+     - 0 judged markers
+     - 8785 / 82544
+     - ``release20_head_01.rst``
