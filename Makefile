@@ -461,9 +461,20 @@ ci-signoff-runs: release-product
 	done; \
 	exit $$status
 
-# Release 2.0's pieces, then the derivative's: its slice placed for the early checks, and its lockstep comparison
-ci: release-product ci-signoff-runs ci-flow equiv-slice test-checks ci-early check-reset check-lockstep \
-    check-bumps test-script-cases check-derived ci-q768
+# Sign-off's function and fault runs in the background, beside release 2.0's flow pieces and then the
+# derivative's (its slice placed for the early checks, and its lockstep comparison), so that CI keeps to its
+# 20-minute aim. The sign-off runs' summary follows, and the target fails if either side did.
+ci: release-product
+	mkdir -p $(BUILD)/ci
+	status=0; \
+	$(MAKE) --no-print-directory ci-signoff-runs > $(BUILD)/ci/signoff_runs.log 2>&1 & runs=$$!; \
+	$(MAKE) --no-print-directory ci-pieces || status=1; \
+	wait $$runs || status=1; \
+	cat $(BUILD)/ci/signoff_runs.log; \
+	exit $$status
+
+ci-pieces: ci-flow equiv-slice test-checks ci-early check-reset check-lockstep check-bumps test-script-cases \
+    check-derived ci-q768
 
 ci-q768:
 	$(MAKE) --no-print-directory PRODUCT=q768 ci-early check-lockstep
@@ -576,7 +587,7 @@ clean:
 
 .PHONY: synth-slice place-slice abstract-slice check-slice ci-flow equiv-slice synth-top place-top ci-function-slice ci-function-top ci-early \
         cts-slice route-slice final-slice views-slice cts-top route-top final-top views signoff checks-final checks-eco test-checks ci clean \
-        ci-faults-slice ci-faults-top ci-signoff-runs ci-q768 release-product synth-q768 place-q768 final-q768 signoff-q768 release-all check-derived
+        ci-faults-slice ci-faults-top ci-signoff-runs ci-pieces ci-q768 release-product synth-q768 place-q768 final-q768 signoff-q768 release-all check-derived
 
 # Analyses on the sign-off outputs, after make signoff: hold at FF with every wire's R and C scaled by
 # HOLD_RC_FACTOR, and the slice's macro paths with and without the typical-view derate
