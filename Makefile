@@ -236,10 +236,10 @@ place-top: $(TOP)/6_detail_place.odb
 # Clock tree, routing and the final views. The tree balances the top's registers to the slice view's
 # insertion, so the stages rerun when any slice view changes.
 TOP_SLICE_VIEWS := $(wildcard $(SLICE)/$(SLICE_DESIGN)_ff.lib $(SLICE)/$(SLICE_DESIGN)_tt.lib)
-$(eval $(call stage_rule,$(TOP),top,$(TOP_DESIGN),$(TOP_SDC),cts_top,$(TOP)/6_detail_place.odb,7_cts.odb,$(TOP_FLOW_COMMON) $(TOP_SLICE_VIEWS) $(FLOW)/spares.tcl))
-$(eval $(call stage_rule,$(TOP),top,$(TOP_DESIGN),$(TOP_SDC),route_top,$(TOP)/7_cts.odb,9_route.odb,$(TOP_FLOW_COMMON)))
-$(eval $(call stage_rule,$(TOP),top,$(TOP_DESIGN),$(TOP_SDC),eco_top,$(TOP)/9_route.odb,9_eco.odb,$(TOP_FLOW_COMMON)))
-$(eval $(call stage_rule,$(TOP),top,$(TOP_DESIGN),$(TOP_SDC),final_top,$(TOP)/9_eco.odb,final.odb,$(TOP_FLOW_COMMON) $(FLOW)/spares.tcl))
+$(eval $(call stage_rule,$(TOP),top,$(TOP_DESIGN),$(TOP_SDC),cts_top,$(TOP)/6_detail_place.odb,7_cts.odb,$(TOP_FLOW_COMMON) $(TOP_SLICE_VIEWS) $(FLOW)/spares.tcl $(FLOW)/hold_budgets.tcl))
+$(eval $(call stage_rule,$(TOP),top,$(TOP_DESIGN),$(TOP_SDC),route_top,$(TOP)/7_cts.odb,9_route.odb,$(TOP_FLOW_COMMON) $(FLOW)/hold_budgets.tcl))
+$(eval $(call stage_rule,$(TOP),top,$(TOP_DESIGN),$(TOP_SDC),eco_top,$(TOP)/9_route.odb,9_eco.odb,$(TOP_FLOW_COMMON) $(FLOW)/hold_budgets.tcl))
+$(eval $(call stage_rule,$(TOP),top,$(TOP_DESIGN),$(TOP_SDC),final_top,$(TOP)/9_eco.odb,final.odb,$(TOP_FLOW_COMMON) $(FLOW)/spares.tcl $(FLOW)/hold_budgets.tcl))
 
 # The top's GDS holds the slices by their own GDS. The SRAMs have no layout and stay empty cells.
 TOP_GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(SLICE))/$(SLICE_DESIGN).gds

@@ -1,6 +1,7 @@
 # Top clock tree
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/hold_budgets.tcl
 source $::env(FLOW_DIR)/spares.tcl
 load_stage_corners 6_detail_place.odb
 
@@ -399,6 +400,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > cts_skew.rpt
+fast_corner_hold_budgets
 report_clock_latency -include_internal_latency >> cts_skew.rpt
 report_stage_timing cts_tree_timing.rpt
 

@@ -1,6 +1,7 @@
 # Top repairs on the routed database
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/hold_budgets.tcl
 set ::clock_tree_built 1
 load_stage_corners 9_route.odb
 set_propagated_clock [all_clocks]
@@ -65,6 +66,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef eco_routed.spef
 read_spef -corner ss eco_routed.spef
 read_spef -corner ff eco_routed.spef
+fast_corner_hold_budgets
 report_check_types -max_slew -max_capacitance -violators > eco_before_drv.rpt
 
 # Find the load pins whose extracted slew comes within the margin of the limit. The router's estimates

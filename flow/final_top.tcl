@@ -1,6 +1,7 @@
 # Top fill and final views
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/hold_budgets.tcl
 source $::env(FLOW_DIR)/spares.tcl
 set ::clock_tree_built 1
 load_stage_corners 9_eco.odb
@@ -23,6 +24,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef final_ss.spef
 file copy -force final_ss.spef final_ff.spef
 read_spef final_ss.spef
+fast_corner_hold_budgets
 report_stage_timing final_timing.rpt
 report_clock_skew -include_internal_latency > final_skew.rpt
 report_clock_skew -hold -include_internal_latency >> final_skew.rpt

@@ -1,6 +1,7 @@
 # Top routing
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/hold_budgets.tcl
 set ::clock_tree_built 1
 load_stage_corners 7_cts.odb
 set_propagated_clock [all_clocks]
@@ -82,6 +83,7 @@ if {$overflow} {
 # repair_design here buffered some 4,800 nets into or over the slices for edge rate alone.
 estimate_parasitics -global_routing
 report_stage_timing global_route_timing.rpt
+fast_corner_hold_budgets
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
