@@ -992,6 +992,11 @@ The block is about 20% wider, so the trunk from the west pin to the spine's cent
 
 The slice's first clock tree, built at the first pass with release 2.0's settings, reaches its 2,891 flops and 20 macros' clock gates in 175.4 to 194.4 ps from its pin with 19.0 ps of skew by the tree builder's own estimate, within the slice's share. At the first full pass (run ``q768_first_pass_01``) flat timing across both levels measured 536.7 ps of insertion and 58.5 ps of skew, within the budget, and the slice's own sign-off 169.8 ps from its pin with 22.0 ps of skew.
 
+Hold of the input ports at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints count the port budgets from the register nearest the registers' mean clock arrival. Sign-off times each corner alone, so it counts hold at FF from the register nearest the fast corner's mean. The flow's stages after the tree time both corners in one session, where the constraints pick one register for both, the one nearest the two means at once. On the derivative's wider top that register's clock came 19 ps after the fast corner's nearest one, so the flow read the input ports' hold 19 ps better than sign-off did, and the first pass missed hold at FF by 5.2 ps on 86 port-to-slice paths (run ``q768_first_pass_01``). The derivative's top stages therefore set each minimum input delay again from the register nearest the fast corner's mean, after the tree and once the wires are estimated or extracted, and take 7 ps more hold margin on the inputs than on the other paths (``flow/hold_budgets.tcl``, ``hold_budgets_at_fast_corner`` and ``input_hold_margin`` in the derivative top's settings). The 7 ps cover the 3.5 ps by which the flow's extraction read those paths better than sign-off's and the 4.7 ps by which flat timing read them worse. Release 2.0's top, which ends at +9.6 ps of hold at FF with the register of both corners, leaves the setting off and keeps its layout byte for byte.
+
 Power, scan and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

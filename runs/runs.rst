@@ -16,7 +16,7 @@ Sign-off rows (``*_signoff_*``) give sign-off's own figures, also with propagate
 and extracted parasitics: the worst slack over both modes at SS and FF, and the markers of its DRC deck.
 
 Area is the placed design area, macros and hardened slices included, except in the sign-off rows from
-``slice_signoff_02`` and ``top_signoff_02`` on, the ``make_signoff``, ``release``, ``q768_first_pass``, ``gating_01`` and
+``slice_signoff_02`` and ``top_signoff_02`` on, the ``make_signoff``, ``release``, ``q768_first_pass``, ``q768_signoff``, ``gating_01`` and
 ``drc_draws`` rows, and ``top_ir_01``, where it is the die area. The runs that time
 nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` to ``drc_draws_07``) show n/a for timing.
 
@@ -763,3 +763,13 @@ nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` 
      - 0 judged markers
      - 8785 / 82544
      - ``release20_head_01.rst``
+   * - q768_signoff_02
+     - both (derivative)
+     - make signoff-q768 SIGNOFF_FLAGS=--record on 1f3b175: the top rebuilt with its input hold counted from the fast corner's register; SIGNOFF PASS for aqm_slice_q768 and aqm_top_q768, first rows in runs/signoff.csv; every project script passing but the boundary check (8 items, view up to 2.09 ps kinder at tb_time[23])
+     - +27.0 (flat)
+     - 0
+     - +8.8 (flat, FF)
+     - 0 router violations
+     - 0 judged markers
+     - 14204 / 128950
+     - ``q768_signoff_02.rst``

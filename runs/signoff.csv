@@ -35,6 +35,24 @@ aqm_slice_eco,setup_slack_ns,0.049375
 aqm_slice_eco,synth_cells,10786
 aqm_slice_eco,timed_endpoints,14124
 aqm_slice_eco,wire_length_um,113366
+aqm_slice_q768,bench_cycles,14690
+aqm_slice_q768,bench_deq_per_kcycle,900
+aqm_slice_q768,bench_enq_per_kcycle,900
+aqm_slice_q768,bench_traffic_end_ns,14591
+aqm_slice_q768,bench_traffic_start_ns,1223
+aqm_slice_q768,cell_area_um2,2317.39
+aqm_slice_q768,core_area_um2,13701.4
+aqm_slice_q768,die_area_um2,14204
+aqm_slice_q768,excepted_endpoints,16
+aqm_slice_q768,exceptions,6
+aqm_slice_q768,hold_slack_ns,0.008871
+aqm_slice_q768,multicycles,19
+aqm_slice_q768,period_ns,0.909
+aqm_slice_q768,power_mw,46.1598
+aqm_slice_q768,setup_slack_ns,0.065563
+aqm_slice_q768,synth_cells,11399
+aqm_slice_q768,timed_endpoints,15632
+aqm_slice_q768,wire_length_um,152227
 aqm_top,bench_cycles,14250
 aqm_top,bench_deq_per_kcycle,900
 aqm_top,bench_enq_per_kcycle,900
@@ -73,3 +91,22 @@ aqm_top_eco,setup_slack_ns,0.038144
 aqm_top_eco,synth_cells,9102
 aqm_top_eco,timed_endpoints,19128
 aqm_top_eco,wire_length_um,185672
+aqm_top_q768,bench_cycles,14690
+aqm_top_q768,bench_deq_per_kcycle,900
+aqm_top_q768,bench_enq_per_kcycle,900
+aqm_top_q768,bench_traffic_end_ns,14591
+aqm_top_q768,bench_traffic_start_ns,1223
+aqm_top_q768,cell_area_um2,2779.3
+aqm_top_q768,core_area_um2,128479
+aqm_top_q768,die_area_um2,128950
+aqm_top_q768,excepted_endpoints,712
+aqm_top_q768,exceptions,20
+aqm_top_q768,hold_slack_ns,0.009763
+aqm_top_q768,max_delays_ns,0.909
+aqm_top_q768,multicycles,19
+aqm_top_q768,period_ns,0.909
+aqm_top_q768,power_mw,374.915
+aqm_top_q768,setup_slack_ns,0.027257
+aqm_top_q768,synth_cells,8380
+aqm_top_q768,timed_endpoints,18332
+aqm_top_q768,wire_length_um,195991
