@@ -132,7 +132,15 @@ flat timing by more than 0.5 ps. At hold at FF it fails on one pin in each of th
 kinder than flat timing; the first pass failed on eight items too, the largest also at
 ``u_slice7/tb_time[23]`` (+2.10 ps). Those paths have
 98 to 184 ps of hold slack by either reading, so no hold is at risk, but the view is not the bound that the
-check requires on that pin, and its cause in the view was not found in this run. It stays a listed miss.
+check requires on that pin. It stays a listed miss.
+
+Read after the run: every other input of the slice enters through a port buffer at its pin (for example
+``input1146`` on ``tb_time[22]``), but ``tb_time[23]`` drives ``rebuffer924``, a buffer that timing repair put
+at (84.3, 38.9) um, 56.7 um from the pin at the die's north edge. The view gives that pin 10.8 fF of input
+capacitance against about 1 fF at its neighbours, and models the long wire's delay inside the slice as one
+lumped load, where flat timing reads its distributed resistance and capacitance. The fix this points to is
+a port buffer kept at every slice input through the repairs, which needs the slice built again and is not
+done in this run.
 
 What was not run or is open
 ---------------------------
