@@ -313,7 +313,7 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-o
      - The top's trunk grows from about 450 to 539 um. At the plan's rate it takes about 276 ps, and with the slice's 300 ps the insertion is 605 ps with the 5% late derate, against 600. Skew had 17.5 ps of margin in release 2.0, with both extremes at top sinks.
      - serious
      - A clock budget for the derivative (the plan's Clock of the derivative): the trunk at most 276 ps with 18 ps of skew, the slice from its pin to its sinks at most 290 ps with 45 ps of skew, the top's sinks within 20 ps, 594 ps derated and 83 ps of skew. The slice's first tree was measured against it before the RTL freeze.
-     - the slice's first clock tree (175.4 to 194.4 ps, 19.0 ps of skew), and the project's insertion and skew check across both derivative levels in run ``q768_first_pass_01`` (536.7 ps and 58.5 ps)
+     - the slice's first clock tree (175.4 to 194.4 ps, 19.0 ps of skew), and the project's insertion and skew check across both derivative levels in runs ``q768_first_pass_01`` (536.7 ps and 58.5 ps) and ``q768_signoff_02`` (526.1 ps and 47.1 ps)
      - passes
    * - DR-51
      - The derivative's slice is release 2.0's slice RTL at 768 queues, so a lockstep comparison with it cannot fail on logic that only 768 queues use. Queue 5 followed a cycle later by queue 517 shares bank and row, and a merge keyed on bank and row would forward queue 5's result into 517, which no listed run creates.

@@ -990,7 +990,7 @@ The block is about 20% wider, so the trunk from the west pin to the spine's cent
      - 594
      - 83
 
-The slice's first clock tree, built at the first pass with release 2.0's settings, reaches its 2,891 flops and 20 macros' clock gates in 175.4 to 194.4 ps from its pin with 19.0 ps of skew by the tree builder's own estimate, within the slice's share. At the first full pass (run ``q768_first_pass_01``) flat timing across both levels measured 536.7 ps of insertion and 58.5 ps of skew, within the budget, and the slice's own sign-off 169.8 ps from its pin with 22.0 ps of skew.
+The slice's first clock tree, built at the first pass with release 2.0's settings, reaches its 2,891 flops and 20 macros' clock gates in 175.4 to 194.4 ps from its pin with 19.0 ps of skew by the tree builder's own estimate, within the slice's share. At the first full pass (run ``q768_first_pass_01``) flat timing across both levels measured 536.7 ps of insertion and 58.5 ps of skew, within the budget, and the slice's own sign-off 169.8 ps from its pin with 22.0 ps of skew. With the top built again at its sign-off (run ``q768_signoff_02``) flat timing measured 526.1 ps and 47.1 ps.
 
 Hold of the input ports at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
