@@ -18,7 +18,7 @@ and extracted parasitics: the worst slack over both modes at SS and FF, and the 
 Area is the placed design area, macros and hardened slices included, except in the sign-off rows from
 ``slice_signoff_02`` and ``top_signoff_02`` on, the ``make_signoff``, ``release``, ``q768_first_pass``, ``q768_signoff``, ``gating_01`` and
 ``drc_draws`` rows, and ``top_ir_01``, where it is the die area. The runs that time
-nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` to ``drc_draws_07``) show n/a for timing.
+nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` to ``drc_draws_08``) show n/a for timing.
 
 .. list-table::
    :header-rows: 1
@@ -773,3 +773,13 @@ nothing (``power_grid_01``, ``equiv_slice_01``, ``top_ir_01``, ``drc_draws_01`` 
      - 0 judged markers
      - 14204 / 128950
      - ``q768_signoff_02.rst``
+   * - drc_draws_08
+     - top
+     - further DRC draws on release 2.0's top: seeds 2001, 2005 to 2008, 2014, 2017 to 2019 and 2021 to 2023 (758 of 884 windows here, 259 of the 310 left by drc_draws_06)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers
+     - 82544
+     - ``drc_draws_08.rst``
