@@ -42,7 +42,7 @@ Bench runs are named by their ``test`` plusarg. Every bench run passes in sign-o
    * - DR-05
      - At 768 queues only about 32 sweep slots in 8 us are free, so reading every record takes about 192 us, while a 16-bit dropped count wraps in 73 us at line-rate drops.
      - minor
-     - The dropped count saturates, and a capture of word 7 clears it in the same step.
+     - The dropped count saturates, and a capture of word 7 clears it in the same step. Through the management port a full readout of 768 queues takes longer than the finding's estimate, about 232 us at the default period and 1.0 GHz (*Interface and registers*, Records), which the saturation covers as well.
      - test=limits, test=workload (captures with word 7)
      - passes
    * - DR-06

@@ -182,7 +182,7 @@ Resets
 
 ``core_rst_n`` and ``mgmt_rst_n`` are asynchronous and active low. Inside the block each reset is synchronized to its own clock and passed to the other domain by a request and acknowledge. Once the acknowledge is back, the management reset is held for four more management cycles and the core reset for eight more core cycles, and each then ends when its pin is high. Keep both clocks running through a reset of either domain, because each domain waits for the other's acknowledge.
 
-Hold ``core_rst_n`` low for at least 3 core cycles and ``mgmt_rst_n`` for at least 3 management cycles. At power-up assert both together. Each can also be asserted alone. A slice enters reset between 3 and 10 core cycles after ``core_rst_n`` falls at the pin, so descriptors may still be accepted and verdicts returned in those cycles. The table gives what you then see at the ports.
+Hold ``core_rst_n`` low for at least 3 core cycles and ``mgmt_rst_n`` for at least 3 management cycles. At power-up assert both together, and space resets that are meant to act alone as *Interface and registers*, Resets, states. A core reset that falls too close to a management reset joins it into a power-up, which clears ``MALFORMED`` and sets the epoch to 0 instead of inverting it, and two core resets too close together act as one and invert the epoch once. A slice enters reset between 3 and 10 core cycles after ``core_rst_n`` falls at the pin, so descriptors may still be accepted and verdicts returned in those cycles. The table gives what you then see at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +195,7 @@ Hold ``core_rst_n`` low for at least 3 core cycles and ``mgmt_rst_n`` for at lea
      - low through the reset and the 128-cycle clear that follows it
      - unchanged
    * - ``p<i>_vrd_valid``
-     - low, and verdicts owed when the slice enters reset are never sent
+     - low, but for the verdict due in the cycle in which the slice enters reset, which is still sent (*Interface and registers*, Enqueue)
      - unchanged
    * - ``p<i>_deq_data`` epoch
      - dequeues of packets enqueued before the reset are accepted, ignored and counted in ``DEQ_STALE``
@@ -210,10 +210,12 @@ Hold ``core_rst_n`` low for at least 3 core cycles and ``mgmt_rst_n`` for at lea
      - core registers at their defaults, records cleared, time restarted at 0, epoch inverted
      - configuration registers, records and traffic unchanged
 
+The two state machines of the reset controller, ``core_state`` and ``mgmt_state`` in ``aqm_reset_ctrl``, have no reset. From any start they settle through their handshake while both clocks run. In a four-state simulation of the netlist that starts them unknown, no reset and no case default resolves them, so they stay unknown, and with them every ready, valid and data output of the top. Such a simulation must set each of them to a legal code at time 0. The RTL resolves an unknown state through the case default.
+
 Reset epoch
 ~~~~~~~~~~~
 
-The block stamps a one-bit epoch into every verdict (``vrd_data[22]``) and compares the epoch of every dequeue descriptor (``deq_data[44]``) with the current one. Every core reset alone inverts it, and both resets together set it to 0. A dequeue with the other epoch belongs to a packet enqueued before the last core reset, so it changes no record and is counted in ``DEQ_STALE``.
+The block stamps a one-bit epoch into every verdict (``vrd_data[22]``) and compares the epoch of every dequeue descriptor (``deq_data[44]``) with the current one. Every core reset alone inverts it, and a power-up sets it to 0. A dequeue with the other epoch belongs to a packet enqueued before the last core reset, so it changes no record and is counted in ``DEQ_STALE``.
 
 Because the epoch is one bit, it tells apart only the current epoch and the one before it. The traffic manager must keep two rules for the records to stay sound:
 

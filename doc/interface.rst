@@ -190,7 +190,7 @@ Enqueue
 
 A descriptor accepted in cycle ``c`` gets its verdict in cycle ``c + 4``: ``vrd_valid`` is high in that cycle alone, with ``vrd_data``. Verdicts come in the order of acceptance, and ``vrd_valid`` is low in every other cycle.
 
-A slice enters reset one cycle after its ``core_rst_n`` falls, and ``enq_ready`` and ``deq_ready`` are low from that cycle on. A descriptor accepted before that cycle is taken normally, but a verdict that is still owed when the slice enters reset is never returned. At the top, a slice enters reset between 3 and 10 core cycles after ``core_rst_n`` falls at the pin, so descriptors may still be accepted and verdicts returned in those cycles.
+A slice enters reset one cycle after its ``core_rst_n`` falls, and ``enq_ready`` and ``deq_ready`` are low from that cycle on. A descriptor accepted before that cycle is taken normally. The verdict due in the cycle in which the slice enters reset is still returned, and none due later. The same holds for a byte of a ``cfg_`` response. At the top, a slice enters reset between 3 and 10 core cycles after ``core_rst_n`` falls at the pin, so descriptors may still be accepted and verdicts returned in those cycles.
 
 For a queue q below ``QUEUES`` (512):
 
@@ -226,7 +226,7 @@ A dequeue descriptor accepted in cycle ``c`` with queue q below ``QUEUES`` and a
 
 A dequeue with q at or above ``QUEUES`` changes nothing and adds 1 to ``DEQ_RANGE_ERRORS``. A dequeue whose epoch differs from the current one changes nothing and adds 1 to ``DEQ_STALE``. A dequeue that is both adds 1 to each counter. Such dequeues are still accepted. The epoch is one bit, so only the packets of the epoch before the current one are found stale (see A core reset alone).
 
-An admission and a dequeue of the same class in the same cycle both apply to the occupancy. Occupancy saturates at 2^28 - 1.
+An admission and a dequeue change the occupancy 5 cycles after they are accepted. An admission and a dequeue of the same class in the same cycle both apply to the occupancy. Occupancy saturates at 2^28 - 1.
 
 Same-queue updates
 ~~~~~~~~~~~~~~~~~~
@@ -236,7 +236,7 @@ Updates to one record apply in order of acceptance, whatever their spacing, incl
 PI sweep
 --------
 
-The top raises ``tb_tick`` for one cycle every ``PI_PERIOD`` cycles (default 8,000), first in cycle ``PI_PERIOD - 1`` after reset. A tick counter counts the cycles since the last tick. A write of ``PI_PERIOD`` does not restart it, so the next tick comes when the count reaches the new ``PI_PERIOD - 1``, or in the next cycle if it is already past it. A tick seen in cycle ``t`` while the sweep is idle starts a sweep: queue 0 is served in the first sweep slot after ``t``, queue 1 in the next, and so on to queue ``QUEUES - 1``. A tick seen while a sweep runs adds 1 to ``SWEEP_OVERRUNS`` and is otherwise ignored. At the end of each sweep ``SWEEP_COUNT`` gains 1.
+The top raises ``tb_tick`` for one cycle every ``PI_PERIOD`` cycles (default 8,000), first in cycle ``PI_PERIOD - 1`` after reset. A tick counter counts the cycles since the last tick. A write of ``PI_PERIOD`` does not restart it, so the next tick comes when the count reaches the new ``PI_PERIOD - 1``, or in the next cycle if it is already past it. A tick seen in cycle ``t`` while the sweep is idle starts a sweep: queue 0 is served in the first sweep slot after ``t``, queue 1 in the next, and so on to queue ``QUEUES - 1``. A tick seen while a sweep runs adds 1 to ``SWEEP_OVERRUNS`` and is otherwise ignored. At the end of each sweep ``SWEEP_COUNT`` gains 1. A tick in the cycle of the sweep's last slot is counted in ``SWEEP_OVERRUNS``, and one in the next cycle starts a sweep.
 
 While a sweep runs, the sweep slots are counted from the tick that started it. After every 31 slots given to the sweep, the next sweep slot goes to a capture if one is waiting in that slot, and the sweep resumes in the slot after. If no capture is waiting, that slot serves the sweep and counts toward the next group of 31. The first sweep slot after a tick that starts a sweep always serves queue 0, even when a capture is waiting. A sweep that a tick starts during the clear after reset serves queue 0 in the first sweep slot after the clear. So a sweep of 512 queues takes at most 528 sweep slots (5,280 cycles), and one of 768 at most 792 (7,920 cycles).
 
@@ -257,7 +257,7 @@ Each slice presents the occupancy of class ``tb_time[2:0]`` on ``pool_occ_bytes`
     term[c] = min(0xFFFF, (CLASS_SUM[c] > CLASS_LIMIT[c] ? CLASS_TERM[c] : 0)
                         + (TOTAL > SHARED_LIMIT ? SHARED_TERM : 0))
 
-where TOTAL is the sum of the eight ``CLASS_SUM`` registers. It broadcasts the term with its class on ``pool_term_class`` and ``pool_term_value``. A slice uses the last term it received for each class. After reset every term is 0. The term that an enqueue uses reflects occupancy from no more than 64 cycles before its acceptance, and the exact cycle is not specified, so check pool terms with steady occupancy.
+where TOTAL is the sum of the eight ``CLASS_SUM`` registers. It broadcasts the term with its class on ``pool_term_class`` and ``pool_term_value``. A descriptor accepted in cycle c uses the last term received for its class before cycle c. After reset every term is 0. The term that an enqueue uses reflects occupancy from no more than 64 cycles before its acceptance, and the exact cycle is not specified, so check pool terms with steady occupancy. A write of a pool register is used by the terms within 64 cycles after its response.
 
 Management
 ----------
@@ -265,7 +265,7 @@ Management
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every request is a packet of 32-bit words on ``mgmt_in``, and every request gets exactly one response packet on ``mgmt_out``, in the order of the requests. The host may send further requests before the responses arrive. ``mgmt_out_ready`` may be held low for any time.
+Every request is a packet of 32-bit words on ``mgmt_in``, and every request gets exactly one response packet on ``mgmt_out``, in the order of the requests. The host may send further requests before the responses arrive. Requests run one at a time, in the order received. ``mgmt_out_ready`` may be held low for any time, and ``mgmt_out_valid`` and ``mgmt_out_data`` hold until the word is taken. A response has started on ``mgmt_out`` once its header is presented there.
 
 .. list-table:: Request header
    :header-rows: 1
@@ -284,7 +284,7 @@ Every request is a packet of 32-bit words on ``mgmt_in``, and every request gets
      - 1 to 16 words
    * - [15:0]
      - address
-     - address of the first word; word i goes to address + i
+     - address of the first word; word i goes to address + i, modulo 2^16
 
 A read packet is its header alone. A write packet is its header followed by N data words. A packet with opcode 2 is 1 + N words long, whatever its other fields. A packet with any other opcode is one word long.
 
@@ -312,12 +312,12 @@ A read packet is its header alone. A write packet is its header followed by N da
    * - 0x02
      - cut or dropped by a core reset; any data words in the packet are not valid
 
-A malformed packet has no effect beyond its response and ``MALFORMED`` in the top registers. ``MALFORMED`` keeps its count through a reset of either domain alone, so that a host can still read it after recovering, and is cleared only when both resets are asserted together or by a write. Accept the data of a response only after a status of 0x00.
+A malformed packet has no effect beyond its response and ``MALFORMED`` in the top registers. ``MALFORMED`` keeps its count through a reset of either domain alone, so that a host can still read it after recovering, and is cleared only by a power-up (see Resets) or by a write. Accept the data of a response only after a status of 0x00.
 
 Slice access
 ~~~~~~~~~~~~
 
-The top passes each word of a slice request to the slice as one register access on the ``cfg_`` interface. ``cfg_req_valid`` is high for one cycle, with the shared ``cfg_req_write``, ``cfg_req_addr`` and ``cfg_req_wdata``. The slice answers every access, read or write, with ``cfg_rsp_valid`` high in four consecutive cycles carrying the 32-bit result least significant byte first (0 for a write). The top has at most one access outstanding to each slice. A write to target 15 goes to all eight slices.
+The top passes each word of a slice request to the slice as one register access on the ``cfg_`` interface. ``cfg_req_valid`` is high for one cycle, with the shared ``cfg_req_write``, ``cfg_req_addr`` and ``cfg_req_wdata``. The slice answers every access, read or write, with ``cfg_rsp_valid`` high in four consecutive cycles carrying the 32-bit result least significant byte first (0 for a write). The top has at most one access outstanding to each slice. A write to target 15 goes to all eight slices. The slice takes register accesses from cycle 1 on. The top sends none in reset or in cycle 0. How soon the top passes a request to its slice is not specified.
 
 Register reads and writes complete within 16 cycles. Record reads wait for a sweep slot (see Records).
 
@@ -326,15 +326,17 @@ Resets
 
 Both reset pins are asynchronous. Inside the block each reset is synchronized to its clock, stretched to at least three management cycles, and passed to the other domain by a request and acknowledge, so each domain knows when the other is in reset. No port accepts a transfer while the logic behind it is in reset: ``p<i>_enq_ready`` and ``p<i>_deq_ready`` are low through a core reset and the clear that follows it, and ``mgmt_in_ready`` is low while the management logic is in reset.
 
+Hold both pins low together for at least 6 management cycles (24 ns) for a power-up. A pin that falls while the other is low, or less than 12 management cycles (48 ns) after the other pin or its own rises, may join that reset: with the other, as both together, and with its own, as the same reset. A pin that falls 12 or more management cycles later starts a reset alone.
+
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
 
-This is power-up. Every register takes its default, every record is cleared, and the epoch is 0. Since the epoch is set to 0 and not inverted, a packet from before a power-up may look current after it: the traffic manager must start empty after a power-up, as it does when the whole device is powered up.
+This is power-up (see Resets for the timing of the pins). Every register takes its default, every record is cleared, and the epoch is 0. Since the epoch is set to 0 and not inverted, a packet from before a power-up may look current after it: the traffic manager must start empty after a power-up, as it does when the whole device is powered up.
 
 A core reset alone
 ~~~~~~~~~~~~~~~~~~
 
-Every core register takes its default, the records are cleared, time restarts at 0, and any sweep is abandoned. Verdicts owed for descriptors accepted before the reset are not returned. The epoch is inverted, so dequeues of packets enqueued before the reset are ignored (see Dequeue) and do not corrupt the cleared records.
+Every core register takes its default, the records are cleared, time restarts at 0, and any sweep is abandoned. No verdict due after the slice enters reset is returned (see Enqueue). The epoch is inverted, so dequeues of packets enqueued before the reset are ignored (see Dequeue) and do not corrupt the cleared records.
 
 Because the epoch is one bit, it tells apart only the packets of the current epoch and those of the epoch before it. A packet enqueued before two core resets and dequeued after both carries the current epoch again, and its dequeue is applied to the cleared records like any other. Its bytes and sojourn are then counted against a queue that never admitted it, and its length is taken from the class occupancy, which may underflow. To keep the records sound, dequeue or discard every packet whose verdict was returned before a core reset, and do so before you pull ``core_rst_n`` low for the next core reset.
 
@@ -349,7 +351,7 @@ On the management side:
 A management reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The management logic returns to idle. ``mgmt_in_ready`` and ``mgmt_out_valid`` fall within 6 management cycles after ``mgmt_rst_n`` falls, and a word transferred in those cycles belongs to the reset and is dropped. The inbound packet in progress, the requests waiting in the inbound queue, and any response not yet sent are dropped without a response. Configuration registers, records and traffic are not affected. A slice access that was outstanding completes in the core domain, and its result is discarded. New requests to that slice wait for it.
+The management logic returns to idle. ``mgmt_in_ready`` and ``mgmt_out_valid`` fall within 6 management cycles after ``mgmt_rst_n`` falls. A word transferred in those cycles is taken like any other, so a request that it completes may run without a response, and a malformed one may be counted in ``MALFORMED``. The inbound packet in progress, the requests waiting in the inbound queue, and any response not yet sent are dropped without a response. Configuration registers, records and traffic are not affected. A slice access that was outstanding completes in the core domain, and its result is discarded. New requests to that slice wait for it.
 
 Registers
 ---------
@@ -508,7 +510,9 @@ Slice registers (targets 0 to 7, 15)
      - record words
      - RO
      -
-     - see Records
+     - see Records; q from 0 to 4095. A q at or above ``QUEUES`` is out of range.
+
+Descriptors and sweep slots read a class register some cycles after their acceptance or their slot. So a write of a class register may be seen by the descriptors accepted and the slots served up to 8 cycles before its ``cfg_req_valid``, and is seen by all of them after its response. The cycle between is not specified.
 
 Records
 ~~~~~~~
@@ -535,7 +539,9 @@ A read of word 0 or word 7 of queue q captures both of the queue's records and i
    * - 6
      - [15:0] p, [31:16] last delay
 
-A capture of a queue at or above ``QUEUES`` returns 0 and clears the holding register, without a slot. Captures wait until the clear after reset has finished. While the sweep is idle a capture takes the next sweep slot, and while it runs the capture takes the slot after every 31 sweep slots (see PI sweep). Writes to record words are ignored.
+A capture of a queue at or above ``QUEUES`` returns 0 and clears the holding register, without a slot. Captures wait until the clear after reset has finished. While the sweep is idle a capture takes the next sweep slot, and while it runs the capture takes the slot after every 31 sweep slots (see PI sweep). A capture whose ``cfg_req_valid`` is high in cycle x takes the first such sweep slot from cycle x + 2 on, and its response starts 6 cycles after that slot. The holding register reads 0 after reset. Writes to record words are ignored.
+
+A host reaches fewer captures than the slots that a slice offers. The top runs one access at a time, with at most one outstanding to a slice, and a capture's round trip through the top takes about three sweep slots. So a host that keeps captures queued gets every capture slot inside a sweep (one sweep slot in 32), and about one sweep slot in three outside it. The readout times in the table of The derivative of 768 queues count that rate.
 
 The derivative of 768 queues
 ----------------------------
@@ -561,20 +567,20 @@ The derivative ``aqm_top_q768``, with eight ``aqm_slice_q768`` partitions, has t
    * - Last p of a sweep written, cycles after its tick, at most
      - 5,298
      - 7,938
-   * - Capture slots in one ``PI_PERIOD`` of 8,000 with captures waiting
+   * - Capture slots that a slice offers in one ``PI_PERIOD`` of 8,000 with captures waiting
      - 288
      - 32
-   * - Capture slots in one ``PI_PERIOD`` of 8,800 with captures waiting
+   * - Capture slots that a slice offers in one ``PI_PERIOD`` of 8,800 with captures waiting
      - 368
      - 112
-   * - Full readout of every queue of a slice at 8,000
-     - 2 periods, 16,000 cycles
-     - 24 periods, 192,000 cycles (175 us at 909 ps)
-   * - Full readout of every queue of a slice at 8,800
-     - 2 periods, 17,600 cycles
-     - 7 periods, 61,600 cycles (56 us at 909 ps)
+   * - Full readout of every queue of a slice through the management port at 8,000, at most
+     - 5 periods, 40,000 cycles
+     - 29 periods, 232,000 cycles (211 us at 909 ps)
+   * - Full readout of every queue of a slice through the management port at 8,800, at most
+     - 4 periods, 35,200 cycles
+     - 15 periods, 132,000 cycles (120 us at 909 ps)
 
-The sweep ends inside ``PI_PERIOD`` at both 8,000 and 8,800, so no tick is counted in ``SWEEP_OVERRUNS`` at either period, with or without captures waiting. A sweep of 768 queues takes at most 792 sweep slots because a waiting capture takes one slot after every 31 (24 in all), and the first sweep slot comes at most 10 cycles after the tick, so the last sweep slot is at most 7,930 cycles after the tick and its p is written 8 cycles later. The capture slots of a period are the 24 within the sweep and the sweep slots after it ends (8 at 8,000 and 88 at 8,800). A readout counts one capture for each queue. The readout times assume that the host keeps a capture waiting in every sweep slot.
+The sweep ends inside ``PI_PERIOD`` at both 8,000 and 8,800, so no tick is counted in ``SWEEP_OVERRUNS`` at either period, with or without captures waiting. A sweep of 768 queues takes at most 792 sweep slots because a waiting capture takes one slot after every 31 (24 in all), and the first sweep slot comes at most 10 cycles after the tick, so the last sweep slot is at most 7,930 cycles after the tick and its p is written 8 cycles later. The capture slots of a period are the 24 within the sweep and the sweep slots after it ends (8 at 8,000 and 88 at 8,800). A readout counts one capture for each queue, as a one-word read of word 0 or 7, with no reads of words 1 to 6 between, at the rate that a host reaches (see Records): every capture slot inside the sweep and about one sweep slot in three after it. At 8,000 that is about 107 captures a period at 512 queues and 27 at 768, and at 8,800 about 133 and 53.
 
 Queue q of a derivative slice, for q from 512 to 767, is kept in the second macro of bank q[1:0], at row q[8:2]. Queues q and q + 512 share a bank and a row but not a macro, so updates to them never merge, at any distance. Updates to the same queue merge as *Same-queue updates* states, on queues 512 to 767 as on the others.
 

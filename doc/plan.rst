@@ -197,7 +197,7 @@ Record readout
 
 A read of word 0 or word 7 of a queue captures both of its records and its drop-probability half-word into a holding register of 160 bits. The capture is a pseudo-update in a sweep slot, so the merge makes it exact. Word 7 also clears the dropped-packet count in the same step. Reads of words 1 to 6 return the holding register at once without a slot, so you read a consistent snapshot with word 0 (or 7) followed by words 1 to 6. Captures wait until the clear after reset has finished.
 
-The dropped-packet count saturates at 0xFFFF. At line-rate drops a 16-bit count would wrap in 73 us (65,536 drops at 893 million a second), while a full readout of 768 queues takes about 192 us, because only about 32 sweep slots in 8 us are left to captures (800 slots less 768 for the sweep).
+The dropped-packet count saturates at 0xFFFF. At line-rate drops a 16-bit count would wrap in 73 us (65,536 drops at 893 million a second), while a full readout of 768 queues through the management port takes about 232 us (29 periods of 8,000 cycles of 1 ns). Only about 27 captures fit in such a period: the 24 slots inside the sweep and about one in three of the 8 sweep slots after it, since the top runs one access at a time (*Interface and registers*, Records).
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -247,7 +247,7 @@ Resets and the epoch
 
 Each reset is synchronized to its own clock and passed to the other domain by request and acknowledge. Once the acknowledge is back, the management reset is held for four more management cycles and the core reset for eight more core cycles. With the handshake, each reset lasts at least four management cycles in all. When either domain enters reset, the inbound FIFO is closed and both FIFO pointers are frozen before either side clears, and the pointers are cleared only after both sides have acknowledged. Release runs in the reverse order. During a core reset ``mgmt_in_ready`` opens only to take the tail of a packet that the reset cut, which is discarded.
 
-The epoch bit is held in ``aqm_reset_ctrl`` and must survive a core reset. It is cleared when both resets are asserted together and inverted by every core reset alone. The slices stamp it into each verdict and compare it with each dequeue, so a dequeue of a packet enqueued before a core reset cannot make an empty queue look non-empty and drive its p toward p_max.
+The epoch bit is held in ``aqm_reset_ctrl`` and must survive a core reset. It is cleared at a power-up, when the two stretched resets overlap in the core domain (``power_up``), and inverted by every core reset alone. How close the pins must fall to count as one power-up is in *Interface and registers*, Resets. The slices stamp it into each verdict and compare it with each dequeue, so a dequeue of a packet enqueued before a core reset cannot make an empty queue look non-empty and drive its p toward p_max.
 
 Spine
 -----
@@ -565,7 +565,7 @@ The audit must show no trunk segment off its layers, no signal wire on a reserve
 Scan and test
 -------------
 
-The design uses muxed-D scan with ASAP7's SDFH flops. Their output is QN, so each flop inverts, and a chain of odd length (747 and 823 flops) inverts as a whole while one of 1,032 does not. You must allow for that in any shift pattern. No scan flop has an asynchronous reset, so every reset is synchronous behind a synchronizer. Clock gates are ICG cells behind ``aqm_clock_gate`` with their test enable on ``scan_en``. The synchronous reset is ORed into every gate's functional enable, so gated registers such as the LFSR and the class registers see the reset edge.
+The design uses muxed-D scan with ASAP7's SDFH flops. Their output is QN, so each flop inverts, and a chain of odd length inverts as a whole while one of even length does not. In release 2.0 a slice's chains have 716 flops each and the top's 966, 966, 965 and 823, so only the top's chains 34 and 35 invert (*Integration notes*, Scan). You must allow for that in any shift pattern. No scan flop has an asynchronous reset, so every reset is synchronous behind a synchronizer. Clock gates are ICG cells behind ``aqm_clock_gate`` with their test enable on ``scan_en``. The synchronous reset is ORed into every gate's functional enable, so gated registers such as the LFSR and the class registers see the reset edge.
 
 Every register bank of eight flops or more that loads under one common enable takes its clock through such a gate, in both clock domains, and so does each macro clock pin. Registers that load every cycle, such as the pipeline stages and the spine stages, are not gated. The gates and gated flops at each level are counted from the RTL and its synthesis at commit ``8a3eeb9``.
 
