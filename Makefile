@@ -445,14 +445,17 @@ ci-early: $(SLICE)/6_detail_place.odb $(TOP)/$(TOP_DESIGN).v
 
 # Sign-off's function checks of both products and the derivative's faults, side by side, since they read only
 # the sources and each writes a folder of its own. Each run's log is kept, and the target fails if any run did.
+# The derivative top's function run, whose mutants take longest, gets more cores than the others.
 CI_SIGNOFF_CORES ?= 2
+CI_LONG_RUN_CORES ?= 4
 ci-signoff-runs: release-product
 	mkdir -p $(BUILD)/ci
 	status=0; pids=; \
-	for run in "ci-function-slice" "ci-function-top" "PRODUCT=q768 ci-function-slice" "PRODUCT=q768 ci-function-top" \
+	for run in "ci-function-slice" "ci-function-top" "PRODUCT=q768 ci-function-slice" \
+	        "PRODUCT=q768 SIGNOFF_CORES=$(CI_LONG_RUN_CORES) ci-function-top" \
 	        "PRODUCT=q768 ci-faults-slice" "PRODUCT=q768 ci-faults-top"; do \
-	    log=$(BUILD)/ci/$$(echo $$run | tr ' =' '__').log; \
-	    $(MAKE) --no-print-directory $$run SIGNOFF_CORES=$(CI_SIGNOFF_CORES) > $$log 2>&1 & pids="$$pids $$!:$$log"; \
+	    log=$(BUILD)/ci/$$(echo $$run | sed 's/SIGNOFF_CORES=[0-9]* //' | tr ' =' '__').log; \
+	    $(MAKE) --no-print-directory SIGNOFF_CORES=$(CI_SIGNOFF_CORES) $$run > $$log 2>&1 & pids="$$pids $$!:$$log"; \
 	done; \
 	for entry in $$pids; do \
 	    pid=$${entry%%:*}; log=$${entry#*:}; \
