@@ -1270,7 +1270,8 @@ module aqm_slice_lockstep_tb #(
             push_history(enq_queue, deq_queue, pseudo);
         end
 
-        // A verdict owed when the slice enters reset never comes
+        // Forget the packets accepted before the reset. Their dequeues would be stale after it, and of their
+        // verdicts only the one due in the cycle in which the slice enters reset still comes, with no packet to pop.
         if (reset_starts) begin
             accepted.delete();
         end
